@@ -1,0 +1,74 @@
+# ============================================================================
+# l1d.toml  Sign-off configuration of the l1d block
+# ============================================================================
+
+include = "signoff/l1d.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/l1d/synth/1_synth.v"
+odb   = "build/l1d/final/final.odb"
+gds   = "build/l1d/final/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/l1d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l1d_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by placement, so the RTL ties scan_out low and leaves scan_in open"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+  "*u_apb_regs*level_req",
+  "*u_apb_regs*read_req",
+  "*u_apb_regs*level_ack",
+  "*u_apb_regs*read_ack",
+  "*u_reset_sync_core*rst_n_sync",
+]
+reason = "request and acknowledge of the two APB handshakes, and the synchronized core reset seen in pclk, each through l1d_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+  "*u_apb_regs*level_sent",
+  "*u_apb_regs*read_select",
+  "*u_apb_regs*read_data_clk",
+]
+reason = "handshake data, held from the request until its acknowledge and loaded only under the synchronized request or acknowledge"
