@@ -22,6 +22,51 @@ name = "shift"
 sdc  = ["constraints/l1d_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port drivers, loads and scan budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "lsu_*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "tex_*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "l2_*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 44
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name       = "apb_*"
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 44
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name      = "scan_in*"
+driver    = "BUFx4_ASAP7_75t_R"
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = "scan_out*"
+load_ff    = 44
+output_pct = [0, 50]
+
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
