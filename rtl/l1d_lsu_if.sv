@@ -1,0 +1,125 @@
+// ============================================================================
+// l1d_lsu_if.sv  Request buffer and response output register
+// ============================================================================
+
+module l1d_lsu_if (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         core_ready,
+
+  input  logic         lsu_req_valid,
+  output logic         lsu_req_ready,
+  input  logic [1:0]   lsu_req_op,
+  input  logic [33:0]  lsu_req_addr,
+  input  logic [511:0] lsu_req_wdata,
+  input  logic [63:0]  lsu_req_be,
+  input  logic [7:0]   lsu_req_id,
+
+  output logic         head_valid,
+  output logic [1:0]   head_op,
+  output logic [27:0]  head_half_line,
+  output logic [511:0] head_wdata,
+  output logic [63:0]  head_be,
+  output logic [7:0]   head_id,
+  input  logic         head_pop,
+
+  input  logic         field_valid,
+  input  logic [7:0]   field_id,
+  input  logic [511:0] field_data,
+
+  output logic         lsu_rsp_valid,
+  output logic [7:0]   lsu_rsp_id,
+  output logic [511:0] lsu_rsp_data
+);
+
+  localparam int SLOT_BITS = 2 + 28 + 8 + 64 + 512;
+
+  logic                 slot0_valid;
+  logic                 slot1_valid;
+  logic                 slot1_valid_next;
+  logic [SLOT_BITS-1:0] slot0;
+  logic [SLOT_BITS-1:0] slot1;
+  logic [SLOT_BITS-1:0] incoming;
+  logic                 push;
+  logic                 load_slot0;
+  logic                 load_slot1;
+  logic                 gclk_slot0;
+  logic                 gclk_slot1;
+  logic                 gclk_response;
+
+  // ==========================================================================
+  // Request buffer
+  // ==========================================================================
+
+  // Slot 0 is the request input register and feeds P1 directly, so an empty
+  // buffer adds no cycle. Slot 1 only fills while P1 is held.
+  assign incoming   = {lsu_req_op, lsu_req_addr[33:6], lsu_req_id, lsu_req_be, lsu_req_wdata};
+  assign push       = lsu_req_valid & lsu_req_ready;
+  assign load_slot0 = head_pop | (push & ~slot0_valid);
+  assign load_slot1 = push & slot0_valid & ~head_pop;
+
+  l1d_clock_gate u_cg_slot0 (
+    .clk     (clk),
+    .enable  (load_slot0),
+    .scan_en (scan_en),
+    .gclk    (gclk_slot0)
+  );
+
+  l1d_clock_gate u_cg_slot1 (
+    .clk     (clk),
+    .enable  (load_slot1),
+    .scan_en (scan_en),
+    .gclk    (gclk_slot1)
+  );
+
+  always_ff @(posedge gclk_slot0) begin
+    slot0 <= slot1_valid ? slot1 : incoming;
+  end
+
+  always_ff @(posedge gclk_slot1) begin
+    slot1 <= incoming;
+  end
+
+  assign head_valid = slot0_valid;
+  assign {head_op, head_half_line, head_id, head_be, head_wdata} = slot0;
+
+  // Occupancy and ready
+  assign slot1_valid_next = (slot1_valid & ~head_pop) | (slot0_valid & ~head_pop & push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot0_valid   <= 1'b0;
+      slot1_valid   <= 1'b0;
+      lsu_req_ready <= 1'b0;
+    end else begin
+      slot0_valid   <= push | slot1_valid | (slot0_valid & ~head_pop);
+      slot1_valid   <= slot1_valid_next;
+      lsu_req_ready <= core_ready & ~slot1_valid_next;
+    end
+  end
+
+  // ==========================================================================
+  // Response output register
+  // ==========================================================================
+
+  l1d_clock_gate u_cg_response (
+    .clk     (clk),
+    .enable  (field_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk_response)
+  );
+
+  always_ff @(posedge gclk_response) begin
+    lsu_rsp_id   <= field_id;
+    lsu_rsp_data <= field_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lsu_rsp_valid <= 1'b0;
+    else
+      lsu_rsp_valid <= field_valid;
+  end
+
+endmodule

@@ -1,0 +1,381 @@
+// ============================================================================
+// l1d_miss_queue.sv  Load-miss entries, L2 reads and fill sequencer
+// ============================================================================
+
+module l1d_miss_queue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             core_ready,
+
+  // P2 lookup and allocation
+  input  logic [27:0]      lookup_half_line,
+  output logic             lookup_hit,
+  output logic             full,
+  input  logic             alloc,
+  input  logic             alloc_primary,
+  input  logic [1:0]       alloc_way,
+  input  logic [7:0]       alloc_id,
+
+  // Read ordering against the buffer
+  output logic [5:0][26:0] entry_line,
+  output logic [5:0]       entry_primary,
+  input  logic [5:0]       entry_blocked,
+
+  // L2 read and fill
+  output logic             l2_req_valid,
+  input  logic             l2_req_ready,
+  output logic [27:0]      l2_req_addr,
+  output logic [2:0]       l2_req_id,
+  input  logic             l2_fill_valid,
+  output logic             l2_fill_ready,
+  input  logic [2:0]       l2_fill_id,
+  input  logic [511:0]     l2_fill_data,
+
+  // Fill sequencer
+  output logic             fill_claim,
+  input  logic             fill_go,
+  output logic             fill_tag_read,
+  output logic             fill_tag_write,
+  output logic             fill_wcb_lookup,
+  output logic             fill_wcb_read,
+  output logic             fill_data_write,
+  output logic [5:0]       fill_set,
+  output logic [1:0]       fill_way,
+  output logic             fill_half,
+  output logic [26:0]      fill_line,
+  output logic [3:0]       fill_wcb_entry,
+  output logic             fill_wcb_row,
+  output logic [1:0]       fill_sector_write,
+  output logic [27:0]      fill_tag_word,
+  output logic [511:0]     fill_data,
+  input  logic [3:0][27:0] tag_word,
+  input  logic             wcb_match,
+  input  logic [3:0]       wcb_index,
+  input  logic [127:0]     wcb_mask,
+  input  logic [255:0]     wcb_rdata,
+  output logic             answer_valid,
+  output logic [7:0]       answer_id,
+  output logic             pending_clear,
+
+  output logic [2:0]       occupancy
+);
+
+  localparam int DEPTH = 6;
+
+  localparam logic [2:0] FILL_IDLE   = 3'd0;
+  localparam logic [2:0] FILL_TAG    = 3'd1;
+  localparam logic [2:0] FILL_ROW0   = 3'd2;
+  localparam logic [2:0] FILL_ROW1   = 3'd3;
+  localparam logic [2:0] FILL_MERGE  = 3'd4;
+  localparam logic [2:0] FILL_WRITE  = 3'd5;
+  localparam logic [2:0] FILL_ANSWER = 3'd6;
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  logic [DEPTH-1:0]       valid;
+  logic [DEPTH-1:0]       primary;
+  logic [DEPTH-1:0]       requested;
+  logic [DEPTH-1:0]       settled;
+  logic [DEPTH-1:0][27:0] half_line;
+  logic [DEPTH-1:0][1:0]  way;
+  logic [DEPTH-1:0][7:0]  id;
+  logic [DEPTH-1:0][2:0]  link;
+
+  logic [DEPTH-1:0] lookup_vector;
+  logic [2:0]       lookup_index;
+  logic [2:0]       free_index;
+  logic [DEPTH-1:0] request_vector;
+  logic [2:0]       request_index;
+  logic             request_load;
+  logic [DEPTH-1:0] answer_vector;
+  logic [2:0]       answer_index;
+  logic             answer_last;
+  logic [DEPTH-1:0] free_vector;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_lookup
+    assign lookup_vector[i]  = valid[i] & primary[i] & (half_line[i] == lookup_half_line);
+    assign request_vector[i] = valid[i] & primary[i] & settled[i] & ~requested[i] & ~entry_blocked[i];
+    assign entry_line[i]     = half_line[i][27:1];
+    assign entry_primary[i]  = valid[i] & primary[i];
+  end
+
+  assign lookup_hit = |lookup_vector;
+  assign full       = &valid;
+
+  always_comb begin
+    lookup_index  = 3'd0;
+    free_index    = 3'd0;
+    request_index = 3'd0;
+    answer_index  = 3'd0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (lookup_vector[i])
+        lookup_index = 3'(i);
+      if (!valid[i])
+        free_index = 3'(i);
+      if (request_vector[i])
+        request_index = 3'(i);
+      if (answer_vector[i])
+        answer_index = 3'(i);
+    end
+  end
+
+  // Entry fields
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        gclk;
+    logic        allocated;
+    logic [27:0] entry_half_line;
+    logic [1:0]  entry_way;
+    logic [7:0]  entry_id;
+    logic [2:0]  entry_link;
+
+    assign allocated = alloc & (free_index == 3'(i));
+
+    l1d_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (allocated),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    // A primary entry answers to its own index, a secondary to the primary
+    // that fetches its half.
+    always_ff @(posedge gclk) begin
+      entry_half_line <= lookup_half_line;
+      entry_way       <= alloc_way;
+      entry_id        <= alloc_id;
+      entry_link      <= alloc_primary ? 3'(i) : lookup_index;
+    end
+
+    assign half_line[i] = entry_half_line;
+    assign way[i]       = entry_way;
+    assign id[i]        = entry_id;
+    assign link[i]      = entry_link;
+  end
+
+  // Entry control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid     <= '0;
+      primary   <= '0;
+      requested <= '0;
+      settled   <= '0;
+    end else begin
+      settled <= valid;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc && free_index == 3'(i)) begin
+          valid[i]     <= 1'b1;
+          primary[i]   <= alloc_primary;
+          requested[i] <= 1'b0;
+          settled[i]   <= 1'b0;
+        end else begin
+          if (free_vector[i])
+            valid[i] <= 1'b0;
+          if (request_load && request_vector[i] && request_index == 3'(i))
+            requested[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      occupancy <= 3'd0;
+    else
+      occupancy <= 3'($countones(valid));
+  end
+
+  // ==========================================================================
+  // L2 read request
+  // ==========================================================================
+
+  logic gclk_request;
+
+  assign request_load = ~l2_req_valid | l2_req_ready;
+
+  l1d_clock_gate u_cg_request (
+    .clk     (clk),
+    .enable  (request_load & (|request_vector)),
+    .scan_en (scan_en),
+    .gclk    (gclk_request)
+  );
+
+  always_ff @(posedge gclk_request) begin
+    l2_req_addr <= half_line[request_index];
+    l2_req_id   <= request_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      l2_req_valid <= 1'b0;
+    else if (request_load)
+      l2_req_valid <= |request_vector;
+  end
+
+  // ==========================================================================
+  // Fill register
+  // ==========================================================================
+
+  logic [2:0]   fill_state;
+  logic         fill_valid;
+  logic [2:0]   fill_index;
+  logic         fill_accept;
+  logic         fill_done;
+  logic         fill_start;
+  logic         fill_row0_read;
+  logic         fill_row1_read;
+  logic [3:0]   fill_entry;
+  logic         fill_entry_hit;
+  logic [63:0]  fill_half_mask;
+  logic [27:0]  fill_word;
+  logic [20:0]  fill_tag;
+  logic         gclk_fill_data;
+  logic         gclk_fill_info;
+  logic [255:0] merge_old;
+  logic [31:0]  merge_mask;
+  logic [255:0] merged;
+
+  assign fill_accept = l2_fill_valid & l2_fill_ready;
+  assign fill_claim  = fill_valid;
+  assign fill_start  = fill_valid & (fill_state == FILL_IDLE) & fill_go;
+  assign fill_done   = (fill_state == FILL_ANSWER) & answer_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid    <= 1'b0;
+      l2_fill_ready <= 1'b0;
+    end else begin
+      fill_valid    <= fill_accept | (fill_valid & ~fill_done);
+      l2_fill_ready <= core_ready & ~(fill_accept | (fill_valid & ~fill_done));
+    end
+  end
+
+  // Merge of buffered bytes, one sector per cycle
+  assign merge_old  = (fill_state == FILL_MERGE) ? fill_data[511:256] : fill_data[255:0];
+  assign merge_mask = (fill_state == FILL_MERGE) ? fill_half_mask[63:32] : fill_half_mask[31:0];
+
+  for (genvar b = 0; b < 32; b++) begin : g_merge
+    assign merged[8*b +: 8] = merge_mask[b] ? wcb_rdata[8*b +: 8] : merge_old[8*b +: 8];
+  end
+
+  l1d_clock_gate u_cg_fill_data (
+    .clk     (clk),
+    .enable  (fill_accept | ((fill_state == FILL_ROW1) & fill_row0_read) | ((fill_state == FILL_MERGE) & fill_row1_read)),
+    .scan_en (scan_en),
+    .gclk    (gclk_fill_data)
+  );
+
+  always_ff @(posedge gclk_fill_data) begin
+    if (fill_state == FILL_IDLE) begin
+      fill_index <= l2_fill_id;
+      fill_data  <= l2_fill_data;
+    end else if (fill_state == FILL_MERGE) begin
+      fill_data <= {merged, fill_data[255:0]};
+    end else begin
+      fill_data <= {fill_data[511:256], merged};
+    end
+  end
+
+  // ==========================================================================
+  // Fill sequencer
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_state <= FILL_IDLE;
+    else begin
+      case (fill_state)
+        FILL_IDLE:   if (fill_start) fill_state <= FILL_TAG;
+        FILL_TAG:    fill_state <= FILL_ROW0;
+        FILL_ROW0:   fill_state <= FILL_ROW1;
+        FILL_ROW1:   fill_state <= FILL_MERGE;
+        FILL_MERGE:  fill_state <= FILL_WRITE;
+        FILL_WRITE:  fill_state <= FILL_ANSWER;
+        FILL_ANSWER: if (answer_last) fill_state <= FILL_IDLE;
+        default:     fill_state <= FILL_IDLE;
+      endcase
+    end
+  end
+
+  logic [27:0] fill_entry_half_line;
+
+  assign fill_entry_half_line = half_line[fill_index];
+
+  l1d_clock_gate u_cg_fill_info (
+    .clk     (clk),
+    .enable  (fill_start | (fill_state == FILL_TAG) | (fill_state == FILL_ROW0) | (fill_state == FILL_ROW1)),
+    .scan_en (scan_en),
+    .gclk    (gclk_fill_info)
+  );
+
+  always_ff @(posedge gclk_fill_info) begin
+    case (fill_state)
+      FILL_IDLE: begin
+        fill_tag  <= fill_entry_half_line[27:7];
+        fill_set  <= fill_entry_half_line[6:1];
+        fill_half <= fill_entry_half_line[0];
+        fill_way  <= way[fill_index];
+      end
+      FILL_TAG: begin
+        fill_entry_hit <= wcb_match;
+        fill_entry     <= wcb_index;
+        fill_half_mask <= fill_half ? wcb_mask[127:64] : wcb_mask[63:0];
+      end
+      FILL_ROW0: begin
+        fill_word      <= tag_word[fill_way];
+        fill_row0_read <= fill_wcb_read;
+      end
+      default: begin
+        fill_row1_read <= fill_wcb_read;
+      end
+    endcase
+  end
+
+  assign fill_line       = {fill_tag, fill_set};
+  assign fill_wcb_entry  = fill_entry;
+  assign fill_tag_read   = (fill_state == FILL_TAG);
+  assign fill_wcb_lookup = (fill_state == FILL_TAG);
+  assign fill_wcb_row    = (fill_state == FILL_ROW1);
+  assign fill_data_write = (fill_state == FILL_WRITE);
+  assign fill_tag_write  = (fill_state == FILL_WRITE);
+
+  always_comb begin
+    fill_wcb_read = 1'b0;
+    if (fill_state == FILL_ROW0)
+      fill_wcb_read = fill_entry_hit & (|fill_half_mask[31:0]);
+    else if (fill_state == FILL_ROW1)
+      fill_wcb_read = fill_entry_hit & (|fill_half_mask[63:32]);
+  end
+
+  // Sectors that are already valid keep their data
+  assign fill_sector_write = fill_half ? ~fill_word[24:23] : ~fill_word[22:21];
+  assign fill_tag_word     = fill_word | (fill_half ? 28'h1800000 : 28'h0600000);
+
+  // The fill-pending flag stays while the other half of the line is fetched
+  logic [DEPTH-1:0] other_fetch;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_other
+    assign other_fetch[i] = valid[i] & primary[i] & (fill_index != 3'(i))
+                          & (half_line[i][6:1] == fill_set) & (way[i] == fill_way);
+  end
+
+  assign pending_clear = (fill_state == FILL_WRITE) & ~(|other_fetch);
+
+  // ==========================================================================
+  // Answers to waiting loads
+  // ==========================================================================
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_answer
+    assign answer_vector[i] = valid[i] & (link[i] == fill_index);
+  end
+
+  assign answer_last  = ((answer_vector & ~(DEPTH'(1) << answer_index)) == '0);
+  assign answer_valid = (fill_state == FILL_ANSWER) & (|answer_vector);
+  assign answer_id    = id[answer_index];
+
+  assign free_vector = (fill_state == FILL_ANSWER) ? (DEPTH'(1) << answer_index) & answer_vector : '0;
+
+endmodule
