@@ -20,6 +20,8 @@ all: place
 include model/model.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Function checks

@@ -51,6 +51,7 @@
       "+test=ordering",
       "+test=drains",
       "+test=registers",
+      "+test=model_cases",
       "+test=workload"
     ]
   },

@@ -44,7 +44,7 @@ module l1d_lsu_scoreboard
   logic [1:0]   sectors  [256];
   logic [27:0]  half     [256];
   int unsigned  accepted [256];
-  bit           in_reset = 0;
+  bit           in_reset = 1;
 
   initial begin
     outstanding       = '0;

@@ -823,7 +823,7 @@ module l1d_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Shared steps of the directed cases
+  // Common steps of the directed cases
   // --------------------------------------------------------------------------
   task automatic preload(logic [20:0] tag, logic [5:0] set);
     load(address_of(tag, set, 0));
@@ -1010,6 +1010,12 @@ module l1d_tb;
     logic [20:0] new_tags [4];
     int unsigned buffered;
     int unsigned beats;
+    int unsigned hits_before;
+    int unsigned misses_before;
+    int unsigned hits_after;
+    int unsigned misses_after;
+    int unsigned unused;
+    logic [20:0] newest [64];
     cycle_limit = 16000;
     choose_pool();
     set_drain_level(2);
@@ -1081,7 +1087,34 @@ module l1d_tb;
     wait_idle();
     if (beats_accepted != beats)
       fail($sformatf("releases of 256 clean lines after a core reset drained %0d beats", beats_accepted - beats));
+
+    // The most recently used line of a set is never the victim, whether it
+    // was last hit or last filled
+    read_counters(hits_before, misses_before, unused, unused, unused);
+    for (int set = 0; set < 64; set++)
+      load(address_of(sweep_tags[set][set % 4], 6'(set), 0));
+    for (int set = 0; set < 64; set++) begin
+      newest[set] = fresh_tag();
+      load(address_of(newest[set], 6'(set), 1));
+    end
+    wait_idle();
+    for (int set = 0; set < 64; set++)
+      load(address_of(sweep_tags[set][set % 4], 6'(set), 0));
+    for (int set = 0; set < 64; set++)
+      load(address_of(fresh_tag(), 6'(set), 0));
+    wait_idle();
+    for (int set = 0; set < 64; set++)
+      load(address_of(newest[set], 6'(set), 1));
+    wait_idle();
+    read_counters(hits_after, misses_after, unused, unused, unused);
+    if (hits_after - hits_before != 192 || misses_after - misses_before != 128)
+      fail($sformatf("misses behind the most recent line of every set gave %0d hits and %0d misses, expected 192 and 128",
+                     hits_after - hits_before, misses_after - misses_before));
+
+    // A line stays dirty through later hits, and its release moves the bytes
     sweep_stores();
+    for (int set = 0; set < 64; set++)
+      load(address_of(sweep_tags[set][set % 4], 6'(set), 0));
     for (int set = 0; set < 64; set++)
       release_line(address_of(sweep_tags[set][set % 4], 6'(set), 1));
     wait_idle();
@@ -1219,7 +1252,7 @@ module l1d_tb;
   task automatic test_buffer_full();
     logic [5:0]  set_dirty = 6'd3;
     logic [20:0] dirty_tags [4];
-    logic [20:0] shared_tag;
+    logic [20:0] fetched_tag;
     int unsigned fills_before;
     int unsigned reads_before;
     cycle_limit = 14000;
@@ -1285,8 +1318,8 @@ module l1d_tb;
       fill_hold    = 1;
       for (int i = 0; i < position; i++)
         load(address_of(fresh_tag(), 6'(56 + i), 0));
-      shared_tag = fresh_tag();
-      load(address_of(shared_tag, 6'd62, 1));
+      fetched_tag = fresh_tag();
+      load(address_of(fetched_tag, 6'd62, 1));
       wait_queue();
       cycles(20);
       fill_order = FILL_OLDEST;
@@ -1294,9 +1327,9 @@ module l1d_tb;
       fill_hold  = 0;
       wait_until(fills_accepted, fills_before + position, "fills ahead of the primary");
       reads_before = reads_accepted;
-      load(address_of(shared_tag, 6'd62, 1), partial_enables());
-      store(address_of(shared_tag, 6'd62, 1), partial_enables());
-      load(address_of(shared_tag, 6'd62, 1));
+      load(address_of(fetched_tag, 6'd62, 1), partial_enables());
+      store(address_of(fetched_tag, 6'd62, 1), partial_enables());
+      load(address_of(fetched_tag, 6'd62, 1));
       cycles(40);
       if (reads_accepted != reads_before)
         fail($sformatf("a load on a half being fetched issued a read, primary in position %0d", position));
@@ -1553,6 +1586,7 @@ module l1d_tb;
     logic [5:0]  sets [6];
     logic [26:0] order [24];
     logic [26:0] dirty [6];
+    logic [26:0] draining;
     logic [20:0] tag;
     int unsigned first;
     cycle_limit = 14000;
@@ -1634,6 +1668,31 @@ module l1d_tb;
     load(address_of(tags[0], sets[0], 1));
     wait_idle();
 
+    // O6: a store to the line whose entry has just started draining takes a
+    // new entry. The buffer is kept full, so the draining entry passes
+    // through every slot in turn.
+    set_drain_level(wcb_entries - 1);
+    wr_ready_percent = 30;
+    for (int i = 0; i <= wcb_entries; i++)
+      store(address_of(fresh_tag(), 6'(i), 0), partial_enables());
+    draining = '1;
+    for (int i = 0; i < 2 * wcb_entries; i++) begin
+      int unsigned waited = 0;
+      while (!(l2_wr_valid && l2_wr_addr[1:0] == 2'd0 && l2_wr_addr[28:2] != draining) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 2000) begin
+        fail("O6: no drain started with the buffer full");
+        break;
+      end
+      draining = l2_wr_addr[28:2];
+      store({draining, 1'(i), 6'd0}, chance(50) ? FULL : partial_enables());
+    end
+    wr_ready_percent = 100;
+    set_drain_level(0);
+    wait_idle();
+
     // The same at level 3 with a slow write channel
     set_drain_level(3);
     wr_ready_percent = 40;
@@ -1647,6 +1706,103 @@ module l1d_tb;
     end
     wait_idle();
     set_drain_level(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // model_cases: counterexamples of the protocol models
+  // --------------------------------------------------------------------------
+  // After the first fill of a line whose entry a release has marked, no read
+  // of that line is offered until the entry's last beat is accepted
+  task automatic watch_marked_line(logic [26:0] line);
+    bit          filled     = 0;
+    bit          read_taken = 0;
+    bit          drained    = 0;
+    logic [2:0]  read_id    = '0;
+    int unsigned waited     = 0;
+    while (!drained && waited < RESPONSE_WAIT) begin
+      @(posedge clk);
+      waited++;
+      if (filled && l2_req_valid && l2_req_addr[27:1] == line)
+        fail($sformatf("read of line %h offered before its released entry drained", line));
+      if (read_taken && l2_fill_valid && l2_fill_ready && l2_fill_id == read_id)
+        filled = 1;
+      if (!read_taken && l2_req_valid && l2_req_ready && l2_req_addr[27:1] == line) begin
+        read_taken = 1;
+        read_id    = l2_req_id;
+      end
+      drained = l2_wr_valid && l2_wr_ready && l2_wr_addr[28:2] == line && l2_wr_addr[1:0] == 2'd3;
+    end
+    if (!drained)
+      fail($sformatf("released entry of line %h never drained", line));
+  endtask
+
+  task automatic test_model_cases();
+    logic [20:0] tag;
+    logic [20:0] other;
+    cycle_limit = 12000;
+
+    // A release mark is never held off by reads issued after it: store to an
+    // absent line, load of its other half, release; then the line is evicted
+    // and read again while the write channel is held
+    set_drain_level(0);
+    for (int round = 0; round < 2; round++) begin
+      fill_delay_min = 20;
+      fill_delay_max = 20;
+      tag            = fresh_tag();
+      fork
+        watch_marked_line({tag, 6'd5});
+        begin
+          store(address_of(tag, 6'd5, 0), partial_enables());
+          load(address_of(tag, 6'd5, 1));
+          release_line(address_of(tag, 6'd5, 0));
+          wait_queue();
+          wr_hold = 1;
+          for (int i = 0; i < 4; i++)
+            load(address_of(fresh_tag(), 6'd5, 1'(i)));
+          load(address_of(tag, 6'd5, 1));
+          cycles(30);
+          wr_hold = 0;
+        end
+      join
+      wait_idle();
+      check_line_in_l2({tag, 6'd5}, "released line after eviction and reload");
+    end
+
+    // Read issue and drain start of one line in the same cycle: the fill of
+    // the first half returns 0 to 6 cycles after its read
+    set_drain_level(1);
+    for (int delay = 0; delay <= 6; delay++) begin
+      fill_delay_min = delay;
+      fill_delay_max = delay;
+      tag            = fresh_tag();
+      other          = fresh_tag();
+      store(address_of(tag, 6'd6, 0), partial_enables());
+      load(address_of(tag, 6'd6, 0));
+      store(address_of(other, 6'd7, 0), partial_enables());
+      load(address_of(tag, 6'd6, 1));
+      wait_idle(20);
+      release_line(address_of(other, 6'd7, 0));
+      wait_idle(20);
+    end
+
+    // The pin lasts until the fill has merged: store, load and release of an
+    // absent line with the fill in the next cycles, once with P3 busy
+    set_drain_level(4);
+    for (int round = 0; round < 8; round++) begin
+      fill_delay_min = round % 4;
+      fill_delay_max = round % 4;
+      tag            = fresh_tag();
+      store(address_of(tag, 6'd8, 0), partial_enables());
+      if (round >= 4)
+        store(address_of(fresh_tag(), 6'd9, 1), partial_enables());
+      load(address_of(tag, 6'd8, 0));
+      release_line(address_of(tag, 6'd8, 0));
+      wait_idle(20);
+      load(address_of(tag, 6'd8, 0));
+      wait_idle(20);
+      check_line_in_l2({tag, 6'd8}, "released line with its fill merged");
+    end
+    l2_fast();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1897,6 +2053,7 @@ module l1d_tb;
       "drains":      test_drains();
       "registers":   test_registers();
       "workload":    test_workload();
+      "model_cases": test_model_cases();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
