@@ -1,0 +1,88 @@
+# ============================================================================
+# checks.mk  Project checks beyond sign-off, with their self-tests
+# ============================================================================
+
+L1D_BUILD       ?= build/l1d
+CHECKS_DIR      ?= build/checks
+CHECK_SYNTH_ODB ?= $(L1D_BUILD)/synth/1_synth.odb
+CHECK_PLACE_ODB ?= $(L1D_BUILD)/place/l1d.odb
+CHECK_FINAL_ODB ?= $(L1D_BUILD)/final/l1d.odb
+
+CHECK_ENV       = FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} L1D_BUILD=$(L1D_BUILD) \
+                  L1D_SDC=constraints/l1d_func.sdc L1D_CONSTRAINTS=$(abspath constraints) \
+                  SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS
+CHECK_OPENROAD  = openroad -no_init -no_splash -exit -threads 4
+
+# The self-test of a check passes when the check fails on its bad input and
+# says why: $(1) target, $(2) command, $(3) text the failure must print.
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@if $(2) > $(CHECKS_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed its bad input, see $(CHECKS_DIR)/$(1).log"; exit 1; fi
+	@grep -qF '$(strip $(3))' $(CHECKS_DIR)/$(1).log || { \
+	  echo "$(1): the check failed without naming '$(strip $(3))', see $(CHECKS_DIR)/$(1).log"; exit 1; }
+	@echo "$(1): PASS, the check fails on its bad input"
+endef
+
+.PHONY: checks checks-selftest xprop xprop-selftest check-slvt check-slvt-selftest \
+        check-texture check-texture-selftest transition-record transition-record-selftest
+
+checks: xprop check-slvt check-texture transition-record
+
+checks-selftest: xprop-selftest check-slvt-selftest check-texture-selftest transition-record-selftest
+
+# ----------------------------------------------------------------------------
+# Unknown state after reset
+# ----------------------------------------------------------------------------
+xprop:
+	scripts/xprop_sim.sh --out $(CHECKS_DIR)/xprop
+
+xprop-selftest:
+	$(call expect_failure,xprop-selftest,\
+	  scripts/xprop_sim.sh --out $(CHECKS_DIR)/xprop_selftest --model tests/cases/xprop_tag_write_lost.sv,\
+	  XPROP unknown)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+check-slvt:
+	L1D_ODB=$(CHECK_FINAL_ODB) $(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+check-slvt-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	L1D_ODB=$(CHECK_SYNTH_ODB) L1D_CASE_ODB=$(CHECKS_DIR)/cases/slvt_overuse.odb \
+	  $(CHECK_OPENROAD) tests/cases/slvt_overuse.tcl
+	$(call expect_failure,check-slvt-selftest,\
+	  L1D_ODB=$(CHECKS_DIR)/cases/slvt_overuse.odb $(CHECK_OPENROAD) scripts/check_slvt.tcl,\
+	  check_slvt: FAIL)
+
+# ----------------------------------------------------------------------------
+# Texture stages
+# ----------------------------------------------------------------------------
+check-texture:
+	L1D_ODB=$(CHECK_PLACE_ODB) $(CHECK_OPENROAD) scripts/check_texture_stages.tcl
+
+check-texture-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	L1D_ODB=$(CHECK_PLACE_ODB) L1D_CASE_ODB=$(CHECKS_DIR)/cases/texture_stage_bypass.odb \
+	  $(CHECK_OPENROAD) tests/cases/texture_stage_bypass.tcl
+	$(call expect_failure,check-texture-selftest,\
+	  L1D_ODB=$(CHECKS_DIR)/cases/texture_stage_bypass.odb $(CHECK_OPENROAD) scripts/check_texture_stages.tcl,\
+	  not from one register)
+
+# ----------------------------------------------------------------------------
+# Transition record
+# ----------------------------------------------------------------------------
+transition-record:
+	$(CHECK_ENV) L1D_ODB=$(CHECK_FINAL_ODB) L1D_RECORD=$(CHECKS_DIR)/record/transition_record.txt \
+	  $(CHECK_OPENROAD) scripts/transition_record.tcl
+
+transition-record-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(CHECK_ENV) L1D_ODB=$(CHECK_FINAL_ODB) L1D_CASE_ODB=$(CHECKS_DIR)/cases/transition_weak_clock.odb \
+	  $(CHECK_OPENROAD) tests/cases/transition_weak_clock.tcl
+	$(call expect_failure,transition-record-selftest,\
+	  $(CHECK_ENV) L1D_ODB=$(CHECKS_DIR)/cases/transition_weak_clock.odb \
+	  L1D_RECORD=$(CHECKS_DIR)/record_selftest/transition_record.txt \
+	  $(CHECK_OPENROAD) scripts/transition_record.tcl,\
+	  clock transition over 45 ps)
