@@ -15,6 +15,23 @@ export TMPDIR ?= /tmp
 all: place
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes, so a new
+# checkout with fresh file dates reuses stage results kept under build/.
+STAMPS       := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(sort $(2)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Stage fragments
 # ----------------------------------------------------------------------------
 include model/model.mk

@@ -11,8 +11,10 @@ SYNTH_ODB       := $(SYNTH_DIR)/1_synth.odb
 SYNTH_SDC       := $(SYNTH_DIR)/1_synth.sdc
 
 RTL_FILES       := $(shell jq -r '.files[]' design.json 2>/dev/null)
-SYNTH_INPUTS    := design.json $(RTL_FILES) flow/config.mk flow/synth.mk \
+SYNTH_INPUTS    := $(RTL_FILES) flow/config.mk flow/synth.mk scripts/l1d_cell_count.tcl \
                    $(wildcard constraints/*.sdc constraints/*.tcl)
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 
 # The platform overwrites DONT_USE_CELLS, so the list for synthesis is given
 # on make's command line. DFFHQx4 has no scan twin, and SLVT is kept back for
@@ -44,7 +46,7 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(call orfs_synth,$(SYNTH_DIR),$(SYNTH_WORK)/main,$(WCB_ENTRIES))
 
 $(SYNTH_ODB) $(SYNTH_SDC): $(SYNTH_NETLIST)

@@ -115,6 +115,7 @@ module l1d #(
   logic [7:0]       mq_alloc_id;
   logic [5:0][26:0] mq_entry_line;
   logic [5:0]       mq_entry_primary;
+  logic [5:0]       mq_entry_requested;
   logic [5:0]       mq_entry_blocked;
   logic [2:0]       mq_occupancy;
 
@@ -122,13 +123,12 @@ module l1d #(
   logic         fill_go;
   logic         fill_tag_read;
   logic         fill_tag_write;
-  logic         fill_wcb_lookup;
+  logic [2:0]   fill_queue_index;
   logic         fill_wcb_read;
   logic         fill_data_write;
   logic [5:0]   fill_set;
   logic [1:0]   fill_way;
   logic         fill_half;
-  logic [26:0]  fill_line;
   logic [3:0]   fill_wcb_entry;
   logic         fill_wcb_row;
   logic [1:0]   fill_sector_write;
@@ -141,8 +141,12 @@ module l1d #(
   logic [26:0]  wcb_lookup_line;
   logic         wcb_lookup_claim;
   logic         wcb_match;
+  logic         wcb_match_marked;
+  logic         wcb_marked_open;
   logic [3:0]   wcb_match_index;
-  logic [127:0] wcb_match_mask;
+  logic         wcb_fill_match;
+  logic [3:0]   wcb_fill_entry;
+  logic [63:0]  wcb_fill_mask;
   logic         wcb_free_available;
   logic [3:0]   wcb_free_index;
   logic         wcb_alloc;
@@ -199,30 +203,30 @@ module l1d #(
   // ==========================================================================
 
   l1d_lsu_if u_lsu_if (
-    .clk           (clk),
-    .rst_n         (rst_n_sync),
-    .scan_en       (scan_en),
-    .core_ready    (core_ready),
-    .lsu_req_valid (lsu_req_valid),
-    .lsu_req_ready (lsu_req_ready),
-    .lsu_req_op    (lsu_req_op),
-    .lsu_req_addr  (lsu_req_addr),
-    .lsu_req_wdata (lsu_req_wdata),
-    .lsu_req_be    (lsu_req_be),
-    .lsu_req_id    (lsu_req_id),
-    .head_valid    (head_valid),
-    .head_op       (head_op),
-    .head_half_line    (head_half_line),
-    .head_wdata    (head_wdata),
-    .head_be       (head_be),
-    .head_id       (head_id),
-    .head_pop      (head_pop),
-    .field_valid   (field_valid),
-    .field_id      (field_id),
-    .field_data    (field_data),
-    .lsu_rsp_valid (lsu_rsp_valid),
-    .lsu_rsp_id    (lsu_rsp_id),
-    .lsu_rsp_data  (lsu_rsp_data)
+    .clk            (clk),
+    .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
+    .core_ready     (core_ready),
+    .lsu_req_valid  (lsu_req_valid),
+    .lsu_req_ready  (lsu_req_ready),
+    .lsu_req_op     (lsu_req_op),
+    .lsu_req_addr   (lsu_req_addr),
+    .lsu_req_wdata  (lsu_req_wdata),
+    .lsu_req_be     (lsu_req_be),
+    .lsu_req_id     (lsu_req_id),
+    .head_valid     (head_valid),
+    .head_op        (head_op),
+    .head_half_line (head_half_line),
+    .head_wdata     (head_wdata),
+    .head_be        (head_be),
+    .head_id        (head_id),
+    .head_pop       (head_pop),
+    .field_valid    (field_valid),
+    .field_id       (field_id),
+    .field_data     (field_data),
+    .lsu_rsp_valid  (lsu_rsp_valid),
+    .lsu_rsp_id     (lsu_rsp_id),
+    .lsu_rsp_data   (lsu_rsp_data)
   );
 
   // ==========================================================================
@@ -235,7 +239,7 @@ module l1d #(
     .scan_en                 (scan_en),
     .head_valid              (head_valid),
     .head_op                 (head_op),
-    .head_half_line              (head_half_line),
+    .head_half_line          (head_half_line),
     .head_wdata              (head_wdata),
     .head_be                 (head_be),
     .head_id                 (head_id),
@@ -256,7 +260,7 @@ module l1d #(
     .replace_dirty_set       (replace_dirty_set),
     .replace_dirty_clear     (replace_dirty_clear),
     .replace_pending_set     (replace_pending_set),
-    .mq_lookup_half_line         (mq_lookup_half_line),
+    .mq_lookup_half_line     (mq_lookup_half_line),
     .mq_lookup_hit           (mq_lookup_hit),
     .mq_full                 (mq_full),
     .mq_alloc                (mq_alloc),
@@ -267,13 +271,11 @@ module l1d #(
     .fill_go                 (fill_go),
     .fill_tag_read           (fill_tag_read),
     .fill_tag_write          (fill_tag_write),
-    .fill_wcb_lookup         (fill_wcb_lookup),
     .fill_wcb_read           (fill_wcb_read),
     .fill_data_write         (fill_data_write),
     .fill_set                (fill_set),
     .fill_way                (fill_way),
     .fill_half               (fill_half),
-    .fill_line               (fill_line),
     .fill_wcb_entry          (fill_wcb_entry),
     .fill_wcb_row            (fill_wcb_row),
     .fill_sector_write       (fill_sector_write),
@@ -283,6 +285,8 @@ module l1d #(
     .wcb_lookup_line         (wcb_lookup_line),
     .wcb_lookup_claim        (wcb_lookup_claim),
     .wcb_match               (wcb_match),
+    .wcb_match_marked        (wcb_match_marked),
+    .wcb_marked_open         (wcb_marked_open),
     .wcb_match_index         (wcb_match_index),
     .wcb_free_available      (wcb_free_available),
     .wcb_free_index          (wcb_free_index),
@@ -416,7 +420,7 @@ module l1d #(
     .rst_n             (rst_n_sync),
     .scan_en           (scan_en),
     .core_ready        (core_ready),
-    .lookup_half_line      (mq_lookup_half_line),
+    .lookup_half_line  (mq_lookup_half_line),
     .lookup_hit        (mq_lookup_hit),
     .full              (mq_full),
     .alloc             (mq_alloc),
@@ -425,6 +429,7 @@ module l1d #(
     .alloc_id          (mq_alloc_id),
     .entry_line        (mq_entry_line),
     .entry_primary     (mq_entry_primary),
+    .entry_requested   (mq_entry_requested),
     .entry_blocked     (mq_entry_blocked),
     .l2_req_valid      (l2_req_valid),
     .l2_req_ready      (l2_req_ready),
@@ -438,22 +443,21 @@ module l1d #(
     .fill_go           (fill_go),
     .fill_tag_read     (fill_tag_read),
     .fill_tag_write    (fill_tag_write),
-    .fill_wcb_lookup   (fill_wcb_lookup),
+    .fill_queue_index  (fill_queue_index),
     .fill_wcb_read     (fill_wcb_read),
     .fill_data_write   (fill_data_write),
     .fill_set          (fill_set),
     .fill_way          (fill_way),
     .fill_half         (fill_half),
-    .fill_line         (fill_line),
     .fill_wcb_entry    (fill_wcb_entry),
     .fill_wcb_row      (fill_wcb_row),
     .fill_sector_write (fill_sector_write),
     .fill_tag_word     (fill_tag_word),
     .fill_data         (fill_data),
     .tag_word          (tag_word),
-    .wcb_match         (wcb_match),
-    .wcb_index         (wcb_match_index),
-    .wcb_mask          (wcb_match_mask),
+    .wcb_fill_match    (wcb_fill_match),
+    .wcb_fill_entry    (wcb_fill_entry),
+    .wcb_fill_mask     (wcb_fill_mask),
     .wcb_rdata         (wcb_port_rdata),
     .answer_valid      (fill_answer_valid),
     .answer_id         (fill_answer_id),
@@ -471,8 +475,14 @@ module l1d #(
     .lookup_line         (wcb_lookup_line),
     .lookup_claim        (wcb_lookup_claim),
     .lookup_match        (wcb_match),
+    .lookup_marked       (wcb_match_marked),
+    .marked_open         (wcb_marked_open),
     .lookup_index        (wcb_match_index),
-    .lookup_mask         (wcb_match_mask),
+    .fill_queue_index    (fill_queue_index),
+    .fill_half           (fill_half),
+    .fill_match          (wcb_fill_match),
+    .fill_entry          (wcb_fill_entry),
+    .fill_mask           (wcb_fill_mask),
     .free_available      (wcb_free_available),
     .free_index          (wcb_free_index),
     .alloc               (wcb_alloc),
@@ -496,6 +506,7 @@ module l1d #(
     .port_rdata          (wcb_port_rdata),
     .mq_line             (mq_entry_line),
     .mq_primary          (mq_entry_primary),
+    .mq_requested        (mq_entry_requested),
     .mq_blocked          (mq_entry_blocked),
     .l2_wr_valid         (l2_wr_valid),
     .l2_wr_ready         (l2_wr_ready),

@@ -20,6 +20,7 @@ module l1d_miss_queue (
   // Read ordering against the buffer
   output logic [5:0][26:0] entry_line,
   output logic [5:0]       entry_primary,
+  output logic [5:0]       entry_requested,
   input  logic [5:0]       entry_blocked,
 
   // L2 read and fill
@@ -37,22 +38,21 @@ module l1d_miss_queue (
   input  logic             fill_go,
   output logic             fill_tag_read,
   output logic             fill_tag_write,
-  output logic             fill_wcb_lookup,
+  output logic [2:0]       fill_queue_index,
   output logic             fill_wcb_read,
   output logic             fill_data_write,
   output logic [5:0]       fill_set,
   output logic [1:0]       fill_way,
   output logic             fill_half,
-  output logic [26:0]      fill_line,
   output logic [3:0]       fill_wcb_entry,
   output logic             fill_wcb_row,
   output logic [1:0]       fill_sector_write,
   output logic [27:0]      fill_tag_word,
   output logic [511:0]     fill_data,
   input  logic [3:0][27:0] tag_word,
-  input  logic             wcb_match,
-  input  logic [3:0]       wcb_index,
-  input  logic [127:0]     wcb_mask,
+  input  logic             wcb_fill_match,
+  input  logic [3:0]       wcb_fill_entry,
+  input  logic [63:0]      wcb_fill_mask,
   input  logic [255:0]     wcb_rdata,
   output logic             answer_valid,
   output logic [7:0]       answer_id,
@@ -96,10 +96,11 @@ module l1d_miss_queue (
   logic [DEPTH-1:0] free_vector;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_lookup
-    assign lookup_vector[i]  = valid[i] & primary[i] & (half_line[i] == lookup_half_line);
-    assign request_vector[i] = valid[i] & primary[i] & settled[i] & ~requested[i] & ~entry_blocked[i];
-    assign entry_line[i]     = half_line[i][27:1];
-    assign entry_primary[i]  = valid[i] & primary[i];
+    assign lookup_vector[i]   = valid[i] & primary[i] & (half_line[i] == lookup_half_line);
+    assign request_vector[i]  = valid[i] & primary[i] & settled[i] & ~requested[i] & ~entry_blocked[i];
+    assign entry_line[i]      = half_line[i][27:1];
+    assign entry_primary[i]   = valid[i] & primary[i];
+    assign entry_requested[i] = requested[i];
   end
 
   assign lookup_hit = |lookup_vector;
@@ -231,7 +232,6 @@ module l1d_miss_queue (
   logic         fill_entry_hit;
   logic [63:0]  fill_half_mask;
   logic [27:0]  fill_word;
-  logic [20:0]  fill_tag;
   logic         gclk_fill_data;
   logic         gclk_fill_info;
   logic [255:0] merge_old;
@@ -300,9 +300,9 @@ module l1d_miss_queue (
     end
   end
 
-  logic [27:0] fill_entry_half_line;
+  logic [6:0] fill_set_half;
 
-  assign fill_entry_half_line = half_line[fill_index];
+  assign fill_set_half = half_line[fill_index][6:0];
 
   l1d_clock_gate u_cg_fill_info (
     .clk     (clk),
@@ -314,15 +314,14 @@ module l1d_miss_queue (
   always_ff @(posedge gclk_fill_info) begin
     case (fill_state)
       FILL_IDLE: begin
-        fill_tag  <= fill_entry_half_line[27:7];
-        fill_set  <= fill_entry_half_line[6:1];
-        fill_half <= fill_entry_half_line[0];
+        fill_set  <= fill_set_half[6:1];
+        fill_half <= fill_set_half[0];
         fill_way  <= way[fill_index];
       end
       FILL_TAG: begin
-        fill_entry_hit <= wcb_match;
-        fill_entry     <= wcb_index;
-        fill_half_mask <= fill_half ? wcb_mask[127:64] : wcb_mask[63:0];
+        fill_entry_hit <= wcb_fill_match;
+        fill_entry     <= wcb_fill_entry;
+        fill_half_mask <= wcb_fill_mask;
       end
       FILL_ROW0: begin
         fill_word      <= tag_word[fill_way];
@@ -334,13 +333,12 @@ module l1d_miss_queue (
     endcase
   end
 
-  assign fill_line       = {fill_tag, fill_set};
-  assign fill_wcb_entry  = fill_entry;
-  assign fill_tag_read   = (fill_state == FILL_TAG);
-  assign fill_wcb_lookup = (fill_state == FILL_TAG);
-  assign fill_wcb_row    = (fill_state == FILL_ROW1);
-  assign fill_data_write = (fill_state == FILL_WRITE);
-  assign fill_tag_write  = (fill_state == FILL_WRITE);
+  assign fill_wcb_entry   = fill_entry;
+  assign fill_tag_read    = (fill_state == FILL_TAG);
+  assign fill_queue_index = fill_index;
+  assign fill_wcb_row     = (fill_state == FILL_ROW1);
+  assign fill_data_write  = (fill_state == FILL_WRITE);
+  assign fill_tag_write   = (fill_state == FILL_WRITE);
 
   always_comb begin
     fill_wcb_read = 1'b0;

@@ -50,13 +50,11 @@ module l1d_pipe (
   output logic              fill_go,
   input  logic              fill_tag_read,
   input  logic              fill_tag_write,
-  input  logic              fill_wcb_lookup,
   input  logic              fill_wcb_read,
   input  logic              fill_data_write,
   input  logic [5:0]        fill_set,
   input  logic [1:0]        fill_way,
   input  logic              fill_half,
-  input  logic [26:0]       fill_line,
   input  logic [3:0]        fill_wcb_entry,
   input  logic              fill_wcb_row,
   input  logic [1:0]        fill_sector_write,
@@ -68,6 +66,8 @@ module l1d_pipe (
   output logic [26:0]       wcb_lookup_line,
   output logic              wcb_lookup_claim,
   input  logic              wcb_match,
+  input  logic              wcb_match_marked,
+  input  logic              wcb_marked_open,
   input  logic [3:0]        wcb_match_index,
   input  logic              wcb_free_available,
   input  logic [3:0]        wcb_free_index,
@@ -309,6 +309,7 @@ module l1d_pipe (
   logic wait_ways;
   logic wait_fill;
   logic wait_entry;
+  logic wait_marked;
   logic p2_wait;
   logic p2_start_sequence;
   logic p2_done;
@@ -329,12 +330,14 @@ module l1d_pipe (
   assign release_dirty = p2_is_release & present & hit_dirty;
   assign release_clean = p2_is_release & ~release_dirty;
 
-  // The five waits at P2
-  assign wait_queue = load_miss & mq_full;
-  assign wait_ways  = load_alloc & replace_all_pending;
-  assign wait_fill  = store_buffer & mq_lookup_hit;
-  assign wait_entry = store_buffer & ~mq_lookup_hit & ~wcb_match & ~wcb_free_available;
-  assign p2_wait    = wait_queue | wait_ways | wait_fill | wait_entry;
+  // Waits at P2. A store does not merge into an entry marked by a release
+  // until that entry drains, so a stream of stores cannot hold it back.
+  assign wait_queue  = load_miss & mq_full;
+  assign wait_ways   = load_alloc & replace_all_pending;
+  assign wait_fill   = store_buffer & mq_lookup_hit;
+  assign wait_entry  = store_buffer & ~mq_lookup_hit & ~wcb_match & ~wcb_free_available;
+  assign wait_marked = store_buffer & ~mq_lookup_hit & wcb_match_marked;
+  assign p2_wait     = wait_queue | wait_ways | wait_fill | wait_entry | wait_marked;
 
   assign p2_start_sequence = (load_alloc & ~wait_queue & ~wait_ways) | release_dirty;
   assign p2_done           = p2_ready & ~p2_wait & ~p2_start_sequence;
@@ -348,10 +351,10 @@ module l1d_pipe (
   // A partial store writes back at P3, so the next operation may not enter
   // P2 behind it.
   // P1 takes a store that may wait for a buffer entry as a hold, so that the
-  // buffer line match stays off the request-buffer path. The full buffer is
-  // the only case that costs a cycle.
+  // buffer line match stays off the request-buffer path. A full buffer and
+  // an entry marked but not yet draining are the cases that cost a cycle.
   assign p2_leaves  = p2_ready & ~wait_queue & ~wait_ways & ~wait_fill & ~p2_start_sequence
-                    & ~(store_buffer & ~wcb_free_available);
+                    & ~(store_buffer & (~wcb_free_available | wcb_marked_open));
   assign p1_advance = p1_read & (~p2_valid | p2_leaves) & ~p2_partial;
   assign head_pop   = p1_advance;
 
@@ -389,12 +392,14 @@ module l1d_pipe (
   // Eviction and release sequencer
   // ==========================================================================
 
-  logic sequence_cancel;
+  logic sequence_no_entry;
   logic sequence_entry_found;
   logic gclk_sequence;
 
-  assign sequence_entry_found = wcb_match | wcb_free_available;
-  assign sequence_cancel      = sequence_lookup & ~sequence_entry_found;
+  // A migration into an entry marked by a release is cancelled like one
+  // without a free entry, and P2 decides again after the entry drains.
+  assign sequence_entry_found = (wcb_match & ~wcb_match_marked) | (~wcb_match & wcb_free_available);
+  assign sequence_no_entry    = sequence_lookup & ~wcb_match & ~wcb_free_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -564,8 +569,13 @@ module l1d_pipe (
   end
 
   // Only the P2 address comes from the tag compare, and it fans out to every
-  // data and dirty macro, so the other sources are selected ahead of it.
-  assign data_addr = p2_owns_data ? {hit_way, p2_set} : other_addr;
+  // data and dirty macro, so the other sources are selected ahead of it. P2
+  // never uses the macros while another source is active, so the final
+  // select is decoded from flops alone and not from the P2 decision.
+  logic data_other;
+
+  assign data_other = p3_partial | sequence_busy | fill_claim;
+  assign data_addr  = data_other ? other_addr : {hit_way, p2_set};
 
   for (genvar i = 0; i < 16; i++) begin : g_data_control
     localparam int HALF   = i / 8;
@@ -649,17 +659,22 @@ module l1d_pipe (
     end
   end
 
-  // Line match, allocation and locks
-  always_comb begin
-    if (sequence_lookup)
-      wcb_lookup_line = sequence_line;
-    else if (fill_wcb_lookup)
-      wcb_lookup_line = fill_line;
+  // Line match, allocation and locks. The select comes from its own flop,
+  // because the line fans out to every line compare across the die.
+  logic lookup_from_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lookup_from_sequence <= 1'b0;
     else
-      wcb_lookup_line = p2_line;
+      lookup_from_sequence <= p2_ready & p2_start_sequence & (release_dirty | victim_dirty);
   end
 
-  assign wcb_lookup_claim = sequence_lookup | (p2_valid & ~sequence_busy & (p2_is_store | p2_is_release));
+  assign wcb_lookup_line = lookup_from_sequence ? sequence_line : p2_line;
+
+  // P2 can pick an entry only in a cycle with fresh tags, so a store that
+  // waits at P2 leaves every second cycle free for a drain of its line.
+  assign wcb_lookup_claim = sequence_lookup | (p2_valid & p2_fresh & ~sequence_busy & (p2_is_store | p2_is_release));
 
   // Buffer commands leave from registers, so the compare at P2 does not
   // reach across the die into the buffer state in the same cycle.
@@ -698,7 +713,7 @@ module l1d_pipe (
     end else begin
       wcb_alloc      <= alloc_now;
       wcb_mark       <= mark_now;
-      wcb_entry_wait <= (p2_ready & wait_entry) | sequence_cancel;
+      wcb_entry_wait <= (p2_ready & wait_entry) | sequence_no_entry;
       lock_new       <= lock_set;
       if (lock_set)
         wcb_lock_valid <= 1'b1;

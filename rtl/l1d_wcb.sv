@@ -14,8 +14,9 @@ module l1d_wcb #(
   input  logic [26:0]       lookup_line,
   input  logic              lookup_claim,
   output logic              lookup_match,
+  output logic              lookup_marked,
+  output logic              marked_open,
   output logic [3:0]        lookup_index,
-  output logic [127:0]      lookup_mask,
   output logic              free_available,
   output logic [3:0]        free_index,
   input  logic              alloc,
@@ -26,6 +27,13 @@ module l1d_wcb #(
   input  logic              mark,
   input  logic [3:0]        mark_index,
   input  logic              entry_wait,
+
+  // Fill match
+  input  logic [2:0]        fill_queue_index,
+  input  logic              fill_half,
+  output logic              fill_match,
+  output logic [3:0]        fill_entry,
+  output logic [63:0]       fill_mask,
 
   // Buffer macro port
   input  logic              port_priority,
@@ -43,6 +51,7 @@ module l1d_wcb #(
   // Read ordering against the miss queue
   input  logic [5:0][26:0]  mq_line,
   input  logic [5:0]        mq_primary,
+  input  logic [5:0]        mq_requested,
   output logic [5:0]        mq_blocked,
 
   // L2 write
@@ -100,7 +109,6 @@ module l1d_wcb #(
 
   always_comb begin
     lookup_index   = 4'd0;
-    lookup_mask    = '0;
     free_index     = 4'd0;
     oldest_index   = 4'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
@@ -110,15 +118,14 @@ module l1d_wcb #(
         oldest_index = 4'(e);
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (open_match[e]) begin
+      if (open_match[e])
         lookup_index = lookup_index | 4'(e);
-        if (valid[e])
-          lookup_mask = lookup_mask | mask[e];
-      end
     end
   end
 
   assign lookup_match   = |open_match;
+  assign lookup_marked  = |(open_match & marked);
+  assign marked_open    = |(valid & marked & ~draining);
   assign free_available = ~&in_use;
 
   // Per-entry registers
@@ -248,15 +255,40 @@ module l1d_wcb #(
     mq_equal <= mq_equal_now;
   end
 
+  // A read waits while its line has an entry that drains or is marked by a
+  // release, until that entry's last beat is accepted. A read issued before
+  // the mark keeps the marked entry pinned until its fill has merged, but an
+  // entry still waiting to issue does not pin it, or the two would wait for
+  // each other.
   for (genvar i = 0; i < 6; i++) begin : g_mq
-    assign mq_blocked[i] = |(mq_equal[i] & valid & draining);
+    assign mq_blocked[i] = |(mq_equal[i] & valid & (draining | marked));
   end
 
   always_comb begin
     pinned = '0;
     for (int i = 0; i < 6; i++) begin
       if (mq_primary[i])
-        pinned = pinned | mq_equal[i];
+        pinned = pinned | (mq_equal[i] & ~(marked & {ENTRIES{~mq_requested[i]}}));
+    end
+  end
+
+  // The fill takes its match from the registered compare of its miss-queue
+  // entry, so the lookup stays inside the buffer. No entry is allocated in
+  // the two cycles before the fill's TAG step, because P2, P3 and the
+  // sequencer are idle then, so the compare is current.
+  logic [ENTRIES-1:0] fill_vector;
+
+  assign fill_vector = mq_equal[fill_queue_index] & valid & ~draining;
+  assign fill_match  = |fill_vector;
+
+  always_comb begin
+    fill_entry = 4'd0;
+    fill_mask  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (fill_vector[e]) begin
+        fill_entry = fill_entry | 4'(e);
+        fill_mask  = fill_mask | (fill_half ? mask[e][127:64] : mask[e][63:0]);
+      end
     end
   end
 
@@ -264,18 +296,20 @@ module l1d_wcb #(
   // Drain choice
   // ==========================================================================
 
-  logic       drain_wanted;
-  logic       read_active;
-  logic [3:0] read_entry;
-  logic [1:0] read_row;
-  logic       read_fire;
-  logic       read_credit;
-  logic [2:0] wait_count;
-  logic       urgent;
-  logic       land_valid;
-  logic [3:0] land_entry;
-  logic [1:0] land_row;
-  logic [1:0] queue_count;
+  logic        drain_wanted;
+  logic        read_active;
+  logic [3:0]  read_entry;
+  logic [1:0]  read_row;
+  logic        read_fire;
+  logic        read_credit;
+  logic [2:0]  wait_count;
+  logic        urgent;
+  logic        land_valid;
+  logic [3:0]  land_entry;
+  logic [1:0]  land_row;
+  logic [26:0] land_line;
+  logic [31:0] land_mask;
+  logic [1:0]  queue_count;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_eligible
     assign eligible[e] = valid[e] & ~draining[e] & ~pinned[e] & ~(lock_valid & (lock_entry == 4'(e)));
@@ -347,9 +381,18 @@ module l1d_wcb #(
     end
   end
 
+  // The line and sector mask travel with the row read, so the beat queue
+  // never selects among the entries. A draining entry takes no more writes,
+  // so both are the values at the beat.
+  logic [127:0] read_mask;
+
+  assign read_mask = mask[read_entry];
+
   always_ff @(posedge clk) begin
     land_entry <= read_entry;
     land_row   <= read_row;
+    land_line  <= line[read_entry];
+    land_mask  <= read_mask[32 * read_row +: 32];
   end
 
   l1d_sram_64x256 u_wcb_data (
@@ -374,10 +417,12 @@ module l1d_wcb #(
   logic [5:0]   slot2_tag;
   logic [255:0] slot1_data;
   logic [255:0] slot2_data;
+  logic [26:0]  slot1_line;
+  logic [26:0]  slot2_line;
+  logic [31:0]  slot1_mask;
+  logic [31:0]  slot2_mask;
   logic [5:0]   land_tag;
   logic [5:0]   slot0_next_tag;
-  logic [26:0]  slot0_next_line;
-  logic [127:0] slot0_next_mask;
   logic [1:0]   queue_next;
   logic         gclk_slot0;
   logic         gclk_slot1;
@@ -398,9 +443,7 @@ module l1d_wcb #(
   assign load_slot1 = (beat_pop | ~slot_valid[1]) & (slot_valid[2] | land_valid);
   assign load_slot2 = (beat_pop | ~slot_valid[2]) & land_valid;
 
-  assign slot0_next_tag  = slot_valid[1] ? slot1_tag : land_tag;
-  assign slot0_next_line = line[slot0_next_tag[5:2]];
-  assign slot0_next_mask = mask[slot0_next_tag[5:2]];
+  assign slot0_next_tag = slot_valid[1] ? slot1_tag : land_tag;
 
   l1d_clock_gate u_cg_slot0 (
     .clk     (clk),
@@ -426,18 +469,22 @@ module l1d_wcb #(
   always_ff @(posedge gclk_slot0) begin
     slot0_tag  <= slot0_next_tag;
     l2_wr_data <= slot_valid[1] ? slot1_data : port_rdata;
-    l2_wr_addr <= {slot0_next_line, slot0_next_tag[1:0]};
-    l2_wr_mask <= slot0_next_mask[32 * slot0_next_tag[1:0] +: 32];
+    l2_wr_addr <= {slot_valid[1] ? slot1_line : land_line, slot0_next_tag[1:0]};
+    l2_wr_mask <= slot_valid[1] ? slot1_mask : land_mask;
   end
 
   always_ff @(posedge gclk_slot1) begin
     slot1_tag  <= slot_valid[2] ? slot2_tag : land_tag;
     slot1_data <= slot_valid[2] ? slot2_data : port_rdata;
+    slot1_line <= slot_valid[2] ? slot2_line : land_line;
+    slot1_mask <= slot_valid[2] ? slot2_mask : land_mask;
   end
 
   always_ff @(posedge gclk_slot2) begin
     slot2_tag  <= land_tag;
     slot2_data <= port_rdata;
+    slot2_line <= land_line;
+    slot2_mask <= land_mask;
   end
 
   always_ff @(posedge clk) begin

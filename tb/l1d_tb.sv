@@ -290,6 +290,16 @@ module l1d_tb;
     end
   end
 
+  // Sets in which a load could have allocated since the last core reset
+  logic [63:0] sets_loaded = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sets_loaded <= '0;
+    else if (lsu_req_valid && lsu_req_ready && lsu_req_op == OP_LOAD && lsu_req_be != 0)
+      sets_loaded[lsu_req_addr[12:7]] <= 1'b1;
+  end
+
   // Texture bus: two stages, no reset
   logic [543:0] tex_previous     = '0;
   logic [543:0] tex_previous_two = '0;
@@ -893,13 +903,25 @@ module l1d_tb;
   // --------------------------------------------------------------------------
   logic [20:0] sweep_tags [64][4];
 
-  // Four lines in each set, read twice: the second pass must hit throughout
+  // Four lines in each set, read twice: the second pass must hit throughout.
+  // A set that a load has used since the reset may hold one to three lines,
+  // and the tree pseudo-LRU then can evict a sweep line in favour of an older
+  // one. Such a set is filled with four fresh lines first. Four misses in a
+  // full set with no hit between them take all four ways, whatever the tree.
   task automatic sweep_sets(string label);
     int unsigned hits_before;
     int unsigned misses_before;
     int unsigned hits_after;
     int unsigned misses_after;
     int unsigned unused;
+    logic [63:0] used;
+    used = sets_loaded;
+    for (int set = 0; set < 64; set++)
+      if (used[set])
+        for (int way = 0; way < 4; way++)
+          load(address_of(fresh_tag(), 6'(set), 1'(way)));
+    wait_idle();
+    note($sformatf("%s: %0d sets used since the reset filled before the sweep", label, $countones(used)));
     for (int set = 0; set < 64; set++)
       for (int way = 0; way < 4; way++) begin
         sweep_tags[set][way] = fresh_tag();
@@ -1078,7 +1100,7 @@ module l1d_tb;
     for (int i = 0; i < 4; i++)
       check_line_in_l2({new_tags[i], set_reused}, "L2: release of a reallocated way after a core reset");
 
-    // No set keeps pending, dirty or valid state across the reset
+    // Sets that no load used since the reset are empty
     sweep_sets("after the core reset");
     beats = beats_accepted;
     for (int set = 0; set < 64; set++)
@@ -1218,6 +1240,14 @@ module l1d_tb;
     join
     wait_queue();
     l2_fast();
+    wait_idle();
+    buffered_entries(buffered);
+    if (buffered > 2)
+      fail($sformatf("buffer holds %0d entries, DRAIN_LEVEL written to 2", buffered));
+
+    // Releases at the end of the traffic may have drained it below the level
+    for (int i = 0; i < 4; i++)
+      store(address_of(fresh_tag(), 6'(24 + i), 1'(i)), partial_enables());
     wait_idle();
     buffered_entries(buffered);
     if (buffered != 2)
@@ -1736,6 +1766,49 @@ module l1d_tb;
       fail($sformatf("released entry of line %h never drained", line));
   endtask
 
+  // From the release of a line to the last beat of its entry, no read of the
+  // line may be offered, and the cycles with l2_wr_ready high are counted
+  // against a bound. The count starts once the release has passed P1 and P2,
+  // the mark has reached the buffer, the entry has started and its first row
+  // is queued.
+  localparam int DRAIN_STARTUP = 8;
+  localparam int HOLD_MINIMUM  = 40;
+
+  bit released_drained = 0;
+
+  task automatic watch_released_drain(logic [26:0] line, int unsigned bound);
+    int unsigned elapsed      = 0;
+    int unsigned ready_cycles = 0;
+    int unsigned beats        = 0;
+    bit          read_seen    = 0;
+    released_drained = 0;
+    do
+      @(posedge clk);
+    while (!(lsu_req_valid && lsu_req_ready && lsu_req_op == OP_RELEASE && lsu_req_addr[33:7] == line));
+    while (!released_drained) begin
+      @(posedge clk);
+      elapsed++;
+      if (l2_req_valid && l2_req_addr[27:1] == line && !read_seen) begin
+        read_seen = 1;
+        fail($sformatf("read of half %h offered %0d cycles after the release of its line, before its entry drained",
+                       l2_req_addr, elapsed));
+      end
+      if (elapsed > DRAIN_STARTUP && l2_wr_ready)
+        ready_cycles++;
+      if (l2_wr_valid && l2_wr_ready) begin
+        beats++;
+        released_drained = l2_wr_addr[28:2] == line && l2_wr_addr[1:0] == 2'd3;
+      end
+      if (!released_drained && ready_cycles > bound) begin
+        fail($sformatf("released line %h not in the L2 after %0d cycles with l2_wr_ready high, bound %0d",
+                       line, ready_cycles, bound));
+        released_drained = 1;
+      end
+    end
+    note($sformatf("released line %h drained %0d cycles after its release, %0d ready cycles and %0d beats, bound %0d",
+                   line, elapsed, ready_cycles, beats, bound));
+  endtask
+
   task automatic test_model_cases();
     logic [20:0] tag;
     logic [20:0] other;
@@ -1802,7 +1875,86 @@ module l1d_tb;
       wait_idle(20);
       check_line_in_l2({tag, 6'd8}, "released line with its fill merged");
     end
+
+    // Release mark liveness: the line is clean and present when it is
+    // released, behind older entries that the drain level holds. The LSU
+    // then keeps evicting and reloading both halves, with a store miss in
+    // every round, while l2_wr_ready stays low for long stretches. The slow
+    // fills keep a read of the line outstanding most of the time, which
+    // starves the entry if such reads pin it.
+    //
+    // Bound in ready cycles: 4 * (WCB_ENTRIES + 1). The mark keeps the buffer
+    // draining until the entry has drained. No read of the line issues after
+    // the mark and pins come only from reads, and nothing stores to the line
+    // or migrates into it, so nothing pins or locks the entry. Drains go
+    // oldest first, so at most WCB_ENTRIES - 1 older entries, and one younger
+    // entry that passes it over once, drain ahead of it. Each beat takes one
+    // ready cycle, because the stretches with ready low refill the three-slot
+    // beat queue.
     l2_fast();
+    fill_delay_min = 150;
+    fill_delay_max = 150;
+    set_drain_level(wcb_entries - 1);
+    for (int i = 0; i < wcb_entries - 2; i++)
+      store(address_of(fresh_tag(), 6'(40 + i % 8), 1'(i)), partial_enables());
+    tag = fresh_tag();
+    store(address_of(tag, 6'd10, 0), partial_enables());
+    load(address_of(tag, 6'd10, 1));
+    wait_idle();
+    expect_status(wcb_entries - 1, 0, "entries held at DRAIN_LEVEL before the release");
+    fork
+      watch_released_drain({tag, 6'd10}, 4 * (wcb_entries + 1));
+      begin
+        while (!released_drained) begin
+          wr_hold = 1;
+          cycles(random_range(HOLD_MINIMUM, 3 * HOLD_MINIMUM));
+          wr_hold = 0;
+          cycles(random_range(1, 3));
+        end
+      end
+      begin
+        int unsigned round = 0;
+        release_line(address_of(tag, 6'd10, 0));
+        while (!released_drained && round < 60) begin
+          while (l1d_requests::queue.size() >= 4)
+            @(posedge clk);
+          for (int i = 0; i < 4; i++)
+            load(address_of(fresh_tag(), 6'd10, 1'(i)));
+          store(address_of(fresh_tag(), 6'(48 + round % 8), 1'(round)), partial_enables());
+          load(address_of(tag, 6'd10, 1'(round)));
+          load(address_of(tag, 6'd10, 1'(round + 1)));
+          round++;
+        end
+      end
+    join
+    wr_hold = 0;
+    wait_idle();
+    check_line_in_l2({tag, 6'd10}, "released line after evictions and reloads with the write channel held");
+    set_drain_level(4);
+    l2_fast();
+
+    // A released entry that is the only one in the buffer, while the LSU
+    // stores to its line back to back. The stores wait at P2 until the entry
+    // starts draining and then take a new entry, since merges into it would
+    // lock it. Bound in ready cycles: the start waits two cycles at most for
+    // the P2 claim and one for the candidate register, each of the four row
+    // reads waits four cycles for P3 and one for a merging write, and the last
+    // beat leaves the queue one cycle after its read.
+    set_drain_level(0);
+    wait_idle();
+    set_drain_level(4);
+    tag = fresh_tag();
+    store(address_of(tag, 6'd11, 0), partial_enables());
+    wait_idle();
+    fork
+      watch_released_drain({tag, 6'd11}, 3 + 4 * 6 + 1);
+      begin
+        release_line(address_of(tag, 6'd11, 1));
+        for (int i = 0; i < 120; i++)
+          store(address_of(tag, 6'd11, 1'(i / 4)), chance(25) ? FULL : partial_enables());
+      end
+    join
+    wait_idle();
   endtask
 
   // --------------------------------------------------------------------------
