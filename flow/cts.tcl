@@ -1,0 +1,191 @@
+# ============================================================================
+# cts.tcl  Clock trees for clk and pclk, repair after the tree
+# ============================================================================
+
+source flow/common.tcl
+load_stage scan
+
+set block      [ord::get_db_block]
+set db         [ord::get_db]
+set dbu        [$block getDbUnitsPerMicron]
+set stage_dir  $build_dir/cts
+file mkdir $stage_dir
+
+# Clock cells in the flops' own Vt
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set vt [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock wires and layers
+# ----------------------------------------------------------------------------
+# The platform's clock estimate (51 ohm/um) is far above the M5 to M7 wires
+# that the tree is routed on, and it inflates every buffer level.
+set_wire_rc -clock -layer M5
+
+# Non-leaf clock nets are held to M6 and M7, leaf nets route as signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder gives the macros a tree of their own, clocked well ahead
+# of the flops. Each macro is taken off its net now and hung on the register
+# tree of the same net afterwards, beside its nearest register.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 20 "[$inst getName] shares its clock net [$net getName] with no register"
+  }
+  lappend macro_clocks [list $pin $registers]
+  $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set tree_buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt]
+
+# Clock port buffers
+# The SDC drives every input, clocks too, from a BUFx4, which cannot carry
+# the trunk from the east edge to the middle of the core within the clock
+# slew limit. A strong buffer at each clock port takes that wire.
+foreach clock {clk pclk} {
+  set port_pin [[$block findBTerm $clock] getBBox]
+  insert_buffer \
+    -net          $clock \
+    -buffer_cell  BUFx16f_ASAP7_75t_$vt \
+    -location     [list [expr {[$port_pin xMin] / double($dbu) - 3}] [expr {[$port_pin yMin] / double($dbu)}]] \
+    -buffer_name  clkbuf_port_$clock \
+    -net_name     ${clock}_port
+}
+detailed_placement
+
+# Clock gates
+# The builder puts a gated branch's root buffer among the gate's flops, and
+# the wrapper's ICGx2 cannot drive a long wire to it within the clock slew
+# limit. Each gate is moved to the middle of its flops first.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set x     0
+  set y     0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  }
+}
+detailed_placement
+
+# The builder sizes its levels for the library's slew limit unless told
+# otherwise. The kit rule is 45 ps on clock nets, with 5 ps kept for routing.
+configure_cts_characterization -max_slew 40
+
+clock_tree_synthesis \
+  -buf_list                     $tree_buffers \
+  -root_buf                     BUFx12f_ASAP7_75t_$vt \
+  -sink_clustering_enable \
+  -distance_between_buffers     30 \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+# A macro clock pin loads 25 fF, which would break the 45 ps clock slew on a
+# shared leaf. Each macro gets a strong leaf buffer of its own instead,
+# driven from the net that feeds its nearest register's leaf buffer.
+foreach entry $macro_clocks {
+  lassign $entry pin registers
+  set macro [[$pin getInst] getBBox]
+  set best  {}
+  set reach {}
+  foreach register $registers {
+    set box      [$register getBBox]
+    set distance [expr {abs([$box xMin] - [$macro xMin]) + abs([$box yMin] - [$macro yMax])}]
+    if {$reach eq "" || $distance < $reach} {
+      set reach $distance
+      set best  $register
+    }
+  }
+
+  set leaf_net [[$best findITerm CLK] getNet]
+  set leaf     {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set leaf_input [$leaf findITerm A]
+  if {$leaf_input eq "NULL"} {
+    utl::error FLW 21 "[[$best findITerm CLK] getName] is not clocked by a tree buffer"
+  }
+
+  set name   [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$vt] clkbuf_macro_$name]
+  set net    [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$leaf_input getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set clock_pin [$pin getBBox]
+  $buffer setLocation [expr {[$clock_pin xMin] - [[$buffer getMaster] getWidth]}] [$clock_pin yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# The builder leaves some long branch nets whose far buffers see twice the
+# clock slew limit, and the macro buffers lengthen them. Such wires are cut
+# at 50 um, which costs some skew.
+repair_clock_nets -max_wire_length 50
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold  -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+save_stage cts
+
+set summary [open $stage_dir/summary.txt w]
+puts $summary [format "%-24s %s"   "clock buffers"      [llength [get_cells -quiet clkbuf*]]]
+puts $summary [format "%-24s %d"   "slew violations"    [sta::max_slew_violation_count]]
+puts $summary [format "%-24s %d"   "load violations"    [sta::max_capacitance_violation_count]]
+puts $summary [format "%-24s %.0f" "cell area (um2)"    [expr {[rsz::design_area] * 1e12}]]
+puts $summary [format "%-24s %.1f" "utilization (%)"    [expr {[rsz::utilization] * 100}]]
+close $summary
+report_worst_slack -max -digits 1 >> $stage_dir/summary.txt
+report_tns                -digits 1 >> $stage_dir/summary.txt
+report_worst_slack -min -digits 1 >> $stage_dir/summary.txt
+report_clock_skew         -digits 1 >> $stage_dir/summary.txt

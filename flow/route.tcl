@@ -1,0 +1,124 @@
+# ============================================================================
+# route.tcl  Global route, antenna repair and detailed route
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common.tcl
+load_stage cts
+
+set stage_dir  $build_dir/route
+file mkdir $stage_dir
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# M8 and M9 carry the grid only. Non-leaf clock nets stay on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# An overflow stops the stage here, with the database and the congestion map
+# kept for the viewer.
+set congestion $stage_dir/congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]} {
+  write_db $stage_dir/${design}_overflow.odb
+  utl::error FLW 30 "global route overflows, see $congestion: $message"
+}
+
+estimate_parasitics -global_routing
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold  -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+# Congestion map
+set overflow 0
+if {[file exists $congestion]} {
+  set map [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $map]]
+  close $map
+}
+if {$overflow > 0} {
+  write_db $stage_dir/${design}_overflow.odb
+  utl::error FLW 31 "$overflow congested edges after repair, see $congestion"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# ASAP7's technology LEF states no antenna rules, so both checks are expected
+# to find nothing. A finding is repaired, and after detailed routing also
+# routed again.
+set antenna_global [check_antennas -report_file $stage_dir/antenna_global.rpt]
+if {$antenna_global > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_thread_count 8
+set drc_report $stage_dir/drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  write_db $stage_dir/${design}_failed.odb
+  utl::error FLW 34 "detailed route stopped: $message"
+}
+
+set antenna_detailed [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antenna_detailed > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $drc_report -verbose 1
+  set antenna_detailed [check_antennas -report_file $stage_dir/antenna.rpt]
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+save_stage route
+
+set drc_count 0
+if {[file exists $drc_report]} {
+  set markers [open $drc_report]
+  set drc_count [regexp -all -line {^\s*violation type} [read $markers]]
+  close $markers
+}
+
+# The router's patches go with extraction, so the database is written first.
+# Extraction reaches the timer only through a SPEF, read for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$design.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/$design.spef
+}
+
+set summary [open $stage_dir/summary.txt w]
+puts $summary [format "%-24s %d"   "overflow (edges)"    $overflow]
+puts $summary [format "%-24s %d"   "router DRC markers"  $drc_count]
+puts $summary [format "%-24s %d"   "antenna violations"  $antenna_detailed]
+puts $summary [format "%-24s %d"   "slew violations"     [sta::max_slew_violation_count]]
+puts $summary [format "%-24s %.0f" "cell area (um2)"     [expr {[rsz::design_area] * 1e12}]]
+puts $summary [format "%-24s %.1f" "utilization (%)"     [expr {[rsz::utilization] * 100}]]
+close $summary
+report_worst_slack -max -digits 1 >> $stage_dir/summary.txt
+report_tns                -digits 1 >> $stage_dir/summary.txt
+report_worst_slack -min -digits 1 >> $stage_dir/summary.txt
+
+if {$drc_count > 0} {
+  utl::error FLW 32 "$drc_count DRC markers after detailed route, see $drc_report"
+}
+if {![design_is_routed]} {
+  utl::error FLW 33 "design has unrouted nets"
+}
