@@ -10,7 +10,7 @@ THREADS      ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench mutants coverage early check-floorplan signoff picture clean
+.PHONY: all ci bench mutants coverage early check-floorplan check-floorplan-selftest signoff picture clean tools
 
 all: place
 
@@ -61,22 +61,40 @@ early: place
 check-floorplan: place
 	$(CHECK_FLOORPLAN)
 
+# The floorplan check must reject a floorplan with known faults
+check-floorplan-selftest:
+	@if $(PYTHON_EXE) scripts/check_floorplan.py --floorplan tests/cases/floorplan_faults.def \
+	    --placed tests/cases/floorplan_faults.def > $(BUILD)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed its bad input"; exit 1; fi
+	@echo "check-floorplan-selftest: PASS, the check fails on its bad input"
+
 picture: place
 	$(LAYOUT_PNG)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The flow runs through global placement, whose stage stops on unconstrained
+# endpoints, SDC names that match nothing and supply pins off the grid; the
+# floorplan check then judges macro legality, outline, pins and layers.
 ci:
+	mkdir -p $(BUILD)
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place
-	$(MAKE) early check-floorplan
+	$(MAKE) global
+	signoff run $(CONFIG) -j $(THREADS) --early $(GLOBAL_ODB) --out $(BUILD)/signoff/early_global
+	$(CHECK_GLOBAL)
+	$(MAKE) check-floorplan-selftest xprop xprop-selftest
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 signoff: place
 	signoff run $(CONFIG) -j $(THREADS)
+
+# Debian packages that the checks and models use
+tools:
+	apt-get update -qq
+	apt-get install -y -qq jq tcllib rumur
 
 clean:
 	rm -rf $(BUILD)/l1d $(BUILD)/signoff

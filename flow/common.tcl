@@ -1,0 +1,148 @@
+# ============================================================================
+# common.tcl  Libraries, corners, parasitics and constraints
+# ============================================================================
+
+set_thread_count 8
+suppress_message STA 1212
+suppress_message STA 1140
+suppress_message STA 1111
+
+set design          l1d
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set build_dir       [expr {[info exists ::env(L1D_BUILD)] ? $::env(L1D_BUILD) : "build/l1d"}]
+set macro_masters   {fakeram_256x64 fakeram7_64x28 fakeram7_64x256}
+set vt_flavours     {R L SL}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The fakeram views are typical only, so the same file serves both corners and
+# the SDC carries their extra derate. A session that writes timing views loads
+# one corner alone through L1D_CORNERS.
+set corners [expr {[info exists ::env(L1D_CORNERS)] ? $::env(L1D_CORNERS) : "slow fast"}]
+set corner_tags {slow SS fast FF}
+
+set cell_libraries {
+  AO      211120.lib.gz
+  OA      211120.lib.gz
+  SIMPLE  211120.lib.gz
+  INVBUF  220122.lib.gz
+  SEQ     220123.lib
+}
+
+define_corners {*}$corners
+
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt $vt_flavours {
+    foreach {group release} $cell_libraries {
+      read_liberty -corner $corner \
+        $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Physical libraries
+# ----------------------------------------------------------------------------
+# Only the floorplan reads LEF. Later stages take the libraries from the
+# database.
+proc read_physical {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $::vt_flavours {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $::macro_masters {
+    read_lef $::platform_dir/lef/$master.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+proc stage_db {stage} {
+  return $::build_dir/$stage/$::design.odb
+}
+
+proc load_stage {stage} {
+  read_db [stage_db $stage]
+  setup_design
+}
+
+# Platform list of unused cells, with the SDFH scan flops freed for resizing
+proc setup_design {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*}
+  set_parasitics
+  read_constraints
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db [stage_db $stage]
+  write_def $::build_dir/$stage/$::design.def
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and routing layers
+# ----------------------------------------------------------------------------
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis. The values are the extraction rules' own. Signals stay on M2 to
+# M7, and the clock tree stage narrows the clock layers itself.
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A name in the SDC that matches nothing is only a warning to the reader, so
+# the log of the read is searched for it and the stage stops.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(L1D_SDC)
+  set log [utl::teeStringEnd]
+  set misses [regexp -all -line -inline {^.*(not found|matched no|no matches).*$} $log]
+  if {[llength $misses] > 0} {
+    utl::error FLW 1 "SDC names [llength $misses] object(s) that match nothing"
+  }
+}
+
+# Unconstrained endpoints, unclocked registers and loops all stop the stage.
+# The reset ports carry a set_max_delay rather than an input delay, so the
+# check for missing port delays is left out.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock \
+    -generated_clocks
+  set log [utl::teeStringEnd]
+  set findings [regexp -all -line -inline {^Warning.*$} $log]
+  if {[llength $findings] > 0} {
+    utl::error FLW 2 "check_setup reports [llength $findings] finding(s)"
+  }
+}
+
+# Every supply pin on its net and every net one connected grid
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    utl::error FLW 3 "$unconnected supply pins are on no net"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::build_dir/grid_$net.rpt
+  }
+}

@@ -1,0 +1,148 @@
+# ============================================================================
+# global_place.tcl  Scan swap, scan enable tree, global placement
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage pdn
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set report_dir $build_dir/global
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+# Every DFFHQN is replaced by the SDFH of the same drive and threshold voltage
+# under the same name. The reset synchronizers keep their flops, because no
+# scan flop has an asynchronous clear. SE joins scan_en, and SI loops back to
+# the flop's own QN until the chains are stitched by location, which loads
+# each output as a chain will.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 20 "No scan_en net to join the scan enables to"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {reset_sync} $name]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 21 "No scan twin for $master"
+  }
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SE] connect $scan_enable
+  [$scan findITerm SI] connect [dict get $nets QN]
+  incr swapped
+}
+utl::report "Swapped $swapped flops to scan flops"
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The scan enable now reaches every scan flop. Each resize of a flop makes
+# the timer estimate that net again, so repair would crawl on it. A first
+# placement without spreading gives the flops rough places, and the net is
+# split there by location before any repair sees it: its loads are halved
+# across their longer extent until each group has few enough, and each group
+# gets a buffer at its centre.
+proc location_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [location_groups [lrange $sorted $half end] $limit]]
+}
+
+proc split_by_location {net limit master prefix} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend items [list $x $y $iterm]
+    }
+  }
+  set buffers {}
+  foreach group [location_groups $items $limit] {
+    set index  [llength $buffers]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set branch [odb::dbNet_create $block ${prefix}_net_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+set leaf_loads  32
+set trunk_loads 16
+
+global_placement -skip_nesterov_place
+
+set scan_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set leaves [split_by_location $scan_enable $leaf_loads  $scan_buffer scan_en_leaf]
+set trunks [split_by_location $scan_enable $trunk_loads $scan_buffer scan_en_trunk]
+utl::report "Scan enable split over [llength $leaves] leaf and [llength $trunks] trunk buffers"
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# The functional SDC holds scan_en at 0, and repair leaves a constant net
+# alone, so the scan enable tree would keep the slew of an unbuffered port.
+# The case is lifted for placement and repair, and the SDC is read again for
+# the closing checks.
+unset_case_analysis [get_ports scan_en]
+
+buffer_ports
+
+global_placement \
+  -timing_driven \
+  -routability_driven \
+  -density 0.60 \
+  -pad_left 1 \
+  -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Closing checks
+# ----------------------------------------------------------------------------
+global_connect
+check_supplies
+read_constraints
+check_constraints
+save_stage global
