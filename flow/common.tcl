@@ -128,8 +128,10 @@ proc check_constraints {} {
   }
 }
 
-# Every supply pin on its net and every net one connected grid
-proc check_supplies {} {
+# Every supply pin on its net and, once cells are legal, every net one
+# connected grid. Before legalization cell rails lie off the row rails, so
+# global placement checks the pins alone.
+proc check_supplies {{grid 1}} {
   set unconnected 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -141,6 +143,9 @@ proc check_supplies {} {
   }
   if {$unconnected > 0} {
     utl::error FLW 3 "$unconnected supply pins are on no net"
+  }
+  if {!$grid} {
+    return
   }
   foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::build_dir/grid_$net.rpt

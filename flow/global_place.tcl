@@ -142,7 +142,7 @@ global_placement \
 # Closing checks
 # ----------------------------------------------------------------------------
 global_connect
-check_supplies
+check_supplies 0
 read_constraints
 check_constraints
 save_stage global

@@ -1,0 +1,65 @@
+=================================
+Run 02: placement at 850 MHz
+=================================
+
+1 Runs
+======
+
+The netlist of the RTL at commit 34038fc (43,862 logic cells) was taken
+through the floorplan, power grid and placement stages (``make place``) and
+timed at SS with OCV, the aging derate, 35 ps of uncertainty, scan flops,
+clock gates, placement parasitics and ideal clocks.
+
+2 First placement
+=================
+
+The first placement was not timing driven and had no blockages. Repair of the
+70 ps transition limit inserted 27,683 buffers on 9,836 nets (13.4% of the
+area), mostly strings of small buffers along the nets that cross the macro
+field, and the layout picture showed the lane channels and the 6 um row gaps
+packed solid with logic that only crosses the field. One setup repair pass
+left these paths::
+
+    u_pipe.sequence_state[0] -> u_miss_queue.fill_half_mask[*]   -325 ps
+    u_wcb.slot_valid[1]      -> u_wcb.l2_wr_addr[*]               -321 ps
+
+The first crosses the 140 um field three times, because the buffer lookup
+line was selected in the pipe (west), compared against the 12 entries (east)
+and returned to the pipe. The second selects among the 12 entry line
+registers, which the placer pulls west toward the P2 compare. Both were
+changed in the RTL (registered lookup selects, a beat queue that carries line
+and mask from the row read), and the row gaps got soft blockages.
+
+3 Timing-driven placement
+=========================
+
+Timing-driven global placement closes the same cones on the same netlist. The
+table compares the runs.
+
+=====================================  ==========  ===========  =========
+Placement                              WNS (ps)    TNS (ns)     Util.
+=====================================  ==========  ===========  =========
+Not timing driven, no blockages        -831        -1,242       n/a
+Same, after one setup repair pass      -324        -378         n/a
+Row-gap blockages, not timing driven   -315        -311         n/a
+Row-gap blockages, timing driven       -0.4        -0.0004      62%
+=====================================  ==========  ===========  =========
+
+The worst endpoint of the last run is ``u_pipe.wcb_alloc`` to
+``u_pipe.event_store`` and the next has +25.8 ps. Its run times were 0:42 for
+the floorplan, 1:49 for the grid and 25:39 for placement on 8 threads. SLVT
+cells are 2.5% of the instances.
+
+4 Open after this run
+=====================
+
+A global route of the placed database (two rip-up rounds) gives an overflow
+of 5,698, of which 5,000 is on M6 over the macro field, where M6 is the only
+horizontal signal layer above the macros' M1 to M4 obstruction. Routing
+cannot start before this is cured. 267 transition violations remain after
+placement, the worst on the 16 ``scan_out`` ports, which the RTL ties low
+until the chains are stitched (-205 ps), and on the ``l2_wr_mask`` port
+buffers (about -130 ps).
+
+All figures rest on placement parasitics, ideal clocks and the typical-only
+fakeram views, so they are estimates.

@@ -1,0 +1,60 @@
+===========
+Run table
+===========
+
+Every run of the flow that decided something is listed below, failed ones
+too. Timing is at SS with OCV, the aging derate and 35 ps of uncertainty.
+Before the clock tree, clocks are ideal and parasitics are estimated from
+placement, so those figures are estimates. Area is the standard-cell area
+(macros add 14,547.5 um2). The RTL column names the commit whose RTL the
+netlist was synthesized from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 9 9 9 10 8 12
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01a
+     - 34038fc
+     - synthesis, hierarchical
+     - -175
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,692
+   * - 01b
+     - 34038fc
+     - synthesis, flat
+     - -98.6
+     - -12.7
+     - -14.5
+     - n/a
+     - n/a
+     - 6,542
+   * - 02a
+     - 34038fc
+     - detailed placement, not timing driven
+     - -324
+     - -378
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 02b
+     - 34038fc
+     - detailed placement, timing driven
+     - -0.4
+     - -0.0004
+     - n/a
+     - 5,698 (estimate)
+     - n/a
+     - 10,394
