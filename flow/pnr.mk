@@ -24,7 +24,8 @@ PNR_RUN = L1D_BUILD=$(L1D_BUILD) L1D_NETLIST=$(L1D_NETLIST) L1D_SDC=$(L1D_SDC) \
 CHECK_FLOORPLAN = $(PYTHON_EXE) scripts/check_floorplan.py \
                   --floorplan $(L1D_BUILD)/floorplan/l1d.def --placed $(L1D_BUILD)/place/l1d.def
 CHECK_GLOBAL    = $(PYTHON_EXE) scripts/check_floorplan.py \
-                  --floorplan $(L1D_BUILD)/floorplan/l1d.def --placed $(L1D_BUILD)/global/l1d.def
+                  --floorplan $(L1D_BUILD)/floorplan/l1d.def --placed $(L1D_BUILD)/global/l1d.def \
+                  --global-placement
 LAYOUT_PNG      = $(PYTHON_EXE) scripts/layout_png.py $(L1D_BUILD)/place/l1d.def $(PLACE_PNG)
 
 # A stage removes its database first, so a failed run never leaves an old one

@@ -222,9 +222,11 @@ def check_macros(checker, design, sizes):
     return boxes
 
 
-def check_keepouts(checker, design, sizes, boxes):
+def check_keepouts(checker, design, sizes, boxes, legal):
     intrusions = []
     for name, (master, location) in design["components"].items():
+        if not legal:
+            break
         if master.startswith("fakeram") or not location or master not in sizes:
             continue
         width, height = sizes[master]
@@ -243,8 +245,9 @@ def check_keepouts(checker, design, sizes, boxes):
                 rows += 1
                 break
     soft = design["blockages"].count("soft")
+    cells = f"{len(intrusions)} cells" if legal else "cells not judged before legalization"
     checker.result("keep-outs", not intrusions and rows == 0 and boxes and soft >= 2,
-                   f"{len(intrusions)} cells and {rows} rows within {HALO_UM} um of a macro, "
+                   f"{cells} and {rows} rows within {HALO_UM} um of a macro, "
                    f"{soft} soft row-gap blockages"
                    + (f" ({intrusions[0]})" if intrusions else ""))
 
@@ -392,6 +395,9 @@ def main():
     parser.add_argument("--floorplan", default="build/l1d/floorplan/l1d.def")
     parser.add_argument("--placed", default="build/l1d/place/l1d.def")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
+    # After global placement cells still overlap macro halos, so only the rows
+    # and blockages show the keep-outs
+    parser.add_argument("--global-placement", action="store_true")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -407,7 +413,7 @@ def main():
     placed = read_def(args.placed)
     check_outline(checker, placed, sizes, floorplan)
     boxes = check_macros(checker, placed, sizes)
-    check_keepouts(checker, placed, sizes, boxes)
+    check_keepouts(checker, placed, sizes, boxes, not args.global_placement)
     check_pins(checker, placed)
     check_layers(checker, placed, args.flow)
     check_chains(checker, placed)
