@@ -95,6 +95,9 @@ proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M2-M7
   set_global_routing_layer_adjustment M2-M7 0.25
+  # M6 is the only horizontal signal layer over the macro field, and its wide
+  # pitch leaves the detailed router room, so it keeps 95% of its tracks.
+  set_global_routing_layer_adjustment M6 0.05
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }

@@ -131,6 +131,46 @@ unset_case_analysis [get_ports scan_en]
 
 buffer_ports
 
+# ----------------------------------------------------------------------------
+# Texture stages
+# ----------------------------------------------------------------------------
+# Stage 1 must sit at the north pins and stage 2 at the south pins, with a
+# whole cycle between them. Timing alone lets the placer pull both stages
+# together, so each register is put under its own pin before global placement
+# and held there. Four bits share the width of four pin pitches, one row each,
+# in the four rows along the edge. Detailed placement legalizes them later.
+set core       [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+foreach {stage port} {north tex_in south tex_out} {
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![regexp [format {^u_tex_stage_%s\.q\\?\[(\d+)\\?\]} $stage] [$inst getName] -> bit]} {
+      continue
+    }
+    set pin [$block findBTerm [format {%s[%d]} $port [expr {$bit - $bit % 4}]]]
+    set pin_x [[$pin getBBox] xMin]
+    set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site_width) * $site_width}]
+    if {$stage eq "north"} {
+      set y [expr {[$core yMax] - ($bit % 4 + 1) * $row_height}]
+    } else {
+      set y [expr {[$core yMin] + ($bit % 4) * $row_height}]
+    }
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr members
+  }
+  if {$members != 544} {
+    utl::error FLW 22 "Texture stage $stage has $members registers, expected 544"
+  }
+}
+
 global_placement \
   -timing_driven \
   -routability_driven \

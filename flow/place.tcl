@@ -14,6 +14,13 @@ file mkdir $report_dir
 # placement.
 unset_case_analysis [get_ports scan_en]
 
+# Texture stage registers were held at their pins through global placement
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tex_stage_(north|south)\.q} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------

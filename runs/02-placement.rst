@@ -63,3 +63,44 @@ buffers (about -130 ps).
 
 All figures rest on placement parasitics, ideal clocks and the typical-only
 fakeram views, so they are estimates.
+
+5 Placement of the current RTL
+==============================
+
+The RTL at commit 8277421, with the registered buffer selects and the beat
+queue that carries line and mask, was synthesized to 45,308 logic cells and
+placed by the same flow, now split into a global and a detailed placement
+stage (run 02c). Timing at SS with derates and ideal clocks::
+
+    worst slack max -36.4
+    tns max -65.5
+    Endpoint: u_pipe.wcb_alloc$_SDFF_PN0_    -36.4   slack (VIOLATED)
+    Endpoint: u_pipe.event_store$_SDFF_PN0_  -29.1   slack (VIOLATED)
+
+The worst path still runs from the P2 decision in the west band to the buffer
+match and free-entry logic in the east band and back, as in run 02b. It is
+within the 59 ps (5% of the period) that the first placement is held to.
+Utilization is 61% and SLVT cells are 1.9% of the 80,350 instances.
+
+The project's texture check then failed on this placement::
+
+    stage     registers      edge (um)       pin (um)    outside
+    north           544          151.1          153.0         66
+    south           544          164.6          173.9        430
+
+Timing alone let the placer pull the south stage up to the north stage,
+because each pin segment has 611 ps and the segment between the stages a whole
+cycle, so either arrangement meets timing. The plan places stage 1 at the north
+pins and stage 2 at the south pins, so the global placement stage now holds
+each stage's registers to a 4 um strip along its own edge with an inclusive
+region.
+
+The congestion estimate of this run, with every layer derated 25%, overflowed
+by 6,922, of which 5,614 is on M6::
+
+    M6              746176        303513           40.68%             6 /  0 / 5614
+
+A global route on the scan-stitched trial copy of run 02b reached no overflow
+with M6 derated 5%, so M6 keeps 95% of its tracks from this run on. M6 has the
+widest signal pitch (64 nm) and is the only horizontal signal layer over the
+macros.

@@ -58,3 +58,12 @@ netlist was synthesized from.
      - 5,698 (estimate)
      - n/a
      - 10,394
+   * - 02c
+     - 8277421
+     - detailed placement, timing driven
+     - -36.4
+     - -0.066
+     - n/a
+     - 6,922 (estimate)
+     - n/a
+     - 10,313
