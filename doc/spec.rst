@@ -1182,8 +1182,11 @@ endpoints).
 The RTL has since been changed for the first two paths. The fill uses the
 registered compare of its miss-queue entry (section 4.2), the beat queue
 carries the line and mask with each row (section 5), and the data macro
-address select is decoded from flops (section 3.2). The placed timing of the
-current RTL, and the third path in it, are not yet measured.
+address select is decoded from flops (section 3.2). With timing-driven global
+placement the current RTL places with a worst slack of +26.8 ps at SS with
+derates and ideal clocks, once the texture stage registers are held at their
+own pins (run 02d in the run records). These figures rest on placement
+parasitics and the typical-only fakeram views, so they are estimates.
 
 
 13 Performance figures

@@ -104,3 +104,34 @@ A global route on the scan-stitched trial copy of run 02b reached no overflow
 with M6 derated 5%, so M6 keeps 95% of its tracks from this run on. M6 has the
 widest signal pitch (64 nm) and is the only horizontal signal layer over the
 macros.
+
+6 Texture stages at their pins
+==============================
+
+Run 02d holds each texture register under its own pin through global
+placement and lets detailed placement legalize it. The texture check and the
+timing after placement are given below::
+
+    stage     registers      edge (um)       pin (um)    outside
+    north           544            2.8            3.3          0
+    south           544            2.6            2.9          0
+    check_texture_stages: PASS
+
+    worst slack max 26.8
+    tns max 0.0
+
+The table compares the runs on the current RTL.
+
+============================  ==========  ==========  ==============  ========
+Run                           WNS (ps)    TNS (ps)    Texture check   SLVT
+============================  ==========  ==========  ==============  ========
+02c, stages free              -36.4       -65.5       fail (496 out)  1.9%
+02d, stages at their pins     +26.8       0.0         pass            1.8%
+============================  ==========  ==========  ==============  ========
+
+Utilization after placement is 61% and no cell failed legalization. The
+two-round congestion estimate still reports an overflow of 3,440 (3,103 on M6),
+where the trial route needed ten more rounds to reach none, so routing is
+judged at its own global route. 277 electrical violations remain. Most are the
+east output ports (``l2_wr_data``, ``l2_wr_addr``, ``l2_req_addr``) at their
+44 fF load and the 16 ``scan_out`` ties, which stitching replaces.

@@ -67,3 +67,12 @@ netlist was synthesized from.
      - 6,922 (estimate)
      - n/a
      - 10,313
+   * - 02d
+     - 8277421
+     - detailed placement, texture stages at their pins
+     - +26.8
+     - 0.0
+     - n/a
+     - 3,440 (estimate)
+     - n/a
+     - 10,282
