@@ -163,9 +163,11 @@ the fixed plan. No requirement was eased.
      - minor
      - Stage 1 is placed at the north pins and stage 2 at the south pins,
        with 611 ps for each pin segment and a whole cycle between the
-       stages.
-     - placed timing of the texture paths, stage position check of the
-       floorplan script
+       stages. Each register is held under its own pin through global
+       placement, because timing alone let the placer pull both stages
+       together (run 02c).
+     - ``scripts/check_texture_stages.tcl`` (``make check-texture``), which
+       passes on run 02d, and the placed timing of the texture paths
    * - S1
      - Released data could stay in the buffer indefinitely below the drain
        level, and a release of a line absent from L1 started no drain.
