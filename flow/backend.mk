@@ -19,6 +19,9 @@ back_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(L1D_SDC) L1D_CONSTRAINTS=constraints
 
 # Each stage starts from the database of the one before and removes its own
 # first, so a failed run leaves nothing for the next stage to start from.
+# The placed database is a target of pnr.mk, so a copy of one in another
+# L1D_BUILD without its floorplan and grid stages would be placed again from
+# the netlist. Run such a copy as make -o <L1D_BUILD>/place/l1d.odb scan ...
 define back_stage
 	@mkdir -p $(@D)
 	@rm -f $@

@@ -75,26 +75,71 @@ foreach clock {clk pclk} {
 detailed_placement
 
 # Clock gates
-# The builder puts a gated branch's root buffer among the gate's flops, and
-# the wrapper's ICGx2 cannot drive a long wire to it within the clock slew
-# limit. Each gate is moved to the middle of its flops first.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set x     0
-  set y     0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      incr x [$box xMin]
-      incr y [$box yMin]
-      incr sinks
-    }
+# Many gated nets span most of the die (a buffer entry's mask flops sit in
+# every lane), and the builder put a die-wide tree behind each gate on top
+# of the tree that clocks the gates, then padded every other branch to match
+# (610 to 884 ps of insertion). Each gate is split instead: its flops are
+# binned on a 40 um grid, and every bin gets its own copy of the gate at the
+# middle of its flops, on the same clock, enable and scan enable.
+set region_size [expr {40 * $dbu}]
+
+proc sink_bins {net} {
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set key [list [expr {[$box xMin] / $::region_size}] [expr {[$box yMin] / $::region_size}]]
+    dict lappend bins $key $iterm
   }
-  if {$sinks > 0} {
-    $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  return $bins
+}
+
+proc bin_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
+
+set gate_copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set region    0
+  dict for {key iterms} [sink_bins $gated_net] {
+    if {$region == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region$region]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_region$region]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $copy setLocation {*}[bin_centre $iterms]
+    $copy setPlacementStatus PLACED
+    incr region
+  }
+}
+utl::report "Clock gates split into $gate_copies more copies by region"
+global_connect
 detailed_placement
 
 # The builder sizes its levels for the library's slew limit unless told
@@ -166,7 +211,10 @@ read_constraints
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -repair_tns 100
+# Repair works on the worst paths only. An iteration takes about 8 s on the
+# full block with both corners, and the 740 endpoints that fail after the
+# tree would take hours.
+repair_timing -setup -repair_tns 0
 repair_timing -hold  -hold_margin 10
 detailed_placement
 check_placement -verbose

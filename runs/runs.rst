@@ -76,3 +76,30 @@ netlist was synthesized from.
      - 3,440 (estimate)
      - n/a
      - 10,282
+   * - 03a
+     - 34038fc
+     - clock tree, stock builder (trial, stopped)
+     - -395.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 03b
+     - 34038fc
+     - clock tree, gates split by region (trial, stopped)
+     - -652.9
+     - -127
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 03c
+     - 8277421
+     - scan stitched on run 02d
+     - -12.7
+     - -0.013
+     - -1.4
+     - n/a
+     - n/a
+     - n/a
