@@ -69,14 +69,16 @@ Closed at this commit:
 
 Open:
 
-- Scan stitching, clock tree, routing, fill, GDS and views (`flow/scan.tcl`,
-  `cts.tcl`, `route.tcl`, `finish.tcl`) have run only on a small test design.
-  On a trial copy of the real placement the clock tree builder put the 112
-  clock gates on a tree of their own and balanced the free tree to the gated
-  branches that span the die, and setup repair after the tree stalled at
-  -396 ps. A global route of the placed block overflowed on M6 over the macro
-  field with the stock 25% layer derating, and reached no overflow with M6
-  derated 5%.
+- Scan stitching runs on the block (16 chains of 614 and 615 flops, run 03).
+  The clock tree misses its targets: with the 116 clock gates split by region
+  the skew is 115 ps and the gate enables miss by up to 653 ps, because the
+  gates are clocked ahead of the flops that launch their enables (run 03).
+  Routing, fill, GDS and views have run only on a small test design. A global
+  route of the placed block overflowed on M6 over the macro field with the
+  stock 25% derating, and reached no overflow with M6 derated 5%.
+- The shift SDC times the functional clk and pclk crossings for hold, which
+  shows misses of up to 337 ps at FF on paths that shift never uses, and
+  OpenSTA leaves gated flops untimed while `scan_en` holds the gates open.
 - Every layout, timing, power and deck check of `signoff` stands in
   `signoff/pending` until a routed database exists.
 - The own transition record, clock report and scan-shift simulation have not
