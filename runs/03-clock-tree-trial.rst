@@ -22,6 +22,14 @@ Database    Flops      Chain length     Lockups   WNS (ps)    Hold (ps)
 02d         9,828      614 and 615      2         -12.7       -1.4
 ==========  =========  ===============  ========  ==========  ==========
 
+The scan-shift simulation (``make scan-shift``) shifted a pattern through
+every chain of the stitched netlist of run 02d, allowing for the inversion at
+each SDFH output::
+
+    chain  0  length  615  checked  64  mismatches   0
+    chain 15  length  614  checked  64  mismatches   0
+    scan_shift: 16 passed, 0 failed
+
 The functional SDC already times hold at the scan inputs, because the SDFH
 Liberty has a hold arc on SI that does not depend on SE, so the flow's hold
 repair covers the chains.

@@ -69,7 +69,8 @@ Closed at this commit:
 
 Open:
 
-- Scan stitching runs on the block (16 chains of 614 and 615 flops, run 03).
+- Scan stitching runs on the block (16 chains of 614 and 615 flops, run 03),
+  and the scan-shift simulation passes through every chain.
   The clock tree misses its targets: with the 116 clock gates split by region
   the skew is 115 ps and the gate enables miss by up to 653 ps, because the
   gates are clocked ahead of the flops that launch their enables (run 03).
@@ -81,8 +82,8 @@ Open:
   OpenSTA leaves gated flops untimed while `scan_en` holds the gates open.
 - Every layout, timing, power and deck check of `signoff` stands in
   `signoff/pending` until a routed database exists.
-- The own transition record, clock report and scan-shift simulation have not
-  run on the real block.
+- The own transition record and clock report have not run on the real block,
+  because they need a routed database.
 - Mutant survivors 98, 100, 101 and 108 change no port value that the
   interface specifies: the L2 read address while `l2_req_valid` is low, a
   redundant sequencer step reset, and two APB handshake terms that change only
