@@ -30,6 +30,11 @@ each SDFH output::
     chain 15  length  614  checked  64  mismatches   0
     scan_shift: 16 passed, 0 failed
 
+With one flop of chain 5 skipped in a copy of the netlist
+(``make scan-shift-selftest``), the same simulation reports chain 5 broken::
+
+    scan-shift-selftest: PASS, chain 5 reported broken
+
 The functional SDC already times hold at the scan inputs, because the SDFH
 Liberty has a hold arc on SI that does not depend on SE, so the flow's hold
 repair covers the chains.
