@@ -79,7 +79,7 @@ picture: place
 # floorplan check then judges macro legality, outline, pins and layers.
 ci:
 	mkdir -p $(BUILD)
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) global
 	signoff run $(CONFIG) -j $(THREADS) --early $(GLOBAL_ODB) --out $(BUILD)/signoff/early_global
 	$(CHECK_GLOBAL)

@@ -30,6 +30,18 @@ source $constraints_dir/l1d_kit.tcl
 # Shift on: clock gates open, macro enables low and every scan flop takes SI.
 set_case_analysis 1 [get_ports scan_en]
 
+# Capture from data pins
+# With scan_en at 1 every scan flop loads SI, so no data pin captures in this
+# mode, and the functional crossings between clk and pclk, which reach only
+# data pins, are cut here. The scan-shift simulation loads and unloads every
+# chain through every flop with scan_en at 1. Before scan insertion the
+# netlist has no scan flops, and the list is empty.
+set scan_flops     [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_data_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == D"]
+if {[llength $scan_data_pins] > 0} {
+    set_false_path -to $scan_data_pins
+}
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest
+.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
 cts:    $(L1D_BUILD)/cts/l1d.odb
@@ -84,3 +84,7 @@ scan-shift-selftest: $(L1D_BUILD)/scan/l1d.odb
 clock-report: $(FINAL_DIR)/l1d.gds
 	status=0; $(foreach corner,$(VIEW_CORNERS),$(call back_run,$(corner),$(corner)) \
 	    -log $(FINAL_DIR)/clock_report_$(corner).log scripts/clock_report.tcl || status=1;) exit $$status
+
+# Bump feed points for the IR analysis, written into signoff/ from the grid
+power-sources: $(L1D_BUILD)/pdn/l1d.odb
+	L1D_ODB=$< L1D_SOURCES=signoff/l1d.power.toml $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl

@@ -76,25 +76,40 @@ detailed_placement
 
 # Clock gates
 # Many gated nets span most of the die (a buffer entry's mask flops sit in
-# every lane), and the builder put a die-wide tree behind each gate on top
-# of the tree that clocks the gates, then padded every other branch to match
-# (610 to 884 ps of insertion). Each gate is split instead: its flops are
-# binned on a 40 um grid, and every bin gets its own copy of the gate at the
-# middle of its flops, on the same clock, enable and scan enable.
-set region_size [expr {40 * $dbu}]
+# every lane). Left to itself the builder puts the gates on a tree of their
+# own, builds a die-wide tree behind each gate and pads every other branch to
+# match (610 to 884 ps of insertion), and it clocks the gates 150 to 300 ps
+# ahead of the flops that launch their enables. Each gate is copied instead
+# for every group of up to 16 of its flops within a 20 um bin, as an ICGx4
+# at the middle of the group that drives its flops directly. For the build,
+# every copy is stood in for by a flop at its place on its clock net, so that
+# the builder clusters and balances the copies with the ungated registers;
+# the copies take the stand-ins' clock nets afterwards. A gated flop is then
+# clocked one gate delay after an ungated one, and a gate sees its clock with
+# the flops that launch its enable.
+set region_size  [expr {20 * $dbu}]
+set region_loads 16
 
-proc sink_bins {net} {
+proc sink_groups {net} {
   set bins [dict create]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set box [[$iterm getInst] getBBox]
     set key [list [expr {[$box xMin] / $::region_size}] [expr {[$box yMin] / $::region_size}]]
-    dict lappend bins $key $iterm
+    dict lappend bins $key [list $iterm [$box xMin]]
   }
-  return $bins
+  set groups {}
+  dict for {key members} $bins {
+    set members [lsort -integer -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $::region_loads} {
+      set chunk [lrange $members $first [expr {$first + $::region_loads - 1}]]
+      lappend groups [lmap member $chunk {lindex $member 0}]
+    }
+  }
+  return $groups
 }
 
-proc bin_centre {iterms} {
+proc group_centre {iterms} {
   set x 0
   set y 0
   foreach iterm $iterms {
@@ -112,15 +127,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-set gate_copies 0
+set gate_copies {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  set strong    [$db findMaster [regsub {ICGx[0-9]+} [[$gate getMaster] getName] ICGx4]]
   set region    0
-  dict for {key iterms} [sink_bins $gated_net] {
+  foreach iterms [sink_groups $gated_net] {
     if {$region == 0} {
       set copy $gate
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region$region]
+      set copy [odb::dbInst_create $block $strong [$gate getName]_region$region]
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
@@ -131,16 +147,69 @@ foreach gate $gates {
         $iterm disconnect
         $iterm connect $net
       }
-      incr gate_copies
     }
-    $copy setLocation {*}[bin_centre $iterms]
+    $copy swapMaster $strong
+    $copy setLocation {*}[group_centre $iterms]
     $copy setPlacementStatus PLACED
+    lappend gate_copies $copy
     incr region
   }
 }
-utl::report "Clock gates split into $gate_copies more copies by region"
+utl::report "Clock gates: [llength $gates] split into [llength $gate_copies] copies"
 global_connect
 detailed_placement
+
+# Enable fan-out
+# The copies of a gate spread over the die, and repair strings its enable
+# through them as one chain of small buffers (30 in a row on one net, about
+# 800 ps). Each 60 um group of a gate's copies gets a buffer of its own at
+# the middle of the group instead, so that repair sees only the few long
+# wires between the groups.
+set enable_region [expr {60 * $dbu}]
+set enable_buffer [$db findMaster BUFx4f_ASAP7_75t_$vt]
+set enable_buffers 0
+foreach gate $gates {
+  set enable_net [[$gate findITerm ENA] getNet]
+  set groups [dict create]
+  foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    set box [[$iterm getInst] getBBox]
+    dict lappend groups [list [expr {[$box xMin] / $enable_region}] [expr {[$box yMin] / $enable_region}]] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  dict for {key iterms} $groups {
+    if {[llength $iterms] < 2} continue
+    set name   [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]_enable$enable_buffers
+    set buffer [odb::dbInst_create $block $enable_buffer $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[group_centre $iterms]
+    $buffer setPlacementStatus PLACED
+    incr enable_buffers
+  }
+}
+utl::report "Clock gates: $enable_buffers enable buffers"
+global_connect
+detailed_placement
+
+# Stand-in flops, one on each copy's place and clock net
+set stand_in_master [$db findMaster DFFHQNx1_ASAP7_75t_$vt]
+set stand_ins {}
+foreach copy $gate_copies {
+  set clock_pin [$copy findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  set stand_in  [odb::dbInst_create $block $stand_in_master cts_stand_in_[llength $stand_ins]]
+  $stand_in setLocation {*}[$copy getLocation]
+  $stand_in setPlacementStatus PLACED
+  $clock_pin disconnect
+  [$stand_in findITerm CLK] connect $clock_net
+  lappend stand_ins [list $stand_in $copy]
+}
 
 # The builder sizes its levels for the library's slew limit unless told
 # otherwise. The kit rule is 45 ps on clock nets, with 5 ps kept for routing.
@@ -152,6 +221,15 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -distance_between_buffers     30 \
   -repair_clock_nets
+
+# Each gate copy takes its stand-in's clock net, and the stand-in goes.
+foreach entry $stand_ins {
+  lassign $entry stand_in copy
+  set clock_net [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
+  [$copy findITerm CLK] connect $clock_net
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -211,10 +289,11 @@ read_constraints
 estimate_parasitics -placement
 
 repair_design
-# Repair works on the worst paths only. An iteration takes about 8 s on the
-# full block with both corners, and the 740 endpoints that fail after the
-# tree would take hours.
-repair_timing -setup -repair_tns 0
+# Repair works on the worst paths only and stops after 100 iterations. An
+# iteration takes about 8 s on the full block with both corners, and the
+# gating checks of the clock-gate copies that fail after the tree are not
+# within its reach.
+repair_timing -setup -repair_tns 0 -max_iterations 100
 repair_timing -hold  -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -35,10 +35,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-# Repair works on the worst paths only. An iteration takes about 8 s on the
-# full block with both corners, and the 740 endpoints that fail after the
-# tree would take hours.
-repair_timing -setup -repair_tns 0
+# Repair works on the worst paths only and stops after 100 iterations. An
+# iteration takes about 8 s on the full block with both corners, and the
+# gating checks of the clock-gate copies that fail after the tree are not
+# within its reach.
+repair_timing -setup -repair_tns 0 -max_iterations 100
 repair_timing -hold  -hold_margin 10
 global_route -start_incremental
 detailed_placement

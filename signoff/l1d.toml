@@ -2,13 +2,13 @@
 # l1d.toml  Sign-off configuration of the l1d block
 # ============================================================================
 
-include = "signoff/l1d.limits.toml"
+include = ["signoff/l1d.limits.toml", "signoff/l1d.power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/l1d/synth/1_synth.v"
-odb   = "build/l1d/final/final.odb"
-gds   = "build/l1d/final/final.gds"
+odb   = "build/l1d/final/l1d.odb"
+gds   = "build/l1d/final/l1d.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
