@@ -134,16 +134,17 @@ typical-only views, and figures that rest on them are estimates.
 3.1 Request buffer
 ------------------
 
-Requests enter a buffer of two slots in ``l1d_lsu_if``. Slot 0 is the request
-input register and the operand of P1. Slot 1 is loaded only while P1 is held,
-and it moves to slot 0 when P1 takes slot 0. A request that finds the buffer
-empty is loaded straight into slot 0, so the buffer adds no cycle to a load
-hit.
+Requests enter a buffer of two slots in ``l1d_lsu_if``. A write pointer names
+the slot that the next request is loaded into, and a read pointer names the
+head slot, which is the operand of P1. A slot is loaded only by the handshake
+into it and never moves. A request that finds the buffer empty becomes the
+head at once, so the buffer adds no cycle to a load hit.
 
-``lsu_req_ready`` is a flop. It is high in a cycle when slot 1 was empty after
-the previous edge and tag initialization is done, so a request taken in that
-cycle always finds a free slot, even when P1 is held. With one request per
-cycle and no hold, slot 1 stays empty and ready stays high.
+``lsu_req_ready`` is a flop. It is high in a cycle when at most one request
+was held after the previous edge and tag initialization is done, so a request
+taken in that cycle always finds a free slot, even when P1 is held. With one
+request per cycle and no hold, at most one request is held and ready stays
+high.
 
 3.2 Stages
 ----------
@@ -155,7 +156,7 @@ operation without reordering the two. A macro access is presented during its
 stage and captured by the macro at the stage's closing edge.
 
 The stage table counts clock edges from edge E0, at which the LSU handshake
-loads slot 0.
+loads a request slot.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,8 @@ loads slot 0.
    * - P1
      - E1
      - P2 register
-     - Issue from the fill sequencer or slot 0, the fill sequencer first.
+     - Issue from the fill sequencer or the head slot, the fill sequencer
+       first.
        Tag read presented to the four tag macros.
    * - P2
      - E2
@@ -193,7 +195,9 @@ and the LSU samples the response at E5. The load-hit latency is 5 cycles
 against the limit of 6.
 
 P2 acts only on tag data that was read in the cycle before, and only when P3
-can take its result at the end of the cycle. Otherwise the operation stays in
+can take its result at the end of the cycle. The P3 register is loaded in
+every cycle in which P2 acts, and ``p3_valid`` is set only when the operation
+goes to P3. Otherwise the operation stays in
 P2, reads its tags again in the next cycle in which the tag port is free, and
 decides again. P1 advances only in a cycle in which it has read its own tags
 and P2 completes or is empty. The tag port serves, in this order of priority:
@@ -268,7 +272,9 @@ in any order.
 
 The block has one fill register of 512 bits. ``l2_fill_ready`` is a flop that
 is high while the register is empty and the core is out of reset and tag
-initialization. After a fill is taken, P2 stops acting at once, and the fill
+initialization. The register takes the fill bus in every cycle in which
+``l2_fill_ready`` is high, and the register is marked full only by a
+handshake. After a fill is taken, P2 stops acting at once, and the fill
 sequencer runs the steps below as soon as P3 is empty and the eviction and
 release sequencer is idle.
 
@@ -434,7 +440,9 @@ mark does not move an entry ahead in this order. An entry drains in four beats
 of 256 bits, sectors 0 to 3 in order, each with its 32-bit byte mask and its
 sector address. A beat with a zero mask is still sent. The rows are read one
 per cycle into a beat queue of three slots whose head drives ``l2_wr_*``,
-which sustains one beat per cycle while ``l2_wr_ready`` is high. Each row read
+which sustains one beat per cycle while ``l2_wr_ready`` is high. A row read is
+granted only with a free slot for it, so a row that lands always finds the
+last slot free. Each row read
 also registers the entry's line and the row's 32-bit mask, which travel with
 the data through the queue, so ``l2_wr_addr`` and ``l2_wr_mask`` are selected
 among the queue slots only. A draining entry takes no writes, so these values
@@ -1187,6 +1195,63 @@ placement the current RTL places with a worst slack of +26.8 ps at SS with
 derates and ideal clocks, once the texture stage registers are held at their
 own pins (run 02d in the run records). These figures rest on placement
 parasitics and the typical-only fakeram views, so they are estimates.
+
+
+12.7 Clock-gate enables
+-----------------------
+
+Every clock gate is copied once for each group of up to 16 of its flops, and
+the copies of one gate are spread over the die and clocked with the ordinary
+flops. An enable pays about 150 to 250 ps for its distribution, the gate setup
+of about 65 ps and, when its launching flop is itself gated, about 55 ps of
+gate delay at the launch. An enable must therefore be complete about 450 ps
+after the launching edge. It is formed from flops and ports through a few
+gates, and never from a tag compare, a buffer match, macro read data, a
+miss-queue lookup or a P2 stall decision.
+
+Where a register's contents are not used while it is not loaded, its gate
+opens on a shallow condition that covers every load, and only the valid flops,
+which are not gated, follow the exact condition. Where the register must hold,
+the exact condition selects on the data side, which is allowed only when that
+condition is itself shallow. The following table lists the gates whose enable
+differs from the exact load condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Gate
+     - Enable
+     - Exact condition and where it acts
+   * - ``u_lsu_if.u_cg_slot0``, ``u_cg_slot1``
+     - Handshake and write pointer
+     - Same as the enable. The head is selected by the read pointer.
+   * - ``u_pipe.u_cg_p3``
+     - P2 acts (``p2_ready``)
+     - Operation goes to P3, on ``p3_valid``
+   * - ``u_pipe.u_cg_sequence``
+     - P2 acts, LOOKUP step or reset
+     - Sequence starts, on ``sequence_state``. The registers are read only
+       while the sequencer is busy.
+   * - ``u_wcb`` entry gates
+     - Allocation, or a row write scheduled on the buffer port
+     - A migrated row with an empty dirty mask merges an empty mask
+   * - ``u_wcb.u_cg_slot0``, ``u_cg_slot1``
+     - A beat may move in
+     - Slot free or popped (``l2_wr_ready``), on the data side
+   * - ``u_wcb.u_cg_slot2``
+     - A row lands
+     - Same as the enable, because a landing row finds the slot free
+   * - ``u_miss_queue.u_cg_fill_data``
+     - ``l2_fill_ready`` or a merge step
+     - Fill handshake, on ``fill_valid``
+   * - ``u_replace`` set gates
+     - P2 acts or final sequence step, on the set
+     - Touch, dirty and pending updates, on the data side
+
+The P2 register gate still opens on the P1 advance, which waits for the P2
+decision, because P2 must hold its operation while it waits and the hold
+condition contains the tag compare.
 
 
 13 Performance figures

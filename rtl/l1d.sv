@@ -105,6 +105,7 @@ module l1d #(
   logic       replace_dirty_set;
   logic       replace_dirty_clear;
   logic       replace_pending_set;
+  logic       replace_open;
 
   logic [27:0]      mq_lookup_half_line;
   logic             mq_lookup_hit;
@@ -163,6 +164,7 @@ module l1d #(
   logic         wcb_port_p3_grant;
   logic         wcb_port_read;
   logic         wcb_port_write;
+  logic         wcb_port_row_write;
   logic [3:0]   wcb_port_entry;
   logic [1:0]   wcb_port_row;
   logic [255:0] wcb_port_wdata;
@@ -260,6 +262,7 @@ module l1d #(
     .replace_dirty_set       (replace_dirty_set),
     .replace_dirty_clear     (replace_dirty_clear),
     .replace_pending_set     (replace_pending_set),
+    .replace_open            (replace_open),
     .mq_lookup_half_line     (mq_lookup_half_line),
     .mq_lookup_hit           (mq_lookup_hit),
     .mq_full                 (mq_full),
@@ -304,6 +307,7 @@ module l1d #(
     .wcb_port_p3_grant       (wcb_port_p3_grant),
     .wcb_port_read           (wcb_port_read),
     .wcb_port_write          (wcb_port_write),
+    .wcb_port_row_write      (wcb_port_row_write),
     .wcb_port_entry          (wcb_port_entry),
     .wcb_port_row            (wcb_port_row),
     .wcb_port_wdata          (wcb_port_wdata),
@@ -364,6 +368,7 @@ module l1d #(
     .dirty_set         (replace_dirty_set),
     .dirty_clear       (replace_dirty_clear),
     .pending_set       (replace_pending_set),
+    .update_open       (replace_open),
     .pending_clear     (fill_pending_clear),
     .pending_clear_set (fill_set),
     .pending_clear_way (fill_way)
@@ -499,6 +504,7 @@ module l1d #(
     .port_p3_grant       (wcb_port_p3_grant),
     .port_read           (wcb_port_read),
     .port_write          (wcb_port_write),
+    .port_row_write      (wcb_port_row_write),
     .port_entry          (wcb_port_entry),
     .port_row            (wcb_port_row),
     .port_wdata          (wcb_port_wdata),

@@ -35,9 +35,11 @@ module l1d_lsu_if (
 
   localparam int SLOT_BITS = 2 + 28 + 8 + 64 + 512;
 
-  logic                 slot0_valid;
-  logic                 slot1_valid;
-  logic                 slot1_valid_next;
+  logic                 holding;
+  logic                 full;
+  logic                 full_next;
+  logic                 write_pointer;
+  logic                 read_pointer;
   logic [SLOT_BITS-1:0] slot0;
   logic [SLOT_BITS-1:0] slot1;
   logic [SLOT_BITS-1:0] incoming;
@@ -52,12 +54,12 @@ module l1d_lsu_if (
   // Request buffer
   // ==========================================================================
 
-  // Slot 0 is the request input register and feeds P1 directly, so an empty
-  // buffer adds no cycle. Slot 1 only fills while P1 is held.
+  // Each slot loads only on a push into it, so the enables stay off the P1
+  // decision. The head is selected by the read pointer.
   assign incoming   = {lsu_req_op, lsu_req_addr[33:6], lsu_req_id, lsu_req_be, lsu_req_wdata};
   assign push       = lsu_req_valid & lsu_req_ready;
-  assign load_slot0 = head_pop | (push & ~slot0_valid);
-  assign load_slot1 = push & slot0_valid & ~head_pop;
+  assign load_slot0 = push & ~write_pointer;
+  assign load_slot1 = push & write_pointer;
 
   l1d_clock_gate u_cg_slot0 (
     .clk     (clk),
@@ -74,28 +76,32 @@ module l1d_lsu_if (
   );
 
   always_ff @(posedge gclk_slot0) begin
-    slot0 <= slot1_valid ? slot1 : incoming;
+    slot0 <= incoming;
   end
 
   always_ff @(posedge gclk_slot1) begin
     slot1 <= incoming;
   end
 
-  assign head_valid = slot0_valid;
-  assign {head_op, head_half_line, head_id, head_be, head_wdata} = slot0;
+  assign head_valid = holding;
+  assign {head_op, head_half_line, head_id, head_be, head_wdata} = read_pointer ? slot1 : slot0;
 
   // Occupancy and ready
-  assign slot1_valid_next = (slot1_valid & ~head_pop) | (slot0_valid & ~head_pop & push);
+  assign full_next = (full & ~head_pop) | (holding & ~head_pop & push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot0_valid   <= 1'b0;
-      slot1_valid   <= 1'b0;
+      holding       <= 1'b0;
+      full          <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
       lsu_req_ready <= 1'b0;
     end else begin
-      slot0_valid   <= push | slot1_valid | (slot0_valid & ~head_pop);
-      slot1_valid   <= slot1_valid_next;
-      lsu_req_ready <= core_ready & ~slot1_valid_next;
+      holding       <= push | full | (holding & ~head_pop);
+      full          <= full_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ head_pop;
+      lsu_req_ready <= core_ready & ~full_next;
     end
   end
 

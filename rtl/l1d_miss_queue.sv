@@ -229,7 +229,7 @@ module l1d_miss_queue (
   logic         fill_row0_read;
   logic         fill_row1_read;
   logic [3:0]   fill_entry;
-  logic         fill_entry_hit;
+  logic [1:0]   fill_row_buffered;
   logic [63:0]  fill_half_mask;
   logic [27:0]  fill_word;
   logic         gclk_fill_data;
@@ -261,9 +261,12 @@ module l1d_miss_queue (
     assign merged[8*b +: 8] = merge_mask[b] ? wcb_rdata[8*b +: 8] : merge_old[8*b +: 8];
   end
 
+  // The register takes the fill bus in every cycle with l2_fill_ready high,
+  // so l2_fill_valid stays off the gate. The register is idle then, and
+  // fill_valid alone marks a fill taken.
   l1d_clock_gate u_cg_fill_data (
     .clk     (clk),
-    .enable  (fill_accept | ((fill_state == FILL_ROW1) & fill_row0_read) | ((fill_state == FILL_MERGE) & fill_row1_read)),
+    .enable  (l2_fill_ready | ((fill_state == FILL_ROW1) & fill_row0_read) | ((fill_state == FILL_MERGE) & fill_row1_read)),
     .scan_en (scan_en),
     .gclk    (gclk_fill_data)
   );
@@ -318,10 +321,12 @@ module l1d_miss_queue (
         fill_half <= fill_set_half[0];
         fill_way  <= way[fill_index];
       end
+      // The row reads are decided here, so that the buffer port select
+      // and the buffer entry gates start from flops.
       FILL_TAG: begin
-        fill_entry_hit <= wcb_fill_match;
-        fill_entry     <= wcb_fill_entry;
-        fill_half_mask <= wcb_fill_mask;
+        fill_row_buffered <= {2{wcb_fill_match}} & {|wcb_fill_mask[63:32], |wcb_fill_mask[31:0]};
+        fill_entry        <= wcb_fill_entry;
+        fill_half_mask    <= wcb_fill_mask;
       end
       FILL_ROW0: begin
         fill_word      <= tag_word[fill_way];
@@ -343,9 +348,9 @@ module l1d_miss_queue (
   always_comb begin
     fill_wcb_read = 1'b0;
     if (fill_state == FILL_ROW0)
-      fill_wcb_read = fill_entry_hit & (|fill_half_mask[31:0]);
+      fill_wcb_read = fill_row_buffered[0];
     else if (fill_state == FILL_ROW1)
-      fill_wcb_read = fill_entry_hit & (|fill_half_mask[63:32]);
+      fill_wcb_read = fill_row_buffered[1];
   end
 
   // Sectors that are already valid keep their data

@@ -35,6 +35,7 @@ module l1d_pipe (
   output logic              replace_dirty_set,
   output logic              replace_dirty_clear,
   output logic              replace_pending_set,
+  output logic              replace_open,
 
   // Miss queue
   output logic [27:0]       mq_lookup_half_line,
@@ -85,6 +86,7 @@ module l1d_pipe (
   input  logic              wcb_port_p3_grant,
   output logic              wcb_port_read,
   output logic              wcb_port_write,
+  output logic              wcb_port_row_write,
   output logic [3:0]        wcb_port_entry,
   output logic [1:0]        wcb_port_row,
   output logic [255:0]      wcb_port_wdata,
@@ -427,9 +429,11 @@ module l1d_pipe (
     end
   end
 
+  // The registers also load when P2 decides without starting the sequencer.
+  // They are read only while it is busy, and the gate stays off the compare.
   l1d_clock_gate u_cg_sequence (
     .clk     (clk),
-    .enable  ((p2_ready & p2_start_sequence) | sequence_lookup | ~rst_n),
+    .enable  (p2_ready | sequence_lookup | ~rst_n),
     .scan_en (scan_en),
     .gclk    (gclk_sequence)
   );
@@ -458,9 +462,12 @@ module l1d_pipe (
 
   assign p3_first_step = p2_touch[0] ? {1'b0, ~wcb_match} : {1'b1, ~wcb_match};
 
+  // P3 loads whenever P2 decides, because P3 is free at the end of that
+  // cycle. An operation that does not go to P3 leaves p3_valid low, so the
+  // gate needs no compare result.
   l1d_clock_gate u_cg_p3 (
     .clk     (clk),
-    .enable  (p2_to_p3),
+    .enable  (p2_ready),
     .scan_en (scan_en),
     .gclk    (gclk_p3)
   );
@@ -634,28 +641,34 @@ module l1d_pipe (
   assign wcb_port_p3             = p3_buffer;
   assign wcb_port_p3_preemptible = ~p3_step[0] | ~p3_merge;
 
+  // The row write flag leaves out the migrated mask, which comes from the
+  // dirty macro, so the buffer entry gates stay shallow. A migrated row
+  // with an empty mask then merges nothing into its entry.
   always_comb begin
     if (fill_wcb_read) begin
-      wcb_port_read  = 1'b1;
-      wcb_port_write = 1'b0;
-      wcb_port_entry = fill_wcb_entry;
-      wcb_port_row   = {fill_half, fill_wcb_row};
-      wcb_port_wdata = p3_merged;
-      wcb_port_wmask = p3_sector_be;
+      wcb_port_read      = 1'b1;
+      wcb_port_write     = 1'b0;
+      wcb_port_row_write = 1'b0;
+      wcb_port_entry     = fill_wcb_entry;
+      wcb_port_row       = {fill_half, fill_wcb_row};
+      wcb_port_wdata     = p3_merged;
+      wcb_port_wmask     = p3_sector_be;
     end else if (migrate_write) begin
-      wcb_port_read  = 1'b0;
-      wcb_port_write = |migrate_mask;
-      wcb_port_entry = sequence_entry;
-      wcb_port_row   = migrate_sector;
-      wcb_port_wdata = migrate_data;
-      wcb_port_wmask = migrate_mask;
+      wcb_port_read      = 1'b0;
+      wcb_port_write     = |migrate_mask;
+      wcb_port_row_write = 1'b1;
+      wcb_port_entry     = sequence_entry;
+      wcb_port_row       = migrate_sector;
+      wcb_port_wdata     = migrate_data;
+      wcb_port_wmask     = migrate_mask;
     end else begin
-      wcb_port_read  = p3_buffer & ~p3_step[0];
-      wcb_port_write = p3_buffer & p3_step[0];
-      wcb_port_entry = p3_entry;
-      wcb_port_row   = {p3_half, p3_step[1]};
-      wcb_port_wdata = p3_merged;
-      wcb_port_wmask = p3_sector_be;
+      wcb_port_read      = p3_buffer & ~p3_step[0];
+      wcb_port_write     = p3_buffer & p3_step[0];
+      wcb_port_row_write = p3_buffer & p3_step[0];
+      wcb_port_entry     = p3_entry;
+      wcb_port_row       = {p3_half, p3_step[1]};
+      wcb_port_wdata     = p3_merged;
+      wcb_port_wmask     = p3_sector_be;
     end
   end
 
@@ -751,6 +764,7 @@ module l1d_pipe (
   assign replace_dirty_set   = p2_ready & store_l1;
   assign replace_dirty_clear = sequence_final;
   assign replace_pending_set = (p2_ready & load_primary & ~mq_full) | (sequence_final & sequence_alloc);
+  assign replace_open        = p2_ready | sequence_final;
 
   for (genvar w = 0; w < 4; w++) begin : g_line_valid
     assign replace_line_valid[w] = tag_word[w][LINE_VALID];

@@ -18,6 +18,7 @@ module l1d_replace (
   input  logic       dirty_set,
   input  logic       dirty_clear,
   input  logic       pending_set,
+  input  logic       update_open,
   input  logic       pending_clear,
   input  logic [5:0] pending_clear_set,
   input  logic [1:0] pending_clear_way
@@ -44,14 +45,18 @@ module l1d_replace (
     logic [3:0] pending_bits;
     logic       selected;
     logic       cleared;
+    logic       opened;
     logic       gclk;
 
     assign selected = any_update & (set == 6'(s));
     assign cleared  = pending_clear & (pending_clear_set == 6'(s));
+    assign opened   = update_open & (set == 6'(s));
 
+    // The gate opens on every possible update of the set, and the update
+    // terms select on the data side, because they come from the tag compare.
     l1d_clock_gate u_cg (
       .clk     (clk),
-      .enable  (selected | cleared | ~rst_n),
+      .enable  (opened | cleared | ~rst_n),
       .scan_en (scan_en),
       .gclk    (gclk)
     );

@@ -42,6 +42,7 @@ module l1d_wcb #(
   output logic              port_p3_grant,
   input  logic              port_read,
   input  logic              port_write,
+  input  logic              port_row_write,
   input  logic [3:0]        port_entry,
   input  logic [1:0]        port_row,
   input  logic [255:0]      port_wdata,
@@ -138,7 +139,7 @@ module l1d_wcb #(
     logic [127:0] entry_mask;
 
     assign allocated = allocating[e];
-    assign written   = external_fire & port_write & (port_entry == 4'(e));
+    assign written   = external_fire & port_row_write & (port_entry == 4'(e));
     assign freed     = beat_pop & beat_last & (beat_entry == 4'(e));
 
     l1d_clock_gate u_cg (
@@ -430,6 +431,8 @@ module l1d_wcb #(
   logic         load_slot0;
   logic         load_slot1;
   logic         load_slot2;
+  logic         slot0_free;
+  logic         slot1_free;
 
   assign land_tag   = {land_entry, land_row};
   assign beat_pop   = slot_valid[0] & l2_wr_ready;
@@ -439,9 +442,15 @@ module l1d_wcb #(
   assign queue_count = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_valid[2]);
   assign queue_next  = queue_count - 2'(beat_pop) + 2'(land_valid);
 
-  assign load_slot0 = (beat_pop | ~slot_valid[0]) & (slot_valid[1] | land_valid);
-  assign load_slot1 = (beat_pop | ~slot_valid[1]) & (slot_valid[2] | land_valid);
-  assign load_slot2 = (beat_pop | ~slot_valid[2]) & land_valid;
+  // The gates open for every beat that may move in, and the slot takes it
+  // only when free. l2_wr_ready arrives late from the port, so it selects
+  // on the data side and not at the gates. A landing row always finds slot 2
+  // free, because its read was granted only with a credit for it.
+  assign slot0_free = beat_pop | ~slot_valid[0];
+  assign slot1_free = beat_pop | ~slot_valid[1];
+  assign load_slot0 = slot_valid[1] | land_valid;
+  assign load_slot1 = slot_valid[2] | land_valid;
+  assign load_slot2 = land_valid;
 
   assign slot0_next_tag = slot_valid[1] ? slot1_tag : land_tag;
 
@@ -467,17 +476,21 @@ module l1d_wcb #(
   );
 
   always_ff @(posedge gclk_slot0) begin
-    slot0_tag  <= slot0_next_tag;
-    l2_wr_data <= slot_valid[1] ? slot1_data : port_rdata;
-    l2_wr_addr <= {slot_valid[1] ? slot1_line : land_line, slot0_next_tag[1:0]};
-    l2_wr_mask <= slot_valid[1] ? slot1_mask : land_mask;
+    if (slot0_free) begin
+      slot0_tag  <= slot0_next_tag;
+      l2_wr_data <= slot_valid[1] ? slot1_data : port_rdata;
+      l2_wr_addr <= {slot_valid[1] ? slot1_line : land_line, slot0_next_tag[1:0]};
+      l2_wr_mask <= slot_valid[1] ? slot1_mask : land_mask;
+    end
   end
 
   always_ff @(posedge gclk_slot1) begin
-    slot1_tag  <= slot_valid[2] ? slot2_tag : land_tag;
-    slot1_data <= slot_valid[2] ? slot2_data : port_rdata;
-    slot1_line <= slot_valid[2] ? slot2_line : land_line;
-    slot1_mask <= slot_valid[2] ? slot2_mask : land_mask;
+    if (slot1_free) begin
+      slot1_tag  <= slot_valid[2] ? slot2_tag : land_tag;
+      slot1_data <= slot_valid[2] ? slot2_data : port_rdata;
+      slot1_line <= slot_valid[2] ? slot2_line : land_line;
+      slot1_mask <= slot_valid[2] ? slot2_mask : land_mask;
+    end
   end
 
   always_ff @(posedge gclk_slot2) begin
