@@ -22,37 +22,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Clock wires and layers
 # ----------------------------------------------------------------------------
-# The platform's clock estimate (51 ohm/um) is far above the M5 to M7 wires
-# that the tree is routed on, and it inflates every buffer level.
-set_wire_rc -clock -layer M5
+# The platform's clock estimate (51 ohm/um) is far above the M6 and M7 wires
+# that carry the trunks, and it inflates every buffer level.
+set_wire_rc -clock -layer M6
 
 # Non-leaf clock nets are held to M6 and M7, leaf nets route as signals.
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-# ----------------------------------------------------------------------------
-# Macro clock pins off the tree
-# ----------------------------------------------------------------------------
-# The tree builder gives the macros a tree of their own, clocked well ahead
-# of the flops. Each macro is taken off its net now and hung on the register
-# tree of the same net afterwards, beside its nearest register.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
-      lappend registers [$iterm getInst]
-    }
-  }
-  if {[llength $registers] == 0} {
-    utl::error FLW 20 "[$inst getName] shares its clock net [$net getName] with no register"
-  }
-  lappend macro_clocks [list $pin $registers]
-  $pin disconnect
-}
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -81,12 +56,9 @@ detailed_placement
 # match (610 to 884 ps of insertion), and it clocks the gates 150 to 300 ps
 # ahead of the flops that launch their enables. Each gate is copied instead
 # for every group of up to 16 of its flops within a 20 um bin, as an ICGx4
-# at the middle of the group that drives its flops directly. For the build,
-# every copy is stood in for by a flop at its place on its clock net, so that
-# the builder clusters and balances the copies with the ungated registers;
-# the copies take the stand-ins' clock nets afterwards. A gated flop is then
-# clocked one gate delay after an ungated one, and a gate sees its clock with
-# the flops that launch its enable.
+# in the flops' Vt at the middle of the group, which drives its flops
+# directly. During the build every copy is stood in for by a flop (see
+# below), and a gated flop ends up one gate delay after an ungated one.
 set region_size  [expr {20 * $dbu}]
 set region_loads 16
 
@@ -130,7 +102,7 @@ foreach inst [$block getInsts] {
 set gate_copies {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set strong    [$db findMaster [regsub {ICGx[0-9]+} [[$gate getMaster] getName] ICGx4]]
+  set strong    [$db findMaster ICGx4_ASAP7_75t_$vt]
   set region    0
   foreach iterms [sink_groups $gated_net] {
     if {$region == 0} {
@@ -168,8 +140,11 @@ detailed_placement
 set enable_region [expr {60 * $dbu}]
 set enable_buffer [$db findMaster BUFx4f_ASAP7_75t_$vt]
 set enable_buffers 0
+set enable_nets    {}
+set group_buffers  {}
 foreach gate $gates {
   set enable_net [[$gate findITerm ENA] getNet]
+  lappend enable_nets $enable_net
   set groups [dict create]
   foreach iterm [$enable_net getITerms] {
     if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
@@ -190,14 +165,53 @@ foreach gate $gates {
     }
     $buffer setLocation {*}[group_centre $iterms]
     $buffer setPlacementStatus PLACED
+    lappend group_buffers [$buffer getName]
     incr enable_buffers
   }
+}
+
+# The enable's driver is a logic gate sized for the one gate it drove. A
+# strong buffer beside it takes the wires to the gates and groups, or repair
+# strings small buffers along them. Other loads stay on the driver.
+set enable_root [$db findMaster BUFx12f_ASAP7_75t_$vt]
+foreach enable_net [lsort -unique $enable_nets] {
+  set driver {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $group_buffers)} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} continue
+  set name   [regsub -all {[^A-Za-z0-9_]} [$enable_net getName] _]_root
+  set buffer [odb::dbInst_create $block $enable_root $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  incr enable_buffers
 }
 utl::report "Clock gates: $enable_buffers enable buffers"
 global_connect
 detailed_placement
 
-# Stand-in flops, one on each copy's place and clock net
+# Stand-ins
+# Every gate copy and every macro clock pin is stood in for by a flop on its
+# clock net during the build, so that the builder clusters and balances them
+# with the ungated registers. Left on the net, the macros would get a tree of
+# their own, clocked well ahead of the flops. A macro's stand-in sits beside
+# its clock pin on the macro's left edge.
 set stand_in_master [$db findMaster DFFHQNx1_ASAP7_75t_$vt]
 set stand_ins {}
 foreach copy $gate_copies {
@@ -209,6 +223,20 @@ foreach copy $gate_copies {
   $clock_pin disconnect
   [$stand_in findITerm CLK] connect $clock_net
   lappend stand_ins [list $stand_in $copy]
+}
+
+set macro_stand_ins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set clock_net [$clock_pin getNet]
+  set box       [$clock_pin getBBox]
+  set stand_in  [odb::dbInst_create $block $stand_in_master cts_stand_in_macro_[llength $macro_stand_ins]]
+  $stand_in setLocation [expr {[$box xMin] - [$stand_in_master getWidth]}] [$box yMin]
+  $stand_in setPlacementStatus PLACED
+  $clock_pin disconnect
+  [$stand_in findITerm CLK] connect $clock_net
+  lappend macro_stand_ins [list $stand_in $clock_pin]
 }
 
 # The builder sizes its levels for the library's slew limit unless told
@@ -235,45 +263,24 @@ global_connect
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 # A macro clock pin loads 25 fF, which would break the 45 ps clock slew on a
-# shared leaf. Each macro gets a strong leaf buffer of its own instead,
-# driven from the net that feeds its nearest register's leaf buffer.
-foreach entry $macro_clocks {
-  lassign $entry pin registers
-  set macro [[$pin getInst] getBBox]
-  set best  {}
-  set reach {}
-  foreach register $registers {
-    set box      [$register getBBox]
-    set distance [expr {abs([$box xMin] - [$macro xMin]) + abs([$box yMin] - [$macro yMax])}]
-    if {$reach eq "" || $distance < $reach} {
-      set reach $distance
-      set best  $register
-    }
-  }
-
-  set leaf_net [[$best findITerm CLK] getNet]
-  set leaf     {}
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
-  set leaf_input [$leaf findITerm A]
-  if {$leaf_input eq "NULL"} {
-    utl::error FLW 21 "[[$best findITerm CLK] getName] is not clocked by a tree buffer"
-  }
-
+# shared leaf. Each macro gets a strong buffer of its own on the leaf net
+# that clocked its stand-in.
+foreach entry $macro_stand_ins {
+  lassign $entry stand_in pin
+  set leaf_net [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
   set name   [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$vt] clkbuf_macro_$name]
   set net    [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$leaf_input getNet]
+  [$buffer findITerm A] connect $leaf_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set clock_pin [$pin getBBox]
   $buffer setLocation [expr {[$clock_pin xMin] - [[$buffer getMaster] getWidth]}] [$clock_pin yMin]
   $buffer setPlacementStatus PLACED
 }
+global_connect
 
 # The builder leaves some long branch nets whose far buffers see twice the
 # clock slew limit, and the macro buffers lengthen them. Such wires are cut
