@@ -18,11 +18,16 @@ proc snap {value grid} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The die is sized from the synthesized cell area at the starting utilization
-# and rounded to whole rows and M4 tracks in y, sites and M5 tracks in x.
+# The outline is frozen with the RTL. It was sized from the synthesized cell
+# area of the frozen RTL (6,682.5 um2) and the macros (14,547.5 um2) at 52%
+# utilization as a 3:2 core, then rounded to whole rows and M4 tracks in y
+# and sites and M5 tracks in x. The same sizing is repeated here and only
+# reported, so that a netlist that would move the outline shows in the log.
 set target_utilization 0.52
 set aspect_ratio       1.5
 set core_margin        1.08
+set die_width          249.696
+set die_height         166.320
 
 set cell_area  0.0
 set macro_area 0.0
@@ -36,10 +41,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_target / $aspect_ratio)}]
-set die_width   [snap [expr {$core_height * $aspect_ratio + 2 * $core_margin}] 0.432]
-set die_height  [snap [expr {$core_height + 2 * $core_margin}] 2.16]
+set core_target  [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height  [expr {sqrt($core_target / $aspect_ratio)}]
+set sized_width  [snap [expr {$core_height * $aspect_ratio + 2 * $core_margin}] 0.432]
+set sized_height [snap [expr {$core_height + 2 * $core_margin}] 2.16]
+if {abs($sized_width - $die_width) > 0.001 || abs($sized_height - $die_height) > 0.001} {
+  utl::warn FLW 10 [format "the netlist sizes the die at %.3f x %.3f um, the frozen outline is %.3f x %.3f um" \
+    $sized_width $sized_height $die_width $die_height]
+}
 
 initialize_floorplan \
   -site      asap7sc7p5t \
