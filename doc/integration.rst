@@ -5,8 +5,8 @@ Kerkrade-L1D integration notes
 1 Placement in the GPU
 ======================
 
-Kerkrade-L1D is a hard block, wide east-west. Its outline is 248.832 by 166.32
-um as floorplanned now and is fixed at RTL freeze. The LSU adjoins it on the
+Kerkrade-L1D is a hard block, wide east-west. Its outline is fixed at
+249.696 by 166.320 um (41,529 um²) since the RTL freeze. The LSU adjoins it on the
 west edge. The L2 is reached across the core from the east edge, where the
 APB, scan, clock and reset pins also are. The texture-return bus of the
 neighbouring block enters on the north edge and leaves on the south edge. The

@@ -716,11 +716,12 @@ tree stage sets as a routing rule.
 10 Floorplan
 ============
 
-The outline is a 3:2 rectangle, wide east-west, sized from the synthesized
-cell area at 52% utilization (section 12.1). The floorplanned netlist gives
-248.832 by 166.32 um with a core margin of 1.08 um. The outline is fixed at
-RTL freeze. The regions are placed as below, with coordinates for that
-outline.
+The RTL is frozen at commit c22bf36, and with it the outline. The outline is
+a 3:2 rectangle, wide east-west, sized from the frozen RTL's synthesized cell
+area and the macros at 52% utilization (section 12.1). It is 249.696 by
+166.320 um (41,529 um²) with a core margin of 1.08 um. Later RTL changes need
+a reason from a report, a review finding or a failing test. The regions are
+placed as below, with coordinates for that outline.
 
 .. list-table::
    :header-rows: 1
@@ -730,16 +731,16 @@ outline.
      - Place (um)
      - Contents
    * - West band
-     - x 0 to 52.8
+     - x 0 to 52.9
      - LSU registers at the pins. Four tag macros stacked at mid-height with
        pins east, 18 um west of the data field, with the compare and the P1
        and P2 control in that channel.
    * - Data field
-     - x 52.8 to 190.8, y 14.2 to 152.2
+     - x 52.9 to 190.9, y 14.2 to 152.2
      - Nine lane units in three columns and three rows, with 6 um between
        rows. The dirty lane is the centre unit.
    * - East band
-     - x 190.8 to 248.8
+     - x 190.9 to 249.7
      - Buffer macro flush with the data field at mid-height with pins east.
        Buffer state, miss queue, L2 and APB registers, scan ports.
    * - North band
@@ -754,9 +755,9 @@ east, and the half-1 macro with its pins west, across a 12.56 um channel that
 holds the lane's write multiplexer, merge and read registers. The lane's
 64-bit store, fill, response and buffer slices meet at its pins. A unit is 46
 um wide, so three units fill the 138 um field exactly. The tag stack spans x
-20.13 to 34.76 um and y 71.18 to 95.18 um. The buffer macro spans x 190.76 to
-224.01 um and y 59.76 to 106.56 um, flush with the field, because a narrow
-strip between them would hold rows with no room for taps and cells. The 24.8
+20.29 to 34.92 um and y 71.18 to 95.18 um. The buffer macro spans x 190.92 to
+224.17 um and y 59.76 to 106.56 um, flush with the field, because a narrow
+strip between them would hold rows with no room for taps and cells. The 25.5
 um east of it holds the L2 registers. The two 6 um gaps between unit rows
 carry soft placement blockages across the field, because a placement without
 them packed the gaps with logic that only crosses the field. A partial
@@ -930,8 +931,8 @@ The macro area follows from the PDK's abstracts.
 The first estimate put the standard cells at 7,000 um² for about 47,000
 instances, which gave (14,547 + 7,000) / 0.52 = 41,437 um² of core and an
 outline of about 250 by 167 um. The synthesis that the floorplan now uses
-measured the standard cells below, and the floorplan script sizes the core
-from its netlist. The outline follows each new netlist until RTL freeze.
+measured the standard cells below. The outline was sized from the netlist of
+the frozen RTL and is set in the floorplan script since the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -943,15 +944,15 @@ from its netlist. The outline follows each new netlist until RTL freeze.
      - Unit
    * - Logic cells, without buffers and ties
      - 47,000
-     - 43,862
+     - 45,793
      - cells
    * - All standard cells
      -
-     - 48,629
+     - 50,176
      - cells
    * - Flops
      -
-     - 9,675
+     - 9,835
      - cells
    * - Clock gates
      -
@@ -959,21 +960,21 @@ from its netlist. The outline follows each new netlist until RTL freeze.
      - cells
    * - Standard-cell area
      - 7,000
-     - 6,542
+     - 6,682.5
      - um²
    * - Core area at 52% utilization
      - 41,437
-     - 40,555
+     - 40,827
      - um²
    * - Outline
      - 250 x 167
-     - 248.832 x 166.32
+     - 249.696 x 166.320
      - um
 
-The synthesized core area gives a 3:2 core of 246.7 by 164.4 um. With the core
+The synthesized core area gives a 3:2 core of 247.5 by 165.0 um. With the core
 margin of 1.08 um on each side, and the width rounded to 0.432 um (whole sites
 and M5 tracks) and the height to 2.16 um (whole rows and M4 tracks), the
-outline is 248.832 by 166.32 um at 52.1% utilization. Taps and endcaps, about
+outline is 249.696 by 166.320 um at 52.2% utilization. Taps and endcaps, about
 2,500 cells, come after this figure. ``WCB_ENTRIES`` stays at 12, because 8
 and 10 entries gave 39,514 and 41,975 logic cells at the first synthesis,
 further from 47,000. Each entry costs about 1,200 logic cells.
