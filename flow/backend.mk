@@ -29,7 +29,7 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources
+.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources picture-final
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
 cts:    $(L1D_BUILD)/cts/l1d.odb
@@ -88,3 +88,7 @@ clock-report: $(FINAL_DIR)/l1d.gds
 # Bump feed points for the IR analysis, written into signoff/ from the grid
 power-sources: $(L1D_BUILD)/pdn/l1d.odb
 	L1D_ODB=$< L1D_SOURCES=signoff/l1d.power.toml $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
+# Picture of the routed block with its M6 and M7 wires
+picture-final: $(FINAL_DIR)/l1d.gds
+	$(PYTHON_EXE) scripts/layout_png.py $(FINAL_DIR)/l1d.def $(FINAL_DIR)/l1d.png --routing

@@ -17,6 +17,10 @@ STYLE = [
     ("M4.PIN", 0xd08020, 0),
     ("M5.PIN", 0xd08020, 0),
 ]
+ROUTING_STYLE = [
+    ("M6", 0x70a0d0, 2),
+    ("M7", 0xa070c0, 2),
+]
 POWER_STYLE = [
     ("M8", 0xc04040, 3),
     ("M9", 0x40a040, 3),
@@ -39,6 +43,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--power", action="store_true", help="draw the M8 and M9 mesh")
+    parser.add_argument("--routing", action="store_true", help="draw the M6 and M7 signal wires")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -49,7 +54,7 @@ def main():
     config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE"
-    config.produce_routing = False
+    config.produce_routing = args.routing
     config.produce_special_routing = True
 
     view = klay.LayoutView()
@@ -57,7 +62,7 @@ def main():
     view.max_hier()
     view.clear_layers()
     layout = view.cellview(0).layout()
-    style = STYLE + (POWER_STYLE if args.power else [])
+    style = STYLE + (ROUTING_STYLE if args.routing else []) + (POWER_STYLE if args.power else [])
     for info in layout.layer_infos():
         name = info.name if info.name else f"{info.layer}/{info.datatype}"
         for layer, colour, dither in style:
