@@ -88,7 +88,7 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-signoff: place
+signoff: finish
 	signoff run $(CONFIG) -j $(THREADS)
 
 # Debian packages that the checks and models use

@@ -42,13 +42,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ----------------------------------------------------------------------------
 # M5 stripes cross the M4 supply stripes of the data, dirty and buffer macros
-# at a 2.88 um pitch and climb to the M8 straps. A tag macro is only 6 um tall
-# and can miss both straps of a net, so its stripes climb straight to the M7
-# spines instead, one of each net crossing every tag.
+# and climb to the M8 straps. Each climb lands a pad on M6 as tall as the
+# strap, and M6 is the only horizontal layer over the field, so the stripes
+# stand at 8.64 um: at 2.88 um the pads closed M6 inside every strap band and
+# global route overflowed on M6 over the lanes (run 04). A macro draws at
+# most 3 mW. A tag macro is only 6 um tall and can miss both straps of a net,
+# so its stripes climb straight to the M7 spines instead, one of each net
+# crossing every tag.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
 
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.88 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 8.64 -offset 0.6
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
