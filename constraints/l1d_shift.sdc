@@ -32,14 +32,18 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Capture from data pins
 # With scan_en at 1 every scan flop loads SI, so no data pin captures in this
-# mode, and the functional crossings between clk and pclk, which reach only
-# data pins, are cut here. The scan-shift simulation loads and unloads every
-# chain through every flop with scan_en at 1. Before scan insertion the
-# netlist has no scan flops, and the list is empty.
-set scan_flops     [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
-set scan_data_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == D"]
-if {[llength $scan_data_pins] > 0} {
-    set_false_path -to $scan_data_pins
+# mode. The functional crossings between clk and pclk reach only data pins,
+# and their hold checks are cut here; their setup keeps the bound of the
+# shift period. The scan-shift simulation loads and unloads every chain
+# through every flop with scan_en at 1. Chain hops between the clocks end on
+# SI pins and keep both checks.
+set clk_data_pins  [get_pins -quiet -of_objects [all_registers -clock clk -cells]  -filter "lib_pin_name == D"]
+set pclk_data_pins [get_pins -quiet -of_objects [all_registers -clock pclk -cells] -filter "lib_pin_name == D"]
+if {[llength $pclk_data_pins] > 0} {
+    set_false_path -hold -from [get_clocks clk]  -to $pclk_data_pins
+}
+if {[llength $clk_data_pins] > 0} {
+    set_false_path -hold -from [get_clocks pclk] -to $clk_data_pins
 }
 
 # ----------------------------------------------------------------------------
