@@ -125,6 +125,17 @@ foreach gate $gates {
     $copy setPlacementStatus PLACED
     lappend gate_copies $copy
     incr region
+
+    # Scan enable from the buffer that serves the group's own flops, since
+    # repair leaves that constant net alone and one net to every copy would
+    # cross the die unbuffered.
+    set local_enable [[[lindex $iterms 0] getInst] findITerm SE]
+    if {$local_enable ne "NULL" && [$local_enable getNet] ne "NULL"} {
+      set scan_pin [$copy findITerm SE]
+      set scan_net [$local_enable getNet]
+      $scan_pin disconnect
+      $scan_pin connect $scan_net
+    }
   }
 }
 utl::report "Clock gates: [llength $gates] split into [llength $gate_copies] copies"
@@ -147,7 +158,8 @@ foreach gate $gates {
   lappend enable_nets $enable_net
   set groups [dict create]
   foreach iterm [$enable_net getITerms] {
-    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "ENA"} continue
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set box [[$iterm getInst] getBBox]
     dict lappend groups [list [expr {[$box xMin] / $enable_region}] [expr {[$box yMin] / $enable_region}]] $iterm
   }
