@@ -156,7 +156,9 @@ the fixed plan. No requirement was eased.
      - A macro grid at a stated stripe pitch joins the mesh to the M4
        stripes, and its tracks are deducted from the lane and texture
        budgets.
-     - power grid check, global-route congestion map
+     - power grid check, global-route congestion map (run 04: at a 2.88 um
+       stripe pitch the climbs closed M6 over the lanes and global route
+       overflowed; at 8.64 um it converged with no overflow in run 05)
    * - B5
      - The texture stage positions in the plan contradicted the floorplan,
        so the segment budgets could not be checked.

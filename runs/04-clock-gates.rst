@@ -106,7 +106,27 @@ stand at 8.64 um (commit 06545a7)::
     M6        973017   349092   35.9%        691
     M7        712157    64626    9.1%          3
 
-5 Not checked
+5 Second pass, frozen RTL
+=========================
+
+The RTL of commit c22bf36 went through the flow of commit 7509625 from
+synthesis (run 04b). After the tree, setup repair and hold repair, the setup
+misses shrank to 29 endpoints::
+
+    clock buffers            449
+    utilization (%)          64.8
+    worst slack max -79.6
+    tns max -750.9
+    worst slack min 9.3
+
+Hold repair still added 9,593 buffers. Global route on the old grid ran 22
+extra iterations without converging and was stopped in favour of run 05,
+which has the new grid. Hanging the gate copies one level up the tree, to
+bring the gated flops level with the ungated ones, was tried on the tree of
+trial F and made the skew worse (ungated flops 322 to 447 ps, 3,471 hold
+misses against 3,230), so it was dropped.
+
+6 Not checked
 =============
 
 Setup repair was measured on trial C only (40 iterations took the worst

@@ -103,3 +103,21 @@ netlist was synthesized from.
      - n/a
      - n/a
      - n/a
+   * - 04a
+     - 8277421
+     - clock tree on run 03c, global route stopped (overflow on M6)
+     - -388.8
+     - -27.3
+     - +9.8
+     - 759 after 5 iterations
+     - n/a
+     - 26,085
+   * - 04b
+     - c22bf36
+     - clock tree, shallow gate enables, global route stopped (old grid)
+     - -79.6
+     - -0.751
+     - +9.3
+     - not converged after 22 iterations
+     - n/a
+     - 26,337
