@@ -873,26 +873,33 @@ is stated in Kerkrade-L1D integration notes.
 =============
 
 The core clock enters at the middle of the east edge. A strong buffer
-(``BUFx16f_ASAP7_75t_R``) at each clock port carries the trunk toward the
-middle of the core, because the port's ``BUFx4_ASAP7_75t_R`` driver cannot do
-so within the clock transition limit. The stock tree builder builds the whole
-tree, so gated and free branches are balanced together. Before the tree is
-built, each clock gate is moved to the middle of its flops, because an ICGx2
-cannot drive a long wire to its branch within the limit. The tree uses
-``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers with a ``BUFx12f`` root, 30 um
-apart at most, sized for 40 ps, which keeps 5 ps of the 45 ps limit for
-routing. Branch nets longer than 50 um are cut by repair.
+(``BUFx16f``) at each clock port carries the trunk toward the middle of the
+core, because the port's ``BUFx4_ASAP7_75t_R`` driver cannot do so within the
+clock transition limit. The stock tree builder builds one register tree for
+each clock, with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers and a
+``BUFx12f`` root, 30 um apart at most, sized for 40 ps, which keeps 5 ps of the
+45 ps limit for routing. Clock cells take the flops' Vt. Branch nets longer
+than 50 um are cut by repair. Clock wires are estimated as M6 wires, since the
+trunks route there.
+
+The flops of one clock gate spread over much of the die, so each gate is
+copied once for every group of up to 16 of its flops within a 20 um bin, as
+an ``ICGx4`` at the middle of its group that drives the group directly. While
+the tree is built, every gate copy and every macro clock pin is stood in for
+by a flop at its place, so that the builder clusters and balances them with
+the ungated registers. Afterwards each copy takes its stand-in's leaf net, and
+each macro gets a ``BUFx12f`` of its own on that leaf net, because a macro
+clock pin loads 25 fF. A gated flop is thus clocked one gate delay (about 45
+ps at SS) after an ungated one, and a gate sees its clock with the flops that
+launch its enable. The enable of a gate reaches its copies through a
+``BUFx12f`` beside its driver and a ``BUFx4f`` for each 60 um group of copies.
+A copy takes its scan enable from the net that serves its own flops.
 
 Clock nets above the leaf level are held on M6 and M7 by routing-layer rules,
-and leaf nets route as signals. A macro clock pin loads 25 fF, which would
-break the clock transition limit on a shared leaf. The macro clock pins are
-taken off the tree while it is built, and each macro then gets a ``BUFx12f``
-leaf buffer of its own, driven from the net that feeds the leaf buffer of its
-nearest register.
-
-The targets are 80 ps of skew, 350 ps of insertion delay and at least 90% of
-trunk wire length on M6 and M7. They are not measured on the block yet.
-``pclk`` drives only the ``pclk`` side of the APB slave in the east band.
+and leaf nets route as signals. The targets are 80 ps of skew, 350 ps of
+insertion delay and at least 90% of trunk wire length on M6 and M7, measured
+by ``make clock-report`` on the routed block. ``pclk`` drives only the
+``pclk`` side of the APB slave in the east band.
 
 
 12 Derived sizes and margins
