@@ -5,6 +5,10 @@
 include = ["signoff/l1d.limits.toml", "signoff/l1d.power.toml"]
 design  = "design.json"
 
+# The flat block has about 90,000 instances after routing, so every tool gets
+# four times its default time-out.
+patience = 4
+
 [files]
 synth = "build/l1d/synth/1_synth.v"
 odb   = "build/l1d/final/l1d.odb"
