@@ -39,7 +39,10 @@ estimate_parasitics -global_routing
 # iteration takes about 8 s on the full block with both corners, and the
 # gating checks of the clock-gate copies that fail after the tree are not
 # within its reach.
-repair_timing -setup -repair_tns 0 -max_iterations 100
+# A bounded run (L1D_ROUTE_BOUNDED) leaves setup repair to the tree stage.
+if {![info exists ::env(L1D_ROUTE_BOUNDED)]} {
+  repair_timing -setup -repair_tns 0 -max_iterations 100
+}
 repair_timing -hold  -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -73,9 +76,20 @@ if {$antenna_global > 0} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set_thread_count 8
+# A bounded run stops the router after its first pass, on 14 threads, and
+# keeps whatever violations that pass leaves. On the full block the first
+# pass took 44 minutes and left 32,819 violations, and the second ran at
+# about 50 minutes (run 05), so an unbounded route does not fit a working
+# session.
 set drc_report $stage_dir/drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+set route_args [list -output_drc $drc_report -verbose 1]
+if {[info exists ::env(L1D_ROUTE_BOUNDED)]} {
+  set_thread_count 14
+  lappend route_args -droute_end_iter 1
+} else {
+  set_thread_count 8
+}
+if {[catch {detailed_route {*}$route_args} message]} {
   write_db $stage_dir/${design}_failed.odb
   utl::error FLW 34 "detailed route stopped: $message"
 }
@@ -83,7 +97,7 @@ if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
 set antenna_detailed [check_antennas -report_file $stage_dir/antenna.rpt]
 if {$antenna_detailed > 0} {
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route {*}$route_args
   set antenna_detailed [check_antennas -report_file $stage_dir/antenna.rpt]
 }
 
