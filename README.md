@@ -14,82 +14,91 @@ The picture shows the block after detailed placement (run 02d): the nine lane
 units of data and dirty macros in the field, the tag macros in the west band and
 the buffer macro in the east band, with standard cells in grey.
 
-**The block is not signed off.** The flow has reached detailed placement. Scan
-stitching, the clock tree, routing, the GDS and the full `signoff` run are open.
+**The block is not signed off.** The whole flow runs from synthesis to GDS.
+Run 05 of the frozen RTL has passed the clock tree and global routing with no
+overflow. Its detailed route and the full `signoff` run are not recorded at
+this commit.
+
+The RTL is frozen at commit c22bf36, and the outline with it at 249.696 by
+166.320 um (41,529 um²), sized from the frozen netlist's cell and macro area at
+52% utilization as a 3:2 rectangle. Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that produced it. The figures come from the RTL at commit 8277421
-and the flow at commit 46b6b83 (run 02d), and the bench figures from the same
-RTL. Placed timing uses
-placement parasitics, ideal clocks and the typical-only fakeram views, so it is
-an estimate.
+figure and the run that produced it. Run 05 is the RTL at commit c22bf36 through
+the flow at commit e441356. Its timing after the clock tree uses placement
+parasitics. Bench figures come from the same RTL. The fakeram views are typical
+only, so timing through the macros is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +26.8 ps WNS, 0 TNS after detailed placement (estimate) | run 02d |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | not measured (no clock tree yet) | |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -105.3 ps WNS, -1.30 ns TNS after the clock tree (estimate) | run 05, tree stage |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | +9.8 ps at SS after the clock tree (estimate), FF not measured | run 05, tree stage |
 | Load-hit latency | at most 6 cycles | 5 cycles | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Partial stores per 1,000 cycles | 500 | 500 | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | run 01 |
-| Instances (estimate) | about 47,000 | 45,308 logic cells, 49,733 cells in all after synthesis | `make synth` |
-| Outline | 3:2, wide east-west, 52% at the start | 249.264 x 166.320 um, 52.1% | run 02d, `scripts/check_floorplan.py` |
+| Instances (estimate) | about 47,000 | 45,793 logic cells, 50,176 cells after synthesis; not yet counted after routing | `make synth`, run 05 |
+| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.2%, frozen | `scripts/check_floorplan.py` |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | met | `scripts/check_floorplan.py` |
-| Texture stages | exactly two, at the north and south pins | 2, within 2.8 um of their edges | `make check-texture`, run 02d |
-| SLVT share | at most 35% of instances | 1.8% after placement | run 02d |
-| Maximum transition | 70 ps data, 45 ps clock | 277 violations after placement, mostly L2 output ports and `scan_out` ties | run 02d |
-| Clock skew | 80 ps | not measured | |
-| Clock insertion delay | 350 ps | not measured | |
+| Texture stages | exactly two, at the north and south pins | 2, within 2.8 um of their edges (run 02d) | `make check-texture` |
+| SLVT share | at most 35% of instances | 1.8% after placement (run 02d) | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | 167 violations after the clock tree (estimate) | run 05 |
+| Clock skew | 80 ps | about 120 ps before routing (flops 322 to 441 ps) | run 04, trial F |
+| Clock insertion delay | 350 ps | about 440 ps before routing | run 04, trial F |
 | Clock trunk on M6 and M7 | at least 90% of length | not measured | |
 | Static IR drop | 3% per rail | not measured | |
 | Layers | signals M1 to M7, power M8 and M9 | set in the flow | `flow/common.tcl` |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, early check passes | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | `make mutants` |
-| Coverage | 90% of lines and branches | 99.35% lines, 99.36% branches | `make coverage` |
+| Coverage | 90% of lines and branches | 99.36% lines, 99.37% branches | `make coverage` |
 
 ## Status
 
 Closed at this commit:
 
-- Specification, interface, design review table and integration notes (`doc/`).
+- Specification, interface, design review table and integration notes (`doc/`),
+  with RTL freeze and the frozen outline.
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench of twelve runs. Sign-off's design,
-  bench, coverage, mutant and goal checks pass.
+  bench, coverage, mutant and goal checks pass, and coverage runs in CI.
 - Constraints for `func` and `shift`, with the tightened kit applied by script.
-- Synthesis, floorplan, power grid, global and detailed placement, each saving
-  its database. CI runs the flow through global placement with the early
-  constraint check and the floorplan check.
+- The whole flow from synthesis to GDS and hand-off views, each stage saving its
+  database: synthesis, floorplan, power grid, global and detailed placement, scan
+  stitching (16 chains, 4 lockup latches), clock tree, routing, fill, GDS
+  streamed by KLayout, SPEF, netlist, abstract LEF and Liberty views.
+- Bump feed points for the IR analysis at the 50 um bump pitch of the
+  integration notes (`make power-sources`).
 - Own checks with bad inputs that they must reject: four-state reset check,
-  floorplan and scan targets, SLVT share, texture stages.
+  floorplan and scan targets, SLVT share, texture stages, scan-shift
+  simulation, transition record.
 
 Open:
 
-- Scan stitching runs on the block (16 chains of 614 and 615 flops, run 03),
-  and the scan-shift simulation passes through every chain.
-  The clock tree misses its targets: with the 116 clock gates split by region
-  the skew is 115 ps and the gate enables miss by up to 653 ps, because the
-  gates are clocked ahead of the flops that launch their enables (run 03).
-  Routing, fill, GDS and views have run only on a small test design. A global
-  route of the placed block overflowed on M6 over the macro field with the
-  stock 25% derating, and reached no overflow with M6 derated 5%.
-- The shift SDC times the functional clk and pclk crossings for hold, which
-  shows misses of up to 337 ps at FF on paths that shift never uses, and
-  OpenSTA leaves gated flops untimed while `scan_en` holds the gates open.
-- Every layout, timing, power and deck check of `signoff` stands in
-  `signoff/pending` until a routed database exists.
-- The own transition record and clock report have not run on the real block,
-  because they need a routed database.
-- Mutant survivors 98, 100, 101 and 108 change no port value that the
-  interface specifies: the L2 read address while `l2_req_valid` is low, a
-  redundant sequencer step reset, and two APB handshake terms that change only
-  the number of wait states, which the interface leaves free.
+- Detailed routing of run 05 is bounded to the router's first pass
+  (`L1D_ROUTE_BOUNDED=1`), because the unbounded router took 44 minutes for its
+  first pass, left 32,819 violations and ran its second pass at about 50
+  minutes. The violations of the bounded pass stay in the GDS.
+- Setup misses by about 105 ps after the clock tree, on P2 decision paths
+  (`u_pipe.event_store`, `u_pipe.wcb_alloc`), the tag-macro write data and the
+  enable of the P2 clock gate, which the RTL freeze left unchanged because P2
+  must hold a waiting operation.
+- The clock tree misses its skew and insertion targets: gated flops are clocked
+  one gate delay after ungated ones, and hold repair adds about 9,500 buffers.
+- The shift-mode checks of OpenSTA leave gated flops untimed while `scan_en`
+  holds the gates open; `signoff` times them.
+- Mutant survivors 97, 98, 99 and 106 change no port value that the interface
+  specifies: the L2 read address while `l2_req_valid` is low, a redundant
+  sequencer step reset, and two APB handshake terms that change only the number
+  of wait states, which the interface leaves free.
 - The locked limits give `cells = 94000`, twice the specification's estimate of
   about 47,000 instances. The design was sized against 47,000.
+- No ECO stage has been written yet.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -105,16 +114,19 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design, bench and mutant checks, the flow through global placement, the early constraint check, the floorplan check and the four-state reset check |
+| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check and the four-state reset check |
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
 | `make scan cts route finish` | Scan stitching, clock tree, routing, GDS and hand-off views |
+| `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make signoff` | The flow to GDS, then the full `signoff` run |
 
-`build/` is a scratch folder. A stage reruns when the content of its inputs
-changes, not their dates, so results kept under `build/` survive a new checkout.
+`L1D_ROUTE_BOUNDED=1 make route` stops the router after its first pass (run 05).
+`build/` is a scratch folder. The stages up to detailed placement rerun when
+the content of their inputs changes, not their dates, so their results survive
+a new checkout.
 
 ## Repository
 
