@@ -76,9 +76,10 @@ if {$antenna_global > 0} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# A bounded run stops the router after its first pass, on 14 threads, and
-# keeps whatever violations that pass leaves. On the full block the first
-# pass took 44 minutes and left 32,819 violations, and the second ran at
+# A bounded run stops the router after its second pass (the end iteration
+# counts from the first pass as 0), on 14 threads, and keeps whatever
+# violations that pass leaves. On the full block the first pass took 44
+# minutes on 8 threads and left 32,819 violations, and the second ran at
 # about 50 minutes (run 05), so an unbounded route does not fit a working
 # session.
 set drc_report $stage_dir/drc.rpt

@@ -80,10 +80,10 @@ Closed at this commit:
 
 Open:
 
-- Detailed routing of run 05 is bounded to the router's first pass
+- Detailed routing of run 05 is bounded to the router's first two passes
   (`L1D_ROUTE_BOUNDED=1`), because the unbounded router took 44 minutes for its
-  first pass, left 32,819 violations and ran its second pass at about 50
-  minutes. The violations of the bounded pass stay in the GDS.
+  first pass on 8 threads, left 32,819 violations and ran its second pass at
+  about 50 minutes. The violations left by the bounded route stay in the GDS.
 - Setup misses by about 105 ps after the clock tree, on P2 decision paths
   (`u_pipe.event_store`, `u_pipe.wcb_alloc`), the tag-macro write data and the
   enable of the P2 clock gate, which the RTL freeze left unchanged because P2
@@ -123,7 +123,7 @@ folder.
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make signoff` | The flow to GDS, then the full `signoff` run |
 
-`L1D_ROUTE_BOUNDED=1 make route` stops the router after its first pass (run 05).
+`L1D_ROUTE_BOUNDED=1 make route` stops the router after its second pass (run 05).
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
 a new checkout.
