@@ -121,3 +121,24 @@ from   = [
   "*u_apb_regs*read_data_clk",
 ]
 reason = "handshake data, held from the request until its acknowledge and loaded only under the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_apb_regs.access_wait", "u_apb_regs.apb_prdata", "u_apb_regs.u_sync_pclk.q[1]"]
+to     = ["scan_out"]
+reason = "pclk flops that end a scan chain drive scan_out, which only shift mode uses; in func scan_en is 0 and scan_out is not sampled"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "lsu_req_addr[0]", "lsu_req_addr[1]",
+          "lsu_req_addr[2]", "lsu_req_addr[3]", "lsu_req_addr[4]", "lsu_req_addr[5]"]
+reason = "the registers are word-aligned, so APB address bits 1 and 0 are not decoded, and a request addresses a 64-byte half-line, so address bits 5 to 0 are not used"
