@@ -121,3 +121,12 @@ netlist was synthesized from.
      - not converged after 22 iterations
      - n/a
      - 26,337
+   * - 05
+     - c22bf36
+     - routed (bounded to two router passes), GDS, full sign-off run
+     - -320.4
+     - -29.1
+     - -31.3 (shift, ``scan_out``); func +3.2
+     - 0
+     - 7,792
+     - 26,492

@@ -8,16 +8,17 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-![Placed l1d](runs/l1d_place.png)
+![Routed l1d](runs/l1d_final.png)
 
-The picture shows the block after detailed placement (run 02d): the nine lane
-units of data and dirty macros in the field, the tag macros in the west band and
-the buffer macro in the east band, with standard cells in grey.
+The picture shows the routed block of run 05 with its M6 wires (blue) and M7
+wires (violet): the nine lane units of data and dirty macros in the field, the
+four tag macros in the west band and the buffer macro in the east band.
 
-**The block is not signed off.** The whole flow runs from synthesis to GDS.
-Run 05 of the frozen RTL has passed the clock tree and global routing with no
-overflow. Its detailed route and the full `signoff` run are not recorded at
-this commit.
+**The block is not signed off.** The whole flow runs from synthesis to GDS, and
+run 05 of the frozen RTL went through it with the router bounded to two passes.
+The full `signoff` run on that database ends in SIGNOFF FAIL: setup at SS, the
+transition limit, IR drop, routing, DRC, LVS and the RTL proof miss, and every
+miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit c22bf36, and the outline with it at 249.696 by
 166.320 um (41,529 um²), sized from the frozen netlist's cell and macro area at
@@ -28,32 +29,33 @@ report, a review finding or a failing test.
 
 The table gives each target of the specification against the latest measured
 figure and the run that produced it. Run 05 is the RTL at commit c22bf36 through
-the flow at commit e441356. Its timing after the clock tree uses placement
-parasitics. Bench figures come from the same RTL. The fakeram views are typical
-only, so timing through the macros is an estimate.
+the flow at commit e441356 with `L1D_ROUTE_BOUNDED=1`, measured by `signoff`
+and the own scripts on its routed and extracted database (runs/05-first-routed-pass.rst).
+Bench figures come from the same RTL. The fakeram views are typical only, so
+timing through the macros is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -105.3 ps WNS, -1.30 ns TNS after the clock tree (estimate) | run 05, tree stage |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | +9.8 ps at SS after the clock tree (estimate), FF not measured | run 05, tree stage |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -320.4 ps WNS, -29.1 ns TNS at SS (TT +98.1 ps, FF +231.7 ps) | `signoff` slack, run 05 |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +18.1 ps at SS, +3.2 ps at FF; shift -31.3 ps at `scan_out` | `signoff` slack, run 05 |
 | Load-hit latency | at most 6 cycles | 5 cycles | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Partial stores per 1,000 cycles | 500 | 500 | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | run 01 |
-| Instances (estimate) | about 47,000 | 45,793 logic cells, 50,176 cells after synthesis; not yet counted after routing | `make synth`, run 05 |
+| Instances (estimate) | about 47,000 | 45,793 logic cells, 50,176 cells after synthesis; 89,037 placed cells after routing, fill excluded | `make synth`, `signoff` placement, run 05 |
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.2%, frozen | `scripts/check_floorplan.py` |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | met | `scripts/check_floorplan.py` |
-| Texture stages | exactly two, at the north and south pins | 2, within 2.8 um of their edges (run 02d) | `make check-texture` |
-| SLVT share | at most 35% of instances | 1.8% after placement (run 02d) | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | 167 violations after the clock tree (estimate) | run 05 |
-| Clock skew | 80 ps | about 120 ps before routing (flops 322 to 441 ps) | run 04, trial F |
-| Clock insertion delay | 350 ps | about 440 ps before routing | run 04, trial F |
-| Clock trunk on M6 and M7 | at least 90% of length | not measured | |
-| Static IR drop | 3% per rail | not measured | |
-| Layers | signals M1 to M7, power M8 and M9 | set in the flow | `flow/common.tcl` |
-| Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, early check passes | `make ci` |
+| Texture stages | exactly two, at the north and south pins | 2, within 2.7 um of their edges | `make check-texture`, run 05 |
+| SLVT share | at most 35% of instances | 3.2% | `make check-slvt`, run 05 |
+| Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF | `make transition-record`, `signoff` electrical, run 05 |
+| Clock skew | 80 ps | 118.6 ps at SS, 69.4 ps at FF | `make clock-report`, run 05 |
+| Clock insertion delay | 350 ps | 432.6 ps at SS, 258.7 ps at FF | `make clock-report`, run 05 |
+| Clock trunk on M6 and M7 | at least 90% of length | 87.9% | `make clock-report`, run 05 |
+| Static IR drop | 3% per rail | VDD 7.45%, VSS 8.61%, worst at the tag macros | `signoff` ir, run 05 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, grid on M8 and M9 | `signoff` routing, run 05 |
+| Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc passes | run 05 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | `make mutants` |
 | Coverage | 90% of lines and branches | 99.36% lines, 99.37% branches | `make coverage` |
 
@@ -76,22 +78,42 @@ Closed at this commit:
   integration notes (`make power-sources`).
 - Own checks with bad inputs that they must reject: four-state reset check,
   floorplan and scan targets, SLVT share, texture stages, scan-shift
-  simulation, transition record.
+  simulation, transition record. All ran on run 05.
+- A full `signoff run` in `func` and `shift` at SS, TT and FF on the routed
+  database and GDS of run 05, with its figures in `runs/signoff.csv` (written
+  by `signoff run --record`) and every miss in `signoff/pending`.
 
 Open:
 
+- Setup at SS misses by 320.4 ps on 667 endpoints (TNS -29.1 ns), mostly P2
+  decision paths (`u_pipe.event_store`, `u_pipe.wcb_alloc`), the tag-macro write
+  data and the enable of the P2 clock gate, which the RTL freeze left unchanged
+  because P2 must hold a waiting operation. After the clock tree it was -105.3
+  ps; the bounded route and the skipped setup repair at global route cost the
+  rest. TT and FF meet setup, and hold passes in `func` at every corner.
 - Detailed routing of run 05 is bounded to the router's first two passes
   (`L1D_ROUTE_BOUNDED=1`), because the unbounded router took 44 minutes for its
   first pass on 8 threads, left 32,819 violations and ran its second pass at
-  about 50 minutes. The violations left by the bounded route stay in the GDS.
-- Setup misses by about 105 ps after the clock tree, on P2 decision paths
-  (`u_pipe.event_store`, `u_pipe.wcb_alloc`), the tag-macro write data and the
-  enable of the P2 clock gate, which the RTL freeze left unchanged because P2
-  must hold a waiting operation.
-- The clock tree misses its skew and insertion targets: gated flops are clocked
-  one gate delay after ungated ones, and hold repair adds about 9,500 buffers.
-- The shift-mode checks of OpenSTA leave gated flops untimed while `scan_en`
-  holds the gates open; `signoff` times them.
+  about 50 minutes. 7,792 markers remain, mostly M2 and M3 pin access in the
+  densest bands, and they show as `routing`, `drc` and `lvs` misses (354
+  shorts).
+- Static IR drop is 7.45% on VDD and 8.61% on VSS against 3%, worst at the tag
+  macros, whose grid climbs to the M7 spines through one crossing per net.
+- The clock tree misses skew, insertion, clock slew at SS and the trunk share on
+  M6 and M7 (87.9%). Gated flops are clocked one gate delay after ungated ones,
+  and hold repair adds about 9,500 buffers.
+- 1,984 pins exceed the 70 ps transition at SS after routing.
+- Shift mode misses output hold at four `scan_out` ports by up to 31.3 ps,
+  where chains end on `pclk` flops.
+- The `rtl` check does not show 4,374 registers and 1,484 macro inputs equal to
+  the RTL. The final netlist is proved equal to the synthesized one and the bench
+  passes on both netlists; the finding has not been analysed.
+- The pending rows of run 05 were those of the placed design, so checks that
+  passed outright there (equivalence, gate-level simulation, placement, macros,
+  grid, antenna, power, parasitics, corners, clocks, SDC, constraints,
+  exceptions) report FAIL only for a row with nothing to cover. The rows are now
+  removed, and `structure` and `crossings` pass with the entries added after the
+  run (`--only structure,crossings`).
 - Mutant survivors 97, 98, 99 and 106 change no port value that the interface
   specifies: the L2 read address while `l2_req_valid` is low, a redundant
   sequencer step reset, and two APB handshake terms that change only the number
