@@ -79,3 +79,8 @@ min = 1000
 [[goal]]
 figure = "bench_load_hit_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 41529
+max = 41530
