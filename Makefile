@@ -74,12 +74,22 @@ picture: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The flow runs through global placement, whose stage stops on unconstrained
+# The function checks and the flow run side by side, 6 and 8 threads. The
+# flow runs through global placement, whose stage stops on unconstrained
 # endpoints, SDC names that match nothing and supply pins off the grid; the
 # floorplan check then judges macro legality, outline, pins and layers.
+CI_CHECK_THREADS ?= 6
+
+.PHONY: ci-function ci-flow
+
 ci:
 	mkdir -p $(BUILD)
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	signoff run $(CONFIG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-flow:
 	$(MAKE) global
 	signoff run $(CONFIG) -j $(THREADS) --early $(GLOBAL_ODB) --out $(BUILD)/signoff/early_global
 	$(CHECK_GLOBAL)
