@@ -52,7 +52,12 @@ export FAST_LIB_FILES          =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Flat, so that ABC restructures the buffer match path across the miss
 # queue, pipe and buffer units.
 export SYNTH_HIERARCHICAL      =  0
-export SYNTH_ARGS              =  -noabc
+
+# FSM extraction is off, so state registers keep the encoding of the RTL.
+# Recoded to one-hot, p3_kind has no reset and holds under its clock gate, so
+# it cannot be proved against the RTL, and neither can the logic it enables.
+export SYNTH_ARGS              =  -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL  =  $(L1D_ROOT)/flow/synth_canonicalize.tcl
 export ADDER_MAP_FILE          =
 export ABC_AREA                =  0
 export ABC_CLOCK_PERIOD_IN_PS  =  1176

@@ -11,7 +11,8 @@ SYNTH_ODB       := $(SYNTH_DIR)/1_synth.odb
 SYNTH_SDC       := $(SYNTH_DIR)/1_synth.sdc
 
 RTL_FILES       := $(shell jq -r '.files[]' design.json 2>/dev/null)
-SYNTH_INPUTS    := $(RTL_FILES) flow/config.mk flow/synth.mk scripts/l1d_cell_count.tcl \
+SYNTH_INPUTS    := $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl \
+                   scripts/l1d_cell_count.tcl \
                    $(wildcard constraints/*.sdc constraints/*.tcl)
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
@@ -21,7 +22,8 @@ $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 # timing repair.
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
-# ORFS synthesis into RESULTS, with its logs and reports under WORK
+# ORFS synthesis into RESULTS, with its logs and reports under WORK. The init
+# attribute that keeps a constant register bit is dropped from the netlist.
 define orfs_synth
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -34,7 +36,7 @@ define orfs_synth
 	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	    WCB_ENTRIES=$(3) \
 	    clean_synth synth
-	cp $(1)/1_2_yosys.v $(1)/1_synth.v
+	sed '/^ *(\* init = .* \*)$$/d' $(1)/1_2_yosys.v > $(1)/1_synth.v
 	L1D_ODB=$(1)/1_synth.odb L1D_REPORT=$(1)/cell_count.txt \
 	    openroad -no_init -no_splash -exit -threads 8 scripts/l1d_cell_count.tcl
 endef
