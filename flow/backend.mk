@@ -13,8 +13,8 @@ VIEW_CORNERS = slow fast
 # A session with both corners loaded reads the SDC in the slow role, whose
 # late derates also cover the fast hold check. One-corner sessions take the
 # role of their corner.
-back_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(L1D_SDC) L1D_CONSTRAINTS=constraints \
-           SIGNOFF_MODE=func SIGNOFF_ROLE=$(1) SIGNOFF_CORNER=$(if $(filter fast,$(1)),FF,SS) \
+back_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(if $(3),constraints/l1d_$(3).sdc,$(L1D_SDC)) \
+           L1D_CONSTRAINTS=constraints SIGNOFF_MODE=$(or $(3),func) SIGNOFF_ROLE=$(1) SIGNOFF_CORNER=$(if $(filter fast,$(1)),FF,SS) \
            L1D_CORNERS="$(2)" $(OPENROAD) -no_init -no_splash -exit -threads 8
 
 # Each stage starts from the database of the one before and removes its own
@@ -42,8 +42,15 @@ finish: $(FINAL_DIR)/l1d.gds views
 $(L1D_BUILD)/scan/l1d.odb: $(PLACE_ODB) flow/scan.tcl
 	$(call back_stage,scan)
 
-$(L1D_BUILD)/cts/l1d.odb: $(L1D_BUILD)/scan/l1d.odb flow/cts.tcl
-	$(call back_stage,cts)
+# The tree is built and saved in one session and repaired in another, and
+# hold is repaired once more under the shift constraints in a third.
+$(L1D_BUILD)/cts/l1d.odb: $(L1D_BUILD)/scan/l1d.odb flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(L1D_BUILD)/tree/l1d.odb
+	$(call back_run,slow,slow fast) -log $(@D)/cts.log flow/cts.tcl
+	$(call back_run,slow,slow fast) -log $(@D)/cts_repair.log flow/cts_repair.tcl
+	$(call back_run,slow,slow fast,shift) -log $(@D)/cts_shift.log flow/cts_shift.tcl
+	@test -f $@
 
 $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 	$(call back_stage,route)

@@ -79,6 +79,19 @@ proc setup_design {} {
   read_constraints
 }
 
+# Hold repair
+# Most hold misses are at registers fed straight from input ports, whose
+# minimum delay counts from the mean clock arrival, and at macro data pins.
+# The platform bars the hold buffers (HB*xp67) with every other xp67 cell,
+# and repair then strings four or five BUFx2 on each such input. The RVT
+# hold buffers give 30 to 40 ps each at FF, and are freed for this step only.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 10
+  set_dont_use $delay_cells
+}
+
 proc save_stage {stage} {
   file mkdir $::build_dir/$stage
   write_db [stage_db $stage]

@@ -32,7 +32,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-set tree_buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt]
+# The port buffer is a BUFx24, which the builder then takes as the net's own
+# clock buffer, so it stays out of the tree's list.
+set tree_buffers [list BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt]
 
 # Clock port buffers
 # The SDC drives every input, clocks too, from a BUFx4, which cannot carry
@@ -42,7 +44,7 @@ foreach clock {clk pclk} {
   set port_pin [[$block findBTerm $clock] getBBox]
   insert_buffer \
     -net          $clock \
-    -buffer_cell  BUFx16f_ASAP7_75t_$vt \
+    -buffer_cell  BUFx24_ASAP7_75t_$vt \
     -location     [list [expr {[$port_pin xMin] / double($dbu) - 3}] [expr {[$port_pin yMin] / double($dbu)}]] \
     -buffer_name  clkbuf_port_$clock \
     -net_name     ${clock}_port
@@ -55,17 +57,16 @@ detailed_placement
 # own, builds a die-wide tree behind each gate and pads every other branch to
 # match (610 to 884 ps of insertion), and it clocks the gates 150 to 300 ps
 # ahead of the flops that launch their enables. Each gate is copied instead
-# for every group of up to 16 of its flops within a 20 um bin, as an ICGx4
+# for every group of up to 12 of its flops within a 20 um bin, as an ICGx4
 # in the flops' Vt at the middle of the group, which drives its flops
-# directly. During the build every copy is stood in for by a flop (see
-# below), and a gated flop ends up one gate delay after an ungated one.
+# directly (16 flops gave 46 ps of clock slew). During the build every copy
+# is stood in for by a flop (see below).
 set region_size  [expr {20 * $dbu}]
-set region_loads 16
+set region_loads 12
 
-proc sink_groups {net} {
+proc sink_groups {iterms} {
   set bins [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+  foreach iterm $iterms {
     set box [[$iterm getInst] getBBox]
     set key [list [expr {[$box xMin] / $::region_size}] [expr {[$box yMin] / $::region_size}]]
     dict lappend bins $key [list $iterm [$box xMin]]
@@ -79,6 +80,16 @@ proc sink_groups {net} {
     }
   }
   return $groups
+}
+
+proc input_iterms {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
 }
 
 proc group_centre {iterms} {
@@ -104,7 +115,7 @@ foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set strong    [$db findMaster ICGx4_ASAP7_75t_$vt]
   set region    0
-  foreach iterms [sink_groups $gated_net] {
+  foreach iterms [sink_groups [input_iterms $gated_net]] {
     if {$region == 0} {
       set copy $gate
     } else {
@@ -139,6 +150,48 @@ foreach gate $gates {
   }
 }
 utl::report "Clock gates: [llength $gates] split into [llength $gate_copies] copies"
+global_connect
+detailed_placement
+
+# Register groups
+# A gated flop sits one gate delay below the tree that the builder balances,
+# and an ungated flop on the same leaf would be clocked that much earlier,
+# which costs a hold buffer on most short paths between the two. Ungated
+# registers are grouped like the gate copies' flops, and each group is driven
+# by a BUFx5, whose delay matches the ICGx4's within 3 ps over the loads of a
+# group.
+set group_master  [$db findMaster BUFx5_ASAP7_75t_$vt]
+set register_buffers {}
+foreach clock {clk pclk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  set root_net [[$port_buffer findITerm Y] getNet]
+  set registers {}
+  foreach iterm [input_iterms $root_net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    lappend registers $iterm
+  }
+  foreach iterms [sink_groups $registers] {
+    set name   clkbuf_group_${clock}_[llength $register_buffers]
+    set buffer [odb::dbInst_create $block $group_master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[group_centre $iterms]
+    $buffer setPlacementStatus PLACED
+    lappend register_buffers $buffer
+  }
+}
+utl::report "Clock tree: [llength $register_buffers] register group buffers"
 global_connect
 detailed_placement
 
@@ -226,8 +279,8 @@ detailed_placement
 # its clock pin on the macro's left edge.
 set stand_in_master [$db findMaster DFFHQNx1_ASAP7_75t_$vt]
 set stand_ins {}
-foreach copy $gate_copies {
-  set clock_pin [$copy findITerm CLK]
+foreach copy [concat $gate_copies $register_buffers] {
+  set clock_pin [$copy findITerm [expr {[string match ICG* [[$copy getMaster] getName]] ? "CLK" : "A"}]]
   set clock_net [$clock_pin getNet]
   set stand_in  [odb::dbInst_create $block $stand_in_master cts_stand_in_[llength $stand_ins]]
   $stand_in setLocation {*}[$copy getLocation]
@@ -253,21 +306,26 @@ foreach inst [$block getInsts] {
 
 # The builder sizes its levels for the library's slew limit unless told
 # otherwise. The kit rule is 45 ps on clock nets, with 5 ps kept for routing.
+# Leaf clusters of 10 and 60 um between tree buffers took the insertion
+# delay from 366 to 333 ps at SS on placement parasitics (run 06 trials).
 configure_cts_characterization -max_slew 40
 
 clock_tree_synthesis \
   -buf_list                     $tree_buffers \
-  -root_buf                     BUFx12f_ASAP7_75t_$vt \
+  -root_buf                     BUFx16f_ASAP7_75t_$vt \
   -sink_clustering_enable \
-  -distance_between_buffers     30 \
+  -sink_clustering_size         10 \
+  -sink_clustering_buffer       BUFx12f_ASAP7_75t_$vt \
+  -distance_between_buffers     60 \
   -repair_clock_nets
 
-# Each gate copy takes its stand-in's clock net, and the stand-in goes.
+# Each gate copy and group buffer takes its stand-in's clock net, and the
+# stand-in goes.
 foreach entry $stand_ins {
   lassign $entry stand_in copy
   set clock_net [[$stand_in findITerm CLK] getNet]
   odb::dbInst_destroy $stand_in
-  [$copy findITerm CLK] connect $clock_net
+  [$copy findITerm [expr {[string match ICG* [[$copy getMaster] getName]] ? "CLK" : "A"}]] connect $clock_net
 }
 global_connect
 
@@ -294,44 +352,36 @@ foreach entry $macro_stand_ins {
 }
 global_connect
 
-# The builder leaves some long branch nets whose far buffers see twice the
-# clock slew limit, and the macro buffers lengthen them. Such wires are cut
-# at 50 um, which costs some skew.
-repair_clock_nets -max_wire_length 50
+# Clock buffer sizes
+# The builder sizes its levels from its own wire model, and the last tree
+# level and the leaves come out at up to 49 ps of slew against the 45 ps
+# rule. A tree buffer whose worst load sees more than 38 ps steps up one
+# size, which also shortens its delay, so a level whose buffers all step
+# stays balanced.
+set clock_sizes [list BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt BUFx24_ASAP7_75t_$vt]
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+    set worst 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 38} {
+      $inst swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  utl::report "Clock tree: $resized buffers sized up"
+}
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Repair after the tree
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
-repair_design
-# Repair works on the worst paths only and stops after 100 iterations. An
-# iteration takes about 8 s on the full block with both corners, and the
-# gating checks of the clock-gate copies that fail after the tree are not
-# within its reach.
-repair_timing -setup -repair_tns 0 -max_iterations 100
-repair_timing -hold  -hold_margin 10
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------------
-save_stage cts
-
-set summary [open $stage_dir/summary.txt w]
-puts $summary [format "%-24s %s"   "clock buffers"      [llength [get_cells -quiet clkbuf*]]]
-puts $summary [format "%-24s %d"   "slew violations"    [sta::max_slew_violation_count]]
-puts $summary [format "%-24s %d"   "load violations"    [sta::max_capacitance_violation_count]]
-puts $summary [format "%-24s %.0f" "cell area (um2)"    [expr {[rsz::design_area] * 1e12}]]
-puts $summary [format "%-24s %.1f" "utilization (%)"    [expr {[rsz::utilization] * 100}]]
-close $summary
-report_worst_slack -max -digits 1 >> $stage_dir/summary.txt
-report_tns                -digits 1 >> $stage_dir/summary.txt
-report_worst_slack -min -digits 1 >> $stage_dir/summary.txt
-report_clock_skew         -digits 1 >> $stage_dir/summary.txt
+# The tree is saved for the repair session. Repair in this session reads
+# pins of the removed stand-ins and crashes.
+save_stage tree

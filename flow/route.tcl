@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 if {![info exists ::env(L1D_ROUTE_BOUNDED)]} {
   repair_timing -setup -repair_tns 0 -max_iterations 100
 }
-repair_timing -hold  -hold_margin 10
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -88,7 +88,7 @@ if {[info exists ::env(L1D_ROUTE_BOUNDED)]} {
   set_thread_count 14
   lappend route_args -droute_end_iter 1
 } else {
-  set_thread_count 8
+  set_thread_count 10
 }
 if {[catch {detailed_route {*}$route_args} message]} {
   write_db $stage_dir/${design}_failed.odb
