@@ -6,6 +6,9 @@ source [file dirname [info script]]/common.tcl
 
 load_stage floorplan
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
@@ -18,20 +21,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# The rails climb to the mesh through via stacks on narrow M7 spines under
-# the M9 straps. pdngen cannot stack straight from M2 to M9 while M8 straps
-# run parallel to the rails, and the spines also give the M7 to M8 vias a
-# crossing. The cut pitches keep V6 and V8 apart as the rule deck wants.
-set mesh_pitch  10.8
-set mesh_offset 2.7
+# The rails climb to the mesh through via stacks on narrow M7 spines. pdngen
+# cannot stack straight from M2 to M9 while M8 straps run parallel to the
+# rails, and the spines also give the M7 to M8 vias a crossing. The cut
+# pitches keep V6 and V8 apart as the rule deck wants.
+set spine_pitch  10.8
+set spine_offset 2.7
+
+# M8 and M9 take the widest straps that the deck allows (2 um, 1 um apart)
+# because a bump feeds a single point on one strap and most of the drop lies
+# in the spread from that point.
+set strap_width 2.0
+set strap_pitch 6.0
+
+# Bump rows lie on the M8 straps of their own rail, so that each feed point
+# is a crossing of M8 and M9 and the current leaves it in four directions.
+# The bump array is the one that scripts/power_sources.tcl assumes: a 50 um
+# pitch centred on the die, with the VSS rows half a pitch above the VDD rows.
+# An odd number of M8 pitches per bump pitch puts both rails' rows on a strap.
+set bump_pitch      50.0
+set die_height      [expr {[[$block getDieArea] dy] / double($dbu)}]
+set core_bottom     [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set first_vdd_row   [expr {($die_height - $bump_pitch * (round($die_height / $bump_pitch) - 1)) / 2.0}]
+set row_strap_pitch [expr {$bump_pitch / 9}]
+set row_strap_width 1.76
+set row_offset      [expr {fmod($first_vdd_row - $core_bottom, $row_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $spine_pitch -offset $spine_offset
+add_pdn_stripe -grid core -layer M8 -width $row_strap_width -pitch $row_strap_pitch \
+  -offset $row_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
@@ -42,25 +65,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ----------------------------------------------------------------------------
 # M5 stripes cross the M4 supply stripes of the data, dirty and buffer macros
-# and climb to the M8 straps. Each climb lands a pad on M6 as tall as the
-# strap, and M6 is the only horizontal layer over the field, so the stripes
-# stand at 8.64 um: at 2.88 um the pads closed M6 inside every strap band and
-# global route overflowed on M6 over the lanes (run 04). A macro draws at
-# most 3 mW. A tag macro is only 6 um tall and can miss both straps of a net,
-# so its stripes climb straight to the M7 spines instead, one of each net
-# crossing every tag.
+# and climb to the M8 straps. The kit allows a single V5 cut in each climb,
+# so a macro needs many climbs: the stripes stand at 4.32 um. Each climb
+# lands pads on M6, the only horizontal layer over the field, so the climbs
+# are held to four cuts a level. Pads as tall as the strap closed M6 inside
+# every strap band at a 2.88 um stripe pitch (run 04).
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
 
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 8.64 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 4.32 -offset 0.6
 
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
+# A tag macro is only 6 um tall, and the four stand in one column. Each gets
+# its own M7 stripes, one of each net every 2.16 um, which cross all of its
+# M4 stripes and the M8 straps over the column. The tags take no halo: with
+# one, the halos of neighbours overlap and pdngen drops the M7 to M8 vias
+# of a strap that lies across their common edge. Signals cross the tag
+# column on M5 (one M7 wire crossed it in run 05), so the stripes cost
+# little routing.
 define_pdn_grid -name tags -voltage_domains CORE -macro \
-  -cells {fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram7_64x28} -grid_over_boundary
+
+add_pdn_stripe -grid tags -layer M7 -width 0.544 -pitch 2.16 -offset 0.5
 
 add_pdn_connect -grid tags -layers {M4 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tags -layers {M7 M8}
 
 pdngen
 
