@@ -817,25 +817,36 @@ The power grid is listed below.
      - Carry the via stacks from M2 up to M8
    * - M8
      - Straps
-     - 1.6
-     - 10.8
-     - Horizontal mesh
+     - 1.76
+     - 5.556 (50/9)
+     - Horizontal mesh, a strap of each rail on each bump row
    * - M9
      - Straps
-     - 1.6
-     - 10.8
+     - 2.0
+     - 6.0
      - Vertical mesh and block supply pins
    * - M5
      - Macro stripes
      - 0.12
-     - 2.88
+     - 4.32
      - Over the data, dirty and buffer macros, from their M4 stripes to M8
+   * - M7
+     - Tag stripes
+     - 0.544
+     - 2.16
+     - Over the tag macros, from their M4 pins to M8
 
-A tag macro is only 6 um tall and can miss both straps of a net, so its M4
-stripes connect straight to the M7 spines. The spines take 2 x 0.544 um of
-each 10.8 um of M7 and, through the via stacks, about the same share of M3 and
-M5. That is roughly 10% of the vertical signal tracks, and it comes off the
-texture and lane budgets.
+The M8 and M9 straps are as wide as the deck allows (2 um, 1 um apart),
+because a bump feeds one point of the mesh and most of the drop lies in the
+spread from that point. The M8 pitch is chosen so that every bump row lies on
+a strap of its own rail, which makes each feed point an M8 and M9 crossing.
+The kit allows one V5 cut in a climb from M5, so each macro has many climbs,
+each held to four cuts a level so that its M6 pads block about 10% of the M6
+tracks over the field. A tag macro is only 6 um tall and can miss both M8
+straps of a net, so it gets M7 stripes of its own. The spines take 2 x 0.544
+um of each 10.8 um of M7 and, through the via stacks, about the same share of
+M3 and M5. That is roughly 10% of the vertical signal tracks, and it comes off
+the texture and lane budgets.
 
 The static IR analysis feeds each rail from bumps at a 50 um pitch on the M9
 mesh. It takes each macro as active in each cycle at the power listed below.

@@ -1,0 +1,78 @@
+=========================================
+Run 06: clock tree, hold repair and route
+=========================================
+
+1 Hold buffers of run 05
+========================
+
+Run 05 inserted 9,479 hold buffers after the tree for 9,831 flops. Its
+gated flops were clocked one gate delay after the ungated ones, and that was
+taken to be the cause. The first trial below removes that offset and finds
+that it is not the cause.
+
+The tree trials ran ``flow/cts.tcl`` on the scan database of run 05 (RTL
+c22bf36). Latencies are the late rising arrivals at SS, with the aging
+derate, on placement parasitics with the M6 clock wire estimate. On the tree
+of run 05 that estimate gave 323 to 438 ps, and the routed tree of run 05
+measured 314 to 433 ps, so it predicts the routed figure within a few ps.
+The slew column gives the worst clock slew on the path to the latest sink.
+
+=====  ===================================================  ============  ===========  ==========
+Trial  Change                                               Sinks (ps)    Tree cells   Slew (ps)
+=====  ===================================================  ============  ===========  ==========
+05     tree of run 05                                       323 to 438    451          64 (routed)
+t4     ungated flops grouped behind a BUFx5 per 16          311 to 366    257          59
+t5     BUFx24 root and tree, 60 um spacing, BUFx12f leaves  291 to 346    153          52
+t6     BUFx8 to BUFx16f, leaf clusters of 10, groups of 12  288 to 333    162          49
+t7     t6 with tree buffers over 38 ps of slew sized up     290 to 339    162          40
+=====  ===================================================  ============  ===========  ==========
+
+With the groups of t4, gated and ungated flops arrive together (medians 344
+and 337 ps), but repair then inserted 12,208 hold buffers for 5,632
+endpoints, more than run 05. A BUFx24 has about 20 ps more delay than a
+BUFx12f at the loads of a tree level, so t5 gained by having fewer levels
+only. t7 keeps the tree of t6 and sizes up the buffers whose loads see more
+than 38 ps, so that no clock net breaks the 45 ps rule on placement
+parasitics, at 6 ps more insertion.
+
+The hold endpoints of the t6 tree before repair, with both corners loaded,
+fall into these classes (the worst path of each endpoint):
+
+===========================  =========  ====================  =========
+Class                        Endpoints  Of which below -30 ps  Share
+===========================  =========  ====================  =========
+input port to register D     2,121      1,593                 79%
+register to scan input       437        0                     16%
+register to macro data pin   124        0                     5%
+input port to scan input     8          7                     0%
+register to register D       6          0                     0%
+===========================  =========  ====================  =========
+
+The tree itself causes almost none. The ports' minimum input delay is 0 from
+the mean clock arrival, and a register that takes a port directly (the two
+request slots of ``u_lsu_if``, the north texture stage, the fill data) is
+clocked up to 45 ps after that mean at FF, while its input path is one
+buffer. Repair strung four to five BUFx2 on each such input. The platform
+bars the hold buffers HB1xp67 to HB4xp67 along with every other xp67 cell.
+Freed for hold repair alone (RVT, 30 to 40 ps each at FF), repair of the t6
+tree needed 7,624 cells (6,319 HB4xp67, 1,188 BUFx2, 117 HB1xp67) for 6,009
+endpoints with the 10 ps margin, where it had strung 12,208 BUFx2 on t4.
+
+2 Timing-driven placement without kept buffers
+==============================================
+
+Timing-driven global placement of run 05 kept the buffers of its repair
+rounds (25,749 in the first round, 46% more cell area in all). A trial with
+``-keep_resize_below_overflow 0`` makes those rounds virtual. Placement then
+buffered the final placement instead and needed more:
+
+=========================================  ==============  ==============
+Figure                                     Run 05          Trial
+=========================================  ==============  ==============
+buffers inserted by placement repair       3,844           33,497
+slew violations found by placement repair  2,024           11,579
+WNS before setup repair (ps)               -403.4          -761.6
+TNS before setup repair (ns)               -52.8           -276.0
+=========================================  ==============  ==============
+
+The trial was stopped in setup repair and the setting was not kept.
