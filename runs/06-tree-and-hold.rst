@@ -76,3 +76,33 @@ TNS before setup repair (ns)               -52.8           -276.0
 =========================================  ==============  ==============
 
 The trial was stopped in setup repair and the setting was not kept.
+
+3 Cell counts of run 05
+=======================
+
+``scripts/cell_breakdown.tcl`` sorts the instances of a stage database by
+kind. On the final database of run 05 it counts these (the 89,037 placed
+cells of the sign-off report are the same cells without the taps and with
+the macros):
+
+========================================  ========
+Kind                                      Count
+========================================  ========
+logic                                     35,890
+flip-flops                                9,835
+lockup latches                            4
+clock-gate copies                         1,023
+clock tree buffers and inverters          773
+clock-gate enable buffers                 300
+repair buffers (slew, load, wire, timing) 28,697
+hold buffers                              9,768
+port buffers                              2,745
+tie cells                                 2
+SRAM macros                               23
+tap cells                                 6,655
+========================================  ========
+
+Repair buffers outnumber the hold buffers three to one. 22,729 of them were
+inserted during placement (the timing-driven rounds of global placement and
+the repair of the placement stage), mostly for the 70 ps transition limit of
+SS on wide nets, and 5,682 by long-wire repair.
