@@ -7,15 +7,28 @@ L1D_SDC     ?= constraints/l1d_func.sdc
 PLACE_ODB   ?= $(L1D_BUILD)/place/l1d.odb
 OPENROAD    ?= openroad
 
+L1D_THREADS ?= 8
+
 FINAL_DIR    = $(L1D_BUILD)/final
 VIEW_CORNERS = slow fast
+MODES        = func shift
+
+# Corner tags of the kit's Liberty files, and the corner of each tag
+corner_tag   = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+tag_corner   = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
 # A session with both corners loaded reads the SDC in the slow role, whose
 # late derates also cover the fast hold check. One-corner sessions take the
-# role of their corner.
-back_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(L1D_SDC) L1D_CONSTRAINTS=constraints \
-           SIGNOFF_MODE=func SIGNOFF_ROLE=$(1) SIGNOFF_CORNER=$(if $(filter fast,$(1)),FF,SS) \
-           L1D_CORNERS="$(2)" $(OPENROAD) -no_init -no_splash -exit -threads 8
+# role of their corner: $(1) role, $(2) corners loaded, $(3) mode.
+mode_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(if $(filter func,$(3)),$(L1D_SDC),constraints/l1d_$(3).sdc) \
+           L1D_CONSTRAINTS=constraints L1D_THREADS=$(L1D_THREADS) \
+           SIGNOFF_MODE=$(3) SIGNOFF_ROLE=$(1) SIGNOFF_CORNER=$(call corner_tag,$(1)) \
+           L1D_CORNERS="$(2)" $(OPENROAD) -no_init -no_splash -exit -threads $(L1D_THREADS)
+back_run = $(call mode_run,$(1),$(2),func)
+
+# A session named by a stem mode_tag, for example func_ss
+stem_corner = $(call tag_corner,$(lastword $(subst _, ,$(1))))
+stem_run    = $(call mode_run,$(call stem_corner,$(1)),$(call stem_corner,$(1)),$(firstword $(subst _, ,$(1))))
 
 # Each stage starts from the database of the one before and removes its own
 # first, so a failed run leaves nothing for the next stage to start from.
@@ -29,7 +42,8 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources picture-final
+.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources \
+        picture-final
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
 cts:    $(L1D_BUILD)/cts/l1d.odb
@@ -55,14 +69,70 @@ $(FINAL_DIR)/l1d.gds: $(L1D_BUILD)/route/l1d.odb flow/finish.tcl
 	@test -f $@
 
 # ----------------------------------------------------------------------------
-# Liberty views, one corner a session
+# Hand-off views
 # ----------------------------------------------------------------------------
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/l1d_$(corner).lib)
+# The GDS, DEF and SPEF come from the finish stage. Every other view is
+# written from the final database, the timing views one corner a session,
+# and each view is read back once; a view that cannot be read fails the
+# target.
+VIEW_TAGS      = ss tt ff
+ABSTRACT_VIEWS = $(FINAL_DIR)/l1d.lef $(FINAL_DIR)/l1d.v $(FINAL_DIR)/l1d_physical.v
+LIBERTY_VIEWS  = $(foreach tag,$(VIEW_TAGS),$(FINAL_DIR)/l1d_$(tag).lib)
+SDC_VIEWS      = $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(FINAL_DIR)/l1d_$(mode)_$(tag).sdc))
+READ_DIR       = $(FINAL_DIR)/read
+VIEW_READS     = $(addprefix $(READ_DIR)/,gds.ok abstract.ok physical.ok \
+                   $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),sdc_$(mode)_$(tag).ok)))
 
-$(FINAL_DIR)/l1d_%.lib: $(FINAL_DIR)/l1d.gds
-	@rm -f $@
-	L1D_VIEW=$* $(call back_run,$*,$*) -log $(FINAL_DIR)/view_$*.log flow/finish.tcl
+views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(SDC_VIEWS) $(VIEW_READS)
+
+# LEF abstract, both netlists and the committed constraints, one session
+$(FINAL_DIR)/l1d.lef: $(FINAL_DIR)/l1d.gds flow/views.tcl flow/common.tcl
+	@rm -f $(ABSTRACT_VIEWS)
+	L1D_VIEW=abstract $(call mode_run,slow,slow,func) -log $(FINAL_DIR)/view_abstract.log flow/views.tcl
+	@for view in $(ABSTRACT_VIEWS); do test -f $$view; done
+
+$(FINAL_DIR)/l1d.v $(FINAL_DIR)/l1d_physical.v: $(FINAL_DIR)/l1d.lef
 	@test -f $@
+
+$(FINAL_DIR)/l1d_%.lib: $(FINAL_DIR)/l1d.gds flow/views.tcl flow/common.tcl $(wildcard constraints/*)
+	@rm -f $@
+	L1D_VIEW=liberty $(call mode_run,$(call tag_corner,$*),$(call tag_corner,$*),func) \
+	  -log $(FINAL_DIR)/view_$*.log flow/views.tcl
+	@test -f $@
+
+$(FINAL_DIR)/l1d_%.sdc: $(FINAL_DIR)/l1d.gds flow/views.tcl flow/common.tcl $(wildcard constraints/*)
+	@rm -f $@
+	L1D_VIEW=sdc $(call stem_run,$*) \
+	  -log $(FINAL_DIR)/view_$*.log flow/views.tcl
+	@test -f $@
+
+# Read-back
+$(READ_DIR)/gds.ok: $(FINAL_DIR)/l1d.gds flow/read_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON_EXE) flow/read_gds.py $< $(FINAL_DIR)/l1d.lyt $(FINAL_DIR)/l1d.def l1d > $(@D)/gds.log 2>&1 || \
+	  { cat $(@D)/gds.log; exit 1; }
+	@cat $(@D)/gds.log
+	@touch $@
+
+$(READ_DIR)/abstract.ok: $(FINAL_DIR)/l1d.lef $(LIBERTY_VIEWS) flow/read_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_READ=abstract $(call mode_run,slow,slow,func) -log $(@D)/abstract.log flow/read_views.tcl
+	@touch $@
+
+$(READ_DIR)/physical.ok: $(FINAL_DIR)/l1d_physical.v flow/read_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_READ=physical $(call mode_run,slow,slow,func) -log $(@D)/physical.log flow/read_views.tcl
+	@touch $@
+
+$(READ_DIR)/sdc_%.ok: $(FINAL_DIR)/l1d_%.sdc $(FINAL_DIR)/l1d.v flow/read_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_READ=sdc $(call stem_run,$*) \
+	  -log $(@D)/sdc_$*.log flow/read_views.tcl
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Own checks on the stitched and routed design

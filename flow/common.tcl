@@ -2,7 +2,8 @@
 # common.tcl  Libraries, corners, parasitics and constraints
 # ============================================================================
 
-set_thread_count 8
+# Thread count from the make target, default 8
+set_thread_count [expr {[info exists ::env(L1D_THREADS)] ? $::env(L1D_THREADS) : 8}]
 suppress_message STA 1212
 suppress_message STA 1140
 suppress_message STA 1111
@@ -16,11 +17,12 @@ set vt_flavours     {R L SL}
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-# The fakeram views are typical only, so the same file serves both corners and
-# the SDC carries their extra derate. A session that writes timing views loads
-# one corner alone through L1D_CORNERS.
+# The fakeram views are typical only, so the same file serves every corner and
+# the SDC carries their extra derate. The flow loads slow and fast. A session
+# that writes or reads timing views loads its corners through L1D_CORNERS,
+# typical among them.
 set corners [expr {[info exists ::env(L1D_CORNERS)] ? $::env(L1D_CORNERS) : "slow fast"}]
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 
 set cell_libraries {
   AO      211120.lib.gz

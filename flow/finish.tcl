@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl  Fill, final database and hand-off views
+# finish.tcl  Fill, final database, GDS and parasitics
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -7,28 +7,6 @@ source flow/common.tcl
 
 set final_dir [file normalize $build_dir/final]
 file mkdir $final_dir
-
-# ----------------------------------------------------------------------------
-# Liberty view, one corner a session
-# ----------------------------------------------------------------------------
-# With both corners loaded, the fast view takes the slow clock-to-output and
-# hides hold at the top. So each view is written by a session of its own,
-# run with L1D_VIEW set to its corner and only that corner loaded.
-if {[info exists ::env(L1D_VIEW)]} {
-  set corner $::env(L1D_VIEW)
-  if {$corners ne $corner} {
-    utl::error FLW 40 "the $corner view needs that corner alone loaded, not: $corners"
-  }
-
-  # The model would count the clock port's driving cell into every arc, and
-  # set_drive does not override it, so the SDC's drivers are skipped here.
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {}
-  load_stage final
-  read_spef -corner $corner $final_dir/$design.spef
-  write_timing_model -library_name ${design}_$corner -cell_name $design $final_dir/${design}_$corner.lib
-  exit
-}
 
 load_stage route
 set block [ord::get_db_block]
@@ -48,19 +26,14 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Database, DEF and netlist
+# Database and DEF
 # ----------------------------------------------------------------------------
 save_stage final
-write_verilog -remove_cells [concat $fillers TAPCELL*] $final_dir/$design.v
 
-# ----------------------------------------------------------------------------
-# Abstract and constraints
-# ----------------------------------------------------------------------------
-write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
-
-foreach file [glob constraints/*.sdc constraints/*.tcl] {
-  file copy -force $file $final_dir
-}
+# The commit that the views and records name as their source
+set source [open $final_dir/source.txt w]
+puts $source "commit [exec git describe --always --dirty --abbrev=7]"
+close $source
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -93,6 +66,10 @@ set tech     [read $template]
 close $template
 set entries  [join [lmap lef $lefs {string cat <lef-files> [relative_to $final_dir $lef] </lef-files>}] {}]
 regsub {<lef-files>.*?</lef-files>} $tech $entries tech
+
+# The DEF's soft placement blockages would stream on a layer that the kit's
+# map does not hold, so the copy leaves them out.
+regsub {<produce-placement-blockages>true<} $tech {<produce-placement-blockages>false<} tech
 set lyt [open $final_dir/$design.lyt w]
 puts -nonewline $lyt $tech
 close $lyt
@@ -120,9 +97,12 @@ set black_boxes [regexp -all -inline {LEF Cell '([^']+)' ignored} $streamed]
 set black_boxes [lmap {line name} $black_boxes {set name}]
 
 # A LEF that KLayout cannot find shows only as a warning on each via it
-# meets, so every warning but the DEF's unit note stops the stage.
+# meets, so every warning but the DEF's unit note and the skipped placement
+# blockages stops the stage.
 set errors      [regexp -all -line -inline {^.*\[ERROR\].*$} $streamed]
-set warnings    [lsearch -all -inline -not [regexp -all -line -inline {^Warning:.*$} $streamed] {*DEF UNITS does not match*}]
+set warnings    [regexp -all -line -inline {^Warning:.*$} $streamed]
+set warnings    [lsearch -all -inline -not $warnings {*DEF UNITS does not match*}]
+set warnings    [lsearch -all -inline -not $warnings {*No mapping for purpose 'BLOCKAGE'*}]
 if {$status || [llength $errors] > 0 || [llength $warnings] > 0 || ![file exists $final_dir/$design.gds]} {
   utl::error FLW 41 "GDS stream failed, see $stream_log: [lrange [concat $errors $warnings] 0 4]"
 }
