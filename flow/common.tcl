@@ -32,14 +32,39 @@ set cell_libraries {
   SEQ     220123.lib
 }
 
+# The clock gates' CLK to GCLK arc carries the condition ENA + !ENA * SE.
+# With scan_en held at 1 in shift the timer drops the arc, and every gated
+# flop loses its clock. Shift sessions therefore read a copy of the SEQ
+# library without that condition, as sign-off does.
+proc gate_arc_copy {path} {
+  set copy $::build_dir/liberty/[file tail $path]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set handle [open $path]
+    set text   [read $handle]
+    close $handle
+    if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
+      utl::error FLW 4 "no clock-gate arc condition in $path"
+    }
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+  }
+  return $copy
+}
+
 define_corners {*}$corners
 
 foreach corner $corners {
   set tag [dict get $corner_tags $corner]
   foreach vt $vt_flavours {
     foreach {group release} $cell_libraries {
-      read_liberty -corner $corner \
-        $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+      set library $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+      if {$group eq "SEQ" && [info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+        set library [gate_arc_copy $library]
+      }
+      read_liberty -corner $corner $library
     }
   }
   foreach master $macro_masters {
