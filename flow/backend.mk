@@ -10,6 +10,7 @@ OPENROAD    ?= openroad
 L1D_THREADS ?= 8
 
 FINAL_DIR    = $(L1D_BUILD)/final
+REPORT_DIR   = $(L1D_BUILD)/reports
 VIEW_CORNERS = slow fast
 MODES        = func shift
 
@@ -42,8 +43,8 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources \
-        picture-final
+.PHONY: scan cts route finish views reports report-excerpts clock-report scan-shift \
+        scan-shift-selftest power-sources picture-final
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
 cts:    $(L1D_BUILD)/cts/l1d.odb
@@ -133,6 +134,28 @@ $(READ_DIR)/sdc_%.ok: $(FINAL_DIR)/l1d_%.sdc $(FINAL_DIR)/l1d.v flow/read_views.
 	L1D_READ=sdc $(call stem_run,$*) \
 	  -log $(@D)/sdc_$*.log flow/read_views.tcl
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Timing reports of the final database
+# ----------------------------------------------------------------------------
+# Setup at SS with OCV and aging, hold at SS and at FF with the capture-clock
+# derate, in both modes. EXCERPT_DIR takes short excerpts, for example the
+# folder of a run under runs/.
+REPORT_SETS = $(foreach mode,$(MODES),$(mode)_ss $(mode)_ff)
+EXCERPT_DIR ?=
+
+reports: $(foreach set,$(REPORT_SETS),$(REPORT_DIR)/$(set)/summary.txt)
+
+$(REPORT_DIR)/%/summary.txt: $(FINAL_DIR)/l1d.gds scripts/timing_reports.tcl flow/common.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_REPORTS=$(@D) $(call stem_run,$*) \
+	  -log $(@D)/timing_reports.log scripts/timing_reports.tcl
+	@test -f $@
+
+report-excerpts: reports
+	@test -n "$(EXCERPT_DIR)" || { echo "report-excerpts: set EXCERPT_DIR, for example runs/06"; exit 1; }
+	tclsh scripts/timing_excerpts.tcl $(REPORT_DIR) $(EXCERPT_DIR) $(REPORT_SETS)
 
 # ----------------------------------------------------------------------------
 # Own checks on the stitched and routed design
