@@ -43,7 +43,7 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views reports report-excerpts clock-report scan-shift \
+.PHONY: scan cts route finish views reports report-excerpts timing-record clock-report scan-shift \
         scan-shift-selftest power-sources picture-final
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
@@ -156,6 +156,35 @@ $(REPORT_DIR)/%/summary.txt: $(FINAL_DIR)/l1d.gds scripts/timing_reports.tcl flo
 report-excerpts: reports
 	@test -n "$(EXCERPT_DIR)" || { echo "report-excerpts: set EXCERPT_DIR, for example runs/06"; exit 1; }
 	tclsh scripts/timing_excerpts.tcl $(REPORT_DIR) $(EXCERPT_DIR) $(REPORT_SETS)
+
+# ----------------------------------------------------------------------------
+# Transition and clock record
+# ----------------------------------------------------------------------------
+# The clock report and the transition record stop on a missed target only
+# after writing their figures, so a log that names that stop (FLW-0053,
+# FLW-0067) still feeds the record. Any other failure stops it. RUN names the
+# run of the final database.
+RUN           ?=
+TIMING_RECORD ?= doc/timing_record.rst
+
+$(FINAL_DIR)/clock_report_%.txt: $(FINAL_DIR)/l1d.gds scripts/clock_report.tcl
+	@rm -f $@
+	$(call back_run,$*,$*) -log $(FINAL_DIR)/clock_report_$*.log scripts/clock_report.tcl || \
+	  grep -q "ERROR FLW-0053" $(FINAL_DIR)/clock_report_$*.log
+	@test -f $@
+
+$(FINAL_DIR)/transition_record.txt: $(FINAL_DIR)/l1d.gds $(FINAL_DIR)/clock_report_slow.txt scripts/transition_record.tcl
+	@rm -f $@
+	L1D_ODB=$(FINAL_DIR)/l1d.odb L1D_SPEF=$(FINAL_DIR)/l1d.spef L1D_RECORD=$@ \
+	  L1D_CLOCK_REPORT=$(FINAL_DIR)/clock_report_slow.txt $(call back_run,slow,slow fast) \
+	  -log $(FINAL_DIR)/transition_record.log scripts/transition_record.tcl || \
+	  grep -q "ERROR FLW-0067" $(FINAL_DIR)/transition_record.log
+	@test -f $@
+
+timing-record: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/clock_report_$(corner).txt) \
+               $(FINAL_DIR)/transition_record.txt
+	@test -n "$(RUN)" || { echo "timing-record: set RUN to the run of the final database"; exit 1; }
+	tclsh scripts/timing_record.tcl $(FINAL_DIR) $(RUN) $(TIMING_RECORD)
 
 # ----------------------------------------------------------------------------
 # Own checks on the stitched and routed design

@@ -12,6 +12,7 @@ source flow/common.tcl
 set data_limit_ps   70.0
 set clock_limit_ps  45.0
 set trunk_target    90.0
+set near_margin_ps  5.0
 
 foreach name {L1D_ODB L1D_RECORD} {
   if {![info exists ::env($name)]} {
@@ -41,10 +42,15 @@ if {![design_is_routed]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 # The extraction goes through a SPEF so that both corners are annotated.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $work_dir/transition_record.spef
-write_spef $spef
+# L1D_SPEF names the final stage's own extraction instead.
+if {[info exists ::env(L1D_SPEF)]} {
+  set spef $::env(L1D_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $work_dir/transition_record.spef
+  write_spef $spef
+}
 read_spef $spef
 
 # ----------------------------------------------------------------------------
@@ -81,6 +87,8 @@ foreach corner {slow fast} {
   close $handle
 
   set worst [dict create data {0.0 -} clock {0.0 -}]
+  set near  [dict create data 0 clock 0]
+  set over  [dict create data 0 clock 0]
   set pins  0
   foreach line $lines {
     if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
@@ -90,6 +98,12 @@ foreach corner {slow fast} {
     set class [expr {[dict exists $clock_pins $pin] ? "clock" : "data"}]
     if {$slew > [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $slew $pin]
+    }
+    set limit [expr {$class eq "clock" ? $clock_limit_ps : $data_limit_ps}]
+    if {$slew > $limit} {
+      dict incr over $class
+    } elseif {$slew > $limit - $near_margin_ps} {
+      dict incr near $class
     }
     incr pins
   }
@@ -105,7 +119,8 @@ foreach corner {slow fast} {
       set verdict MISSED
       lappend misses "$tag $class transition over [format %.0f $limit] ps"
     }
-    lappend rows [format "%-6s %-6s %10.1f %10.0f  %-7s %s" $tag $class $slew $limit $verdict $pin]
+    lappend rows [format "%-6s %-6s %10.1f %10.0f %6d %6d  %-7s %s" $tag $class $slew $limit \
+      [dict get $over $class] [dict get $near $class] $verdict $pin]
   }
 }
 
@@ -136,10 +151,11 @@ set page [list \
   "Kerkrade-L1D transitions and clock-trunk layers" \
   "" \
   "Database    $odb" \
-  "Parasitics  OpenRCX extraction, platform rules" \
+  "Parasitics  $spef, OpenRCX with the platform rules" \
   "Corners     SS and FF, every pin of the design" \
+  "Near        pins within $near_margin_ps ps under the limit, over counts those above it" \
   "" \
-  [format "%-6s %-6s %10s %10s  %-7s %s" corner net "worst (ps)" "limit (ps)" verdict pin] \
+  [format "%-6s %-6s %10s %10s %6s %6s  %-7s %s" corner net "worst (ps)" "limit (ps)" over near verdict pin] \
   {*}$rows \
   "" \
   [format "%-30s %8s %8s  %s" figure measured "at least" verdict] \
