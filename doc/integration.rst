@@ -106,29 +106,194 @@ macros keep their contents. In ``func`` it is held at 0.
 8 Hand-off views
 ================
 
-The finish stage of the flow writes the views below from the routed database.
+The views are built by ``make views`` from the final database of a routed
+run, after the finish stage has filled the layout, streamed the GDS and
+extracted the parasitics. The views are written by OpenROAD sessions, the
+timing views one session a corner, and each one is read back in the same
+target, so a view that cannot be read fails the build. All files are in
+``build/l1d/final``. The table lists them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 40 36
+
+   * - File
+     - Contents
+     - Written by
+   * - ``l1d.gds``
+     - Layout with fill and tap cells, the SRAM macros as empty cells
+     - KLayout, from the final DEF and the kit's cell GDS (finish stage)
+   * - ``l1d.def``
+     - Placed and routed design with fill
+     - Finish stage
+   * - ``l1d.lef``
+     - Abstract: outline, pins, obstructions, supply pins
+     - ``write_abstract_lef``, with the M8 grid added as obstruction shapes
+   * - ``l1d_ss.lib``, ``l1d_tt.lib``, ``l1d_ff.lib``
+     - Timing abstract of the ``func`` mode at SS, TT and FF
+     - ``write_timing_model``, one session a corner
+   * - ``l1d.v``
+     - Netlist without fill, tap and decap cells and without supplies
+     - ``write_verilog``
+   * - ``l1d_physical.v``
+     - Netlist with every cell and the ``VDD`` and ``VSS`` connections
+     - ``write_verilog -include_pwr_gnd``
+   * - ``l1d.spef``
+     - Extracted parasitics with coupling capacitance
+     - OpenRCX with the platform's rules (finish stage)
+   * - ``l1d_MODE_CORNER.sdc``
+     - Constraints of ``func`` and ``shift`` as timed at SS, TT and FF
+     - ``write_sdc``, one session a mode and corner
+   * - ``l1d_func.sdc``, ``l1d_shift.sdc``, ``l1d_kit.tcl``, ``l1d_ports.tcl``
+     - The committed constraints that sign-off reads
+     - Copied from ``constraints/``
+   * - ``source.txt``
+     - The commit that built the final database
+     - Finish stage
+
+8.1 Layout
+----------
+
+The GDS is streamed by KLayout with the platform's technology file, whose
+layer map places the DEF's wires, vias, pins and labels on the kit's layers.
+The standard cells are merged from the kit's GDS. The kit has no layout for
+the fakeram macros, so the 23 macro instances stream as empty cells under
+their LEF names, and the chip must place the macro layouts in them. The DEF's
+soft placement blockages are not streamed, because the kit's map has no layer
+for them.
+
+8.2 Abstract
+------------
+
+The abstract is a ``CLASS BLOCK`` macro of 249.696 by 166.320 um. The 3,218
+signal pins lie on the block edges, on M4 at the east and west edges and on M5
+at the north and south edges. The whole outline is an obstruction on M1 to
+M7, so the chip must not route through the block below M8. On M8 only the
+grid's stripes are obstructions, and the M9 stripes are the ``VDD`` and
+``VSS`` pins, so the chip's mesh can be joined over the block. The abstract
+leaves out the implant and cut layers and holds no antenna data.
+
+8.3 Timing abstract
+-------------------
+
+Each Liberty view is a model of the routed block at one corner, written from
+the final database and SPEF with the ``func`` SDC. Only that corner is loaded
+in the session, because with several corners loaded the fast view takes the
+slow clock-to-output. The SDC is read without its ``set_driving_cell``
+commands, because the model would otherwise count the driver of the clock
+port into every arc. The models hold setup and hold arcs at the inputs,
+clock-to-output arcs at the outputs and the insertion delay of each clock.
+The supplies are ``pg_pin`` groups at the corner's voltage.
+
+The table gives the corner of each view and the derates that its arcs carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 56
 
    * - View
-     - Use
-   * - GDS
-     - Layout for chip assembly, with the SRAM macros as the PDK's cells
-   * - LEF
-     - Abstract with pins and blockages for chip floorplanning
-   * - Liberty, slow and fast
-     - Timing model of the block with extracted parasitics, one corner each
-   * - Netlist
-     - Verilog netlist with the scan chains stitched, without fillers and
-       taps
-   * - DEF and SPEF
-     - Placed and routed design and its extracted parasitics
-   * - SDC
-     - Constraints for ``func`` and ``shift`` with their shared parts
+     - Liberty
+     - SDC role
+     - Derates
+   * - ``l1d_ss.lib``
+     - SS
+     - ``slow``
+     - OCV of 5% early and late, and the aging derate of 5% late on every
+       cell, data and clock
+   * - ``l1d_tt.lib``
+     - TT
+     - ``typical``
+     - OCV of 5% early and late
+   * - ``l1d_ff.lib``
+     - FF
+     - ``fast``
+     - OCV of 5% early and late, and 3% more late on clock cells, so the
+       hold arcs see the slower capture clock
 
-The timing reports at the aged corner and a one-page record of the worst
-transitions and the clock-trunk layer share go with the views. The SRAM macros
-have only typical views, so the timing figures that rest on them are
-estimates.
+The models describe ``func`` only, with ``scan_en`` held at 0. The scan ports
+keep the arcs of the first and last flop of each chain at the ``func``
+period, so the chip must time scan shift from the netlist, SPEF and ``shift``
+SDC. The clock crossings between ``clk`` and ``pclk`` and
+the reset bounds lie inside the block and do not show in the models. The
+fakeram views are typical only, so every arc that passes through a macro is an
+estimate, with the SDC's 10% derate for a typical-only view.
+
+8.4 Netlists, parasitics and constraints
+----------------------------------------
+
+``l1d.v`` is the flat netlist with the 16 scan chains stitched, for timing
+and simulation. ``l1d_physical.v`` adds the fill and tap cells and the supply
+connections of every instance, for LVS and power analysis. The kit's fakeram
+Liberty has no supply pins, so a tool that links this netlist against Liberty
+drops the 46 macro supply connections with a warning each. The platform has
+one set of extraction rules, so ``l1d.spef`` is the one extraction and serves
+SS, TT and FF alike. Sign-off extracts the design again with the same rules.
+On run 05 its SPEF matched the finish stage's apart from the date line.
+
+The committed SDC sources the kit's derates and the port budgets, and needs
+``SIGNOFF_ROLE`` and the sign-off command's ``sdc.tcl`` to be read. The flat
+files ``l1d_func_ss.sdc`` to ``l1d_shift_ff.sdc`` are written by ``write_sdc``
+after the SDC was read on the final database with the SPEF, as sign-off reads
+it. They hold the derates of their corner's role and count the port delays
+from a register clock pin near the mean clock arrival (``-reference_pin``),
+so they apply only to this netlist.
+
+8.5 Read-back
+-------------
+
+Each view is read once more in the target that builds it. The table lists the
+reads and what each must match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - View
+     - Read by
+     - Must match
+   * - GDS
+     - KLayout
+     - Outline of the DEF, wires and vias on layers of the kit's map, fill,
+       tap and macro counts of the DEF
+   * - LEF and Liberty
+     - OpenROAD ``read_lef``, ``read_liberty``
+     - Outline of the DEF, every signal pin on an edge on a layer that runs
+       across it, obstructions as in section 8.2, the same pins in the three
+       models, and setup, hold and clock-to-output arcs
+   * - Netlist with physical cells
+     - OpenROAD ``read_verilog``, ``link_design``
+     - Instance count of the DEF, and every pin linked apart from the macro
+       supplies
+   * - Netlist, SPEF and SDC
+     - OpenROAD ``read_verilog``, ``link_design``, ``read_spef``,
+       ``read_sdc``, one session a mode and corner
+     - Every net annotated, no SDC name without a match, a clean
+       ``check_setup``, and the worst setup and hold slack of the final
+       database within 0.5 ps
+
+9 Timing reports and record
+===========================
+
+``make reports`` times the final database and SPEF with the committed SDC in
+``func`` and ``shift``, setup at SS with OCV and the aging derate and hold at
+SS and at FF with the capture-clock derate. Each report in
+``build/l1d/reports`` gives the worst paths of each group: register to
+register, macro to register, register to macro, macro to macro, clock-gate
+enables, and each port group in and out. A summary gives the slack of each
+port group against its budget. ``make report-excerpts EXCERPT_DIR=runs/NN``
+writes the summary and the worst path of each check into the folder of a run.
+
+The kit's clock-gate cells condition their CLK to GCLK arc on
+``ENA + !ENA * SE``. With ``scan_en`` held at 1 the timer drops that arc, and
+every gated flop would be left without a clock in ``shift``. The ``shift``
+sessions of the views and reports therefore read a copy of the SEQ library
+without that condition, written into the build folder, as sign-off does. The
+``func`` sessions read the kit's library as it is.
+
+``make timing-record RUN=NN`` writes ``doc/timing_record.rst``, a one-page
+record of the worst data and clock transitions at SS and FF with their pins,
+the pins within 5 ps of each limit, the clock-trunk wire length per layer and
+its share on M6 and M7, and the skew and insertion delay of each clock at each
+corner. It names the run and the commit that built the final database. Its
+figures come from the release run. The SRAM macros have only typical views,
+so every timing figure that rests on them is an estimate.
