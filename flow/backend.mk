@@ -7,15 +7,29 @@ L1D_SDC     ?= constraints/l1d_func.sdc
 PLACE_ODB   ?= $(L1D_BUILD)/place/l1d.odb
 OPENROAD    ?= openroad
 
+L1D_THREADS ?= 8
+
 FINAL_DIR    = $(L1D_BUILD)/final
+REPORT_DIR   = $(L1D_BUILD)/reports
 VIEW_CORNERS = slow fast
+MODES        = func shift
+
+# Corner tags of the kit's Liberty files, and the corner of each tag
+corner_tag   = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+tag_corner   = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
 # A session with both corners loaded reads the SDC in the slow role, whose
 # late derates also cover the fast hold check. One-corner sessions take the
-# role of their corner.
-back_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(if $(3),constraints/l1d_$(3).sdc,$(L1D_SDC)) \
-           L1D_CONSTRAINTS=constraints SIGNOFF_MODE=$(or $(3),func) SIGNOFF_ROLE=$(1) SIGNOFF_CORNER=$(if $(filter fast,$(1)),FF,SS) \
-           L1D_CORNERS="$(2)" $(OPENROAD) -no_init -no_splash -exit -threads 8
+# role of their corner: $(1) role, $(2) corners loaded, $(3) mode.
+mode_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=$(if $(filter func,$(3)),$(L1D_SDC),constraints/l1d_$(3).sdc) \
+           L1D_CONSTRAINTS=constraints L1D_THREADS=$(L1D_THREADS) \
+           SIGNOFF_MODE=$(3) SIGNOFF_ROLE=$(1) SIGNOFF_CORNER=$(call corner_tag,$(1)) \
+           L1D_CORNERS="$(2)" $(OPENROAD) -no_init -no_splash -exit -threads $(L1D_THREADS)
+back_run = $(call mode_run,$(1),$(2),func)
+
+# A session named by a stem mode_tag, for example func_ss
+stem_corner = $(call tag_corner,$(lastword $(subst _, ,$(1))))
+stem_run    = $(call mode_run,$(call stem_corner,$(1)),$(call stem_corner,$(1)),$(firstword $(subst _, ,$(1))))
 
 # Each stage starts from the database of the one before and removes its own
 # first, so a failed run leaves nothing for the next stage to start from.
@@ -29,7 +43,8 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources picture-final
+.PHONY: scan cts route finish views reports report-excerpts timing-record clock-report scan-shift \
+        scan-shift-selftest power-sources picture-final
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
 cts:    $(L1D_BUILD)/cts/l1d.odb
@@ -49,7 +64,7 @@ $(L1D_BUILD)/cts/l1d.odb: $(L1D_BUILD)/scan/l1d.odb flow/cts.tcl flow/cts_repair
 	@rm -f $@ $(L1D_BUILD)/tree/l1d.odb
 	$(call back_run,slow,slow fast) -log $(@D)/cts.log flow/cts.tcl
 	$(call back_run,slow,slow fast) -log $(@D)/cts_repair.log flow/cts_repair.tcl
-	$(call back_run,slow,slow fast,shift) -log $(@D)/cts_shift.log flow/cts_shift.tcl
+	$(call mode_run,slow,slow fast,shift) -log $(@D)/cts_shift.log flow/cts_shift.tcl
 	@test -f $@
 
 $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
@@ -62,14 +77,121 @@ $(FINAL_DIR)/l1d.gds: $(L1D_BUILD)/route/l1d.odb flow/finish.tcl
 	@test -f $@
 
 # ----------------------------------------------------------------------------
-# Liberty views, one corner a session
+# Hand-off views
 # ----------------------------------------------------------------------------
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/l1d_$(corner).lib)
+# The GDS, DEF and SPEF come from the finish stage. Every other view is
+# written from the final database, the timing views one corner a session,
+# and each view is read back once; a view that cannot be read fails the
+# target.
+VIEW_TAGS      = ss tt ff
+ABSTRACT_VIEWS = $(FINAL_DIR)/l1d.lef $(FINAL_DIR)/l1d.v $(FINAL_DIR)/l1d_physical.v
+LIBERTY_VIEWS  = $(foreach tag,$(VIEW_TAGS),$(FINAL_DIR)/l1d_$(tag).lib)
+SDC_VIEWS      = $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(FINAL_DIR)/l1d_$(mode)_$(tag).sdc))
+READ_DIR       = $(FINAL_DIR)/read
+VIEW_READS     = $(addprefix $(READ_DIR)/,gds.ok abstract.ok physical.ok \
+                   $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),sdc_$(mode)_$(tag).ok)))
 
-$(FINAL_DIR)/l1d_%.lib: $(FINAL_DIR)/l1d.gds
-	@rm -f $@
-	L1D_VIEW=$* $(call back_run,$*,$*) -log $(FINAL_DIR)/view_$*.log flow/finish.tcl
+views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(SDC_VIEWS) $(VIEW_READS)
+
+# LEF abstract, both netlists and the committed constraints, one session
+$(FINAL_DIR)/l1d.lef: $(FINAL_DIR)/l1d.gds flow/views.tcl flow/common.tcl
+	@rm -f $(ABSTRACT_VIEWS)
+	L1D_VIEW=abstract $(call mode_run,slow,slow,func) -log $(FINAL_DIR)/view_abstract.log flow/views.tcl
+	@for view in $(ABSTRACT_VIEWS); do test -f $$view; done
+
+$(FINAL_DIR)/l1d.v $(FINAL_DIR)/l1d_physical.v: $(FINAL_DIR)/l1d.lef
 	@test -f $@
+
+$(FINAL_DIR)/l1d_%.lib: $(FINAL_DIR)/l1d.gds flow/views.tcl flow/common.tcl $(wildcard constraints/*)
+	@rm -f $@
+	L1D_VIEW=liberty $(call mode_run,$(call tag_corner,$*),$(call tag_corner,$*),func) \
+	  -log $(FINAL_DIR)/view_$*.log flow/views.tcl
+	@test -f $@
+
+$(FINAL_DIR)/l1d_%.sdc: $(FINAL_DIR)/l1d.gds flow/views.tcl flow/common.tcl $(wildcard constraints/*)
+	@rm -f $@
+	L1D_VIEW=sdc $(call stem_run,$*) \
+	  -log $(FINAL_DIR)/view_$*.log flow/views.tcl
+	@test -f $@
+
+# Read-back
+$(READ_DIR)/gds.ok: $(FINAL_DIR)/l1d.gds flow/read_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON_EXE) flow/read_gds.py $< $(FINAL_DIR)/l1d.lyt $(FINAL_DIR)/l1d.def l1d > $(@D)/gds.log 2>&1 || \
+	  { cat $(@D)/gds.log; exit 1; }
+	@cat $(@D)/gds.log
+	@touch $@
+
+$(READ_DIR)/abstract.ok: $(FINAL_DIR)/l1d.lef $(LIBERTY_VIEWS) flow/read_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_READ=abstract $(call mode_run,slow,slow,func) -log $(@D)/abstract.log flow/read_views.tcl
+	@touch $@
+
+$(READ_DIR)/physical.ok: $(FINAL_DIR)/l1d_physical.v flow/read_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_READ=physical $(call mode_run,slow,slow,func) -log $(@D)/physical.log flow/read_views.tcl
+	@touch $@
+
+$(READ_DIR)/sdc_%.ok: $(FINAL_DIR)/l1d_%.sdc $(FINAL_DIR)/l1d.v flow/read_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_READ=sdc $(call stem_run,$*) \
+	  -log $(@D)/sdc_$*.log flow/read_views.tcl
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Timing reports of the final database
+# ----------------------------------------------------------------------------
+# Setup at SS with OCV and aging, hold at SS and at FF with the capture-clock
+# derate, in both modes. EXCERPT_DIR takes short excerpts, for example the
+# folder of a run under runs/.
+REPORT_SETS = $(foreach mode,$(MODES),$(mode)_ss $(mode)_ff)
+EXCERPT_DIR ?=
+
+reports: $(foreach set,$(REPORT_SETS),$(REPORT_DIR)/$(set)/summary.txt)
+
+$(REPORT_DIR)/%/summary.txt: $(FINAL_DIR)/l1d.gds scripts/timing_reports.tcl flow/common.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_REPORTS=$(@D) $(call stem_run,$*) \
+	  -log $(@D)/timing_reports.log scripts/timing_reports.tcl
+	@test -f $@
+
+report-excerpts: reports
+	@test -n "$(EXCERPT_DIR)" || { echo "report-excerpts: set EXCERPT_DIR, for example runs/06"; exit 1; }
+	tclsh scripts/timing_excerpts.tcl $(REPORT_DIR) $(EXCERPT_DIR) $(REPORT_SETS)
+
+# ----------------------------------------------------------------------------
+# Transition and clock record
+# ----------------------------------------------------------------------------
+# The clock report and the transition record stop on a missed target only
+# after writing their figures, so a log that names that stop (FLW-0053,
+# FLW-0067) still feeds the record. Any other failure stops it. RUN names the
+# run of the final database.
+RUN           ?=
+TIMING_RECORD ?= doc/timing_record.rst
+
+$(FINAL_DIR)/clock_report_%.txt: $(FINAL_DIR)/l1d.gds scripts/clock_report.tcl
+	@rm -f $@
+	$(call back_run,$*,$*) -log $(FINAL_DIR)/clock_report_$*.log scripts/clock_report.tcl || \
+	  grep -q "ERROR FLW-0053" $(FINAL_DIR)/clock_report_$*.log
+	@test -f $@
+
+$(FINAL_DIR)/transition_record.txt: $(FINAL_DIR)/l1d.gds $(FINAL_DIR)/clock_report_slow.txt scripts/transition_record.tcl
+	@rm -f $@
+	L1D_ODB=$(FINAL_DIR)/l1d.odb L1D_SPEF=$(FINAL_DIR)/l1d.spef L1D_RECORD=$@ \
+	  L1D_CLOCK_REPORT=$(FINAL_DIR)/clock_report_slow.txt $(call back_run,slow,slow fast) \
+	  -log $(FINAL_DIR)/transition_record.log scripts/transition_record.tcl || \
+	  grep -q "ERROR FLW-0067" $(FINAL_DIR)/transition_record.log
+	@test -f $@
+
+timing-record: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/clock_report_$(corner).txt) \
+               $(FINAL_DIR)/transition_record.txt
+	@test -n "$(RUN)" || { echo "timing-record: set RUN to the run of the final database"; exit 1; }
+	tclsh scripts/timing_record.tcl $(FINAL_DIR) $(RUN) $(TIMING_RECORD)
 
 # ----------------------------------------------------------------------------
 # Own checks on the stitched and routed design

@@ -2,7 +2,8 @@
 # common.tcl  Libraries, corners, parasitics and constraints
 # ============================================================================
 
-set_thread_count 8
+# Thread count from the make target, default 8
+set_thread_count [expr {[info exists ::env(L1D_THREADS)] ? $::env(L1D_THREADS) : 8}]
 suppress_message STA 1212
 suppress_message STA 1140
 suppress_message STA 1111
@@ -16,11 +17,12 @@ set vt_flavours     {R L SL}
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-# The fakeram views are typical only, so the same file serves both corners and
-# the SDC carries their extra derate. A session that writes timing views loads
-# one corner alone through L1D_CORNERS.
+# The fakeram views are typical only, so the same file serves every corner and
+# the SDC carries their extra derate. The flow loads slow and fast. A session
+# that writes or reads timing views loads its corners through L1D_CORNERS,
+# typical among them.
 set corners [expr {[info exists ::env(L1D_CORNERS)] ? $::env(L1D_CORNERS) : "slow fast"}]
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 
 set cell_libraries {
   AO      211120.lib.gz
@@ -30,14 +32,39 @@ set cell_libraries {
   SEQ     220123.lib
 }
 
+# The clock gates' CLK to GCLK arc carries the condition ENA + !ENA * SE.
+# With scan_en held at 1 in shift the timer drops the arc, and every gated
+# flop loses its clock. Shift sessions therefore read a copy of the SEQ
+# library without that condition, as sign-off does.
+proc gate_arc_copy {path} {
+  set copy $::build_dir/liberty/[file tail $path]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set handle [open $path]
+    set text   [read $handle]
+    close $handle
+    if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
+      utl::error FLW 4 "no clock-gate arc condition in $path"
+    }
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+  }
+  return $copy
+}
+
 define_corners {*}$corners
 
 foreach corner $corners {
   set tag [dict get $corner_tags $corner]
   foreach vt $vt_flavours {
     foreach {group release} $cell_libraries {
-      read_liberty -corner $corner \
-        $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+      set library $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+      if {$group eq "SEQ" && [info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+        set library [gate_arc_copy $library]
+      }
+      read_liberty -corner $corner $library
     }
   }
   foreach master $macro_masters {
