@@ -98,8 +98,17 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
+# The own checks run even when the sign-off run fails, and either failing
+# fails the target.
+.PHONY: own-checks
+
 signoff: finish
-	signoff run $(CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: checks clock-report scan-shift check-floorplan
 
 # Debian packages that the checks and models use
 tools:
