@@ -8,6 +8,8 @@ PLACE_ODB   ?= $(L1D_BUILD)/place/l1d.odb
 OPENROAD    ?= openroad
 
 FINAL_DIR    = $(L1D_BUILD)/final
+ECO_DIR      = $(L1D_BUILD)/eco
+ECO_THREADS ?= 6
 VIEW_CORNERS = slow fast
 
 # A session with both corners loaded reads the SDC in the slow role, whose
@@ -29,11 +31,12 @@ define back_stage
 	@test -f $@
 endef
 
-.PHONY: scan cts route finish views clock-report scan-shift scan-shift-selftest power-sources picture-final
+.PHONY: scan cts route eco finish views clock-report scan-shift scan-shift-selftest power-sources picture-final
 
 scan:   $(L1D_BUILD)/scan/l1d.odb
 cts:    $(L1D_BUILD)/cts/l1d.odb
 route:  $(L1D_BUILD)/route/l1d.odb
+eco:    $(ECO_DIR)/l1d.odb
 finish: $(FINAL_DIR)/l1d.gds views
 
 # ----------------------------------------------------------------------------
@@ -48,7 +51,30 @@ $(L1D_BUILD)/cts/l1d.odb: $(L1D_BUILD)/scan/l1d.odb flow/cts.tcl
 $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 	$(call back_stage,route)
 
-$(FINAL_DIR)/l1d.gds: $(L1D_BUILD)/route/l1d.odb flow/finish.tcl
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Three sessions, since an SDC cannot be dropped once read: shift hold
+# repair, func repair with the one router pass, and a shift check that writes
+# the stage database. Every session runs at the same pinned thread count, so
+# that repair and router results repeat.
+eco_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=constraints/l1d_$(2).sdc L1D_CONSTRAINTS=constraints \
+          SIGNOFF_MODE=$(2) SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS L1D_CORNERS="slow fast" \
+          L1D_ECO_MODE=$(1) L1D_ECO_THREADS=$(ECO_THREADS) \
+          $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/$(1).log flow/eco.tcl
+
+$(ECO_DIR)/l1d.odb: $(L1D_BUILD)/route/l1d.odb flow/eco.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(ECO_DIR)/shift.odb $(ECO_DIR)/func.odb
+	$(call eco_run,shift,shift)
+	$(call eco_run,func,func)
+	$(call eco_run,check,shift)
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Fill and hand-off views
+# ----------------------------------------------------------------------------
+$(FINAL_DIR)/l1d.gds: $(ECO_DIR)/l1d.odb flow/finish.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(FINAL_DIR)/l1d.odb
 	$(call back_run,slow,slow fast) -log $(@D)/finish.log flow/finish.tcl

@@ -30,7 +30,7 @@ if {[info exists ::env(L1D_VIEW)]} {
   exit
 }
 
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,385 @@
+# ============================================================================
+# eco.tcl  Timing and transition repair on the routed database
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common.tcl
+
+# One session reads one mode, because OpenSTA cannot drop an SDC once read.
+# The shift session repairs shift hold and legalizes its cells but leaves
+# the routing to the func session, which repairs transitions, setup and func
+# hold, so that one router pass serves both. The check session reads the
+# routed result in shift again and writes the stage database.
+set eco_mode    $::env(L1D_ECO_MODE)
+set eco_threads [expr {[info exists ::env(L1D_ECO_THREADS)] ? $::env(L1D_ECO_THREADS) : 6}]
+set eco_rounds  [expr {[info exists ::env(L1D_ECO_ROUNDS)]  ? $::env(L1D_ECO_ROUNDS)  : 1}]
+set_thread_count $eco_threads
+
+set stage_dir $build_dir/eco
+file mkdir $stage_dir
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set hold_margin       10
+set setup_iterations  150
+set slvt_limit_pct    35.0
+set route_end_iter    [expr {[info exists ::env(L1D_ECO_ROUTE_ITER)] ? $::env(L1D_ECO_ROUTE_ITER) : 1}]
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+# Master and origin of every instance, for the change count and the locks
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $state
+}
+
+# Pins of every signal net, to find the nets whose wires no longer fit
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+      incr cells
+      if {$flavour eq "SL"} {
+        incr slvt
+      }
+    }
+  }
+  return [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+}
+
+proc read_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# One summary row: slack in ps, TNS in ns, violation counts in pins
+proc figures {step added resized markers} {
+  set wns   [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns   [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set row [format "%-26s %-6s %8.1f %8.2f %6d %8.1f %6d %6d %5d %6d %7d %8d %6.1f" \
+    $step $::eco_mode $wns $tns [sta::endpoint_violation_count max] \
+    $hold [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    $added $resized $markers [slvt_share]]
+  lappend ::summary_rows $row
+  utl::info FLW 50 "ECO figures: $row"
+}
+
+proc write_summary {} {
+  set header [format "%-26s %-6s %8s %8s %6s %8s %6s %6s %5s %6s %7s %8s %6s" \
+    step mode "WNS ps" "TNS ns" setup "hold ps" hold slew cap added resized markers "SLVT %"]
+  set new [expr {$::eco_mode eq "shift"}]
+  set file [open $::stage_dir/summary.txt [expr {$new ? "w" : "a"}]]
+  if {$new} {
+    puts $file $header
+  }
+  puts $file [join $::summary_rows \n]
+  close $file
+}
+
+# Nets whose pins changed, or that reach a cell that was added, resized or
+# moved, need new wires.
+proc changed_nets {instances_before nets_before instances_after nets_after} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  dict for {name state} $instances_after {
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Counts of cells added and resized against an earlier state
+proc changes {before after} {
+  set added   0
+  set resized 0
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      incr resized
+    }
+  }
+  return [list $added $resized]
+}
+
+# Cells that are neither new nor resized are locked, so that legalization
+# moves only the cells that repair touched.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A pin without an access point (DRT-1231) can stop the router on a net that
+# repair never touched. Its wires are destroyed too and the route is run
+# again, at most three times.
+proc route_changed {report} {
+  set block [ord::get_db_block]
+  set args [list -output_drc $report -droute_end_iter $::route_end_iter -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
+    if {$attempt > 3 || [llength $pins] == 0} {
+      write_db $::stage_dir/${::design}_${::eco_mode}_failed.odb
+      utl::error FLW 51 "detailed route stopped: $message"
+    }
+    foreach {match inst_name pin_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 52 "DRT-1231 on [expr {[llength $pins] / 3}] pin(s), their wires rebuilt, attempt [expr {$attempt + 1}]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# Repair, legalization of the touched cells and incremental global route.
+# A routed round then destroys the wires of the changed nets and of the nets
+# carried over from the shift session, routes and extracts again. An
+# unrouted round returns its changed nets instead.
+proc eco_round {round repairs route {carried {}}} {
+  global drc_report spef markers
+  set instances_before [instance_state]
+  set nets_before      [net_state]
+
+  global_route -start_incremental
+  uplevel #0 $repairs
+  legalize_changed $instances_before
+
+  set instances_after [instance_state]
+  set nets_after      [net_state]
+  lassign [changes $instances_before $instances_after] added resized
+  set nets [lsort -unique [concat $carried \
+    [changed_nets $instances_before $nets_before $instances_after $nets_after]]]
+  set destroyed 0
+  if {$route} {
+    set destroyed [destroy_wires $nets]
+  }
+  utl::info FLW 54 "round $round in $::eco_mode: $added cells added, $resized resized, [llength $nets] nets changed, $destroyed wires destroyed"
+
+  set congestion $::stage_dir/congestion_$::eco_mode.rpt
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set map [open $congestion]
+    set overflow [regexp -all -line {^violation type} [read $map]]
+    close $map
+  }
+  if {$overflow > 0} {
+    utl::warn FLW 55 "$overflow congested edges after the incremental global route, see $congestion"
+  }
+
+  if {!$route || [llength $nets] == 0} {
+    figures "round $round, not routed" $added $resized $markers
+    return $nets
+  }
+
+  set report $::stage_dir/drc_$::eco_mode.rpt
+  set start [clock seconds]
+  route_changed $report
+  set drc_report $report
+  utl::info FLW 56 "detailed route of round $round took [expr {([clock seconds] - $start) / 60}] min"
+  if {![design_is_routed]} {
+    write_db $::stage_dir/${::design}_${::eco_mode}_unrouted.odb
+    utl::error FLW 57 "design has unrouted nets after round $round"
+  }
+  set antennas [check_antennas -report_file $::stage_dir/antenna_$::eco_mode.rpt]
+  if {$antennas > 0} {
+    utl::warn FLW 58 "$antennas antenna violations after round $round, not repaired in the ECO"
+  }
+
+  # The router's patches go with extraction, so it reads the database as
+  # the router left it.
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::stage_dir/$::eco_mode.spef
+  write_spef $spef
+  read_parasitics $spef
+
+  set markers [count_markers $report]
+  figures "round $round, routed" $added $resized $markers
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Load
+# ----------------------------------------------------------------------------
+# Each session hands the next its database, SPEF and router report. The func
+# session reads the routed SPEF, so the nets that shift repair split are
+# judged without wires until they are routed.
+switch $eco_mode {
+  shift {
+    set source_db  [stage_db route]
+    set spef       $build_dir/route/$design.spef
+    set drc_report $build_dir/route/drc.rpt
+    set start_step "routed database"
+  }
+  func {
+    set source_db  $stage_dir/shift.odb
+    set spef       $build_dir/route/$design.spef
+    set drc_report $build_dir/route/drc.rpt
+    set start_step "shift repaired"
+  }
+  check {
+    set source_db  $stage_dir/func.odb
+    set spef       $stage_dir/func.spef
+    set drc_report $stage_dir/drc_func.rpt
+    set start_step "func repaired, routed"
+  }
+  default {
+    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func or check)"
+  }
+}
+read_db $source_db
+setup_design
+set_routing_layers -signal M2-M7 -clock M6-M7
+define_process_corner -ext_model_index 0 X
+read_parasitics $spef
+
+set summary_rows {}
+set markers [count_markers $drc_report]
+figures $start_step 0 0 $markers
+
+# ----------------------------------------------------------------------------
+# Repairs by mode
+# ----------------------------------------------------------------------------
+# SLVT is barred from repair once the share comes within two points of the
+# specification's limit.
+if {[slvt_share] > $slvt_limit_pct - 2.0} {
+  set_dont_use *_ASAP7_75t_SL
+  utl::warn FLW 60 [format "SLVT at %.1f%% of cells, barred from repair" [slvt_share]]
+}
+
+set shift_repairs {
+  repair_timing -hold -hold_margin $::hold_margin
+}
+set func_repairs {
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_iterations $::setup_iterations
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+set carried_file $stage_dir/shift_nets.txt
+switch $eco_mode {
+  shift {
+    set carried [eco_round 1 $shift_repairs 0]
+    set file [open $carried_file w]
+    puts $file [join $carried \n]
+    close $file
+    write_db $stage_dir/shift.odb
+  }
+  func {
+    set file [open $carried_file]
+    set carried [split [string trim [read $file]] \n]
+    close $file
+    set shift_nets [llength $carried]
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+      eco_round $round $func_repairs 1 $carried
+      set carried {}
+    }
+    write_db $stage_dir/func.odb
+    if {$spef ne "$stage_dir/func.spef"} {
+      if {$shift_nets > 0} {
+        utl::error FLW 62 "the func session routed nothing, so $shift_nets shift nets stay unrouted"
+      }
+      file copy -force $spef $stage_dir/func.spef
+      file copy -force $drc_report $stage_dir/drc_func.rpt
+    }
+  }
+  check {
+    save_stage eco
+    file copy -force $spef $stage_dir/$design.spef
+    file copy -force $drc_report $stage_dir/drc.rpt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# Whatever a round leaves unmet is in the summary, and the stage goes on.
+write_summary
+set slvt [slvt_share]
+if {$slvt > $slvt_limit_pct} {
+  utl::warn FLW 61 [format "SLVT at %.1f%% of cells, over the %.0f%% limit" $slvt $slvt_limit_pct]
+}
