@@ -130,3 +130,12 @@ netlist was synthesized from.
      - 0
      - 7,792
      - 26,492
+   * - 05 ECO
+     - c22bf36
+     - ECO stage on the routed database of run 05, func session routed (two router passes)
+     - -404.9
+     - -30.3
+     - +5.2 (func)
+     - 0
+     - 7,928
+     - not measured

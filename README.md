@@ -120,7 +120,12 @@ Open:
   of wait states, which the interface leaves free.
 - The locked limits give `cells = 94000`, twice the specification's estimate of
   about 47,000 instances. The design was sized against 47,000.
-- No ECO stage has been written yet.
+- The ECO stage (`make eco`) between routing and finish is written, and
+  finish now starts from its database. Its first test on run 05 cut the pins
+  over 70 ps from 1,986 to 1,426 but left setup at -404.9 ps against -320.4 ps,
+  because repair judges the nets that it changes without wire parasitics and
+  the router takes the whole bounded route again (runs/05-eco.rst). The full
+  chain of its three sessions has not been run in order.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -140,12 +145,16 @@ folder.
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
-| `make scan cts route finish` | Scan stitching, clock tree, routing, GDS and hand-off views |
+| `make scan cts route eco finish` | Scan stitching, clock tree, routing, the ECO repair on the routed database, GDS and hand-off views |
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make signoff` | The flow to GDS, then the full `signoff` run |
 
 `L1D_ROUTE_BOUNDED=1 make route` stops the router after its second pass (run 05).
+`make eco` runs on 6 threads (`ECO_THREADS`), one repair round by default
+(`L1D_ECO_ROUNDS`), with the router stopped after its second pass
+(`L1D_ECO_ROUTE_ITER=1`); `build/l1d/eco/summary.txt` holds the figures of
+each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
 a new checkout.
