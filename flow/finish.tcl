@@ -8,7 +8,7 @@ source flow/common.tcl
 set final_dir [file normalize $build_dir/final]
 file mkdir $final_dir
 
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
