@@ -24,7 +24,9 @@ file mkdir $stage_dir
 set hold_margin       10
 set setup_iterations  150
 set slvt_limit_pct    35.0
-set route_end_iter    [expr {[info exists ::env(L1D_ECO_ROUTE_ITER)] ? $::env(L1D_ECO_ROUTE_ITER) : 1}]
+# The router runs to the end unless L1D_ECO_ROUTE_ITER bounds it, as the
+# test on the bounded route of run 05 did.
+set route_end_iter    [expr {[info exists ::env(L1D_ECO_ROUTE_ITER)] ? $::env(L1D_ECO_ROUTE_ITER) : ""}]
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -188,7 +190,10 @@ proc legalize_changed {before} {
 # again, at most three times.
 proc route_changed {report} {
   set block [ord::get_db_block]
-  set args [list -output_drc $report -droute_end_iter $::route_end_iter -verbose 1]
+  set args [list -output_drc $report -verbose 1]
+  if {$::route_end_iter ne ""} {
+    lappend args -droute_end_iter $::route_end_iter
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$args} message]} {
       return
@@ -334,9 +339,13 @@ if {[slvt_share] > $slvt_limit_pct - 2.0} {
 set shift_repairs {
   repair_timing -hold -hold_margin $::hold_margin
 }
+# Setup repair sizes and swaps only. A buffer that it inserts starts without
+# wire parasitics (EST-0027), so it looks better than it routes: on run 05
+# the estimate was -86.9 ps and the routed result -404.9 ps.
 set func_repairs {
   repair_design
-  repair_timing -setup -repair_tns 100 -max_iterations $::setup_iterations
+  repair_timing -setup -repair_tns 100 -max_iterations $::setup_iterations \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::hold_margin
 }
 
