@@ -337,7 +337,7 @@ if {[slvt_share] > $slvt_limit_pct - 2.0} {
 }
 
 set shift_repairs {
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold
 }
 # Setup repair sizes and swaps only. A buffer that it inserts starts without
 # wire parasitics (EST-0027), so it looks better than it routes: on run 05
@@ -346,7 +346,7 @@ set func_repairs {
   repair_design
   repair_timing -setup -repair_tns 100 -max_iterations $::setup_iterations \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold
 }
 
 set carried_file $stage_dir/shift_nets.txt
