@@ -48,7 +48,29 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
+# With SYNTH_CACHE set to a folder outside the checkout, each netlist is
+# kept there under the content hash of its inputs and reused while they are
+# unchanged. CI sets it.
+SYNTH_CACHE ?=
+SYNTH_KEY    = $$(cut -c1-24 $(STAMPS)/synth.sha)$(if $(WCB_ENTRIES),_wcb$(WCB_ENTRIES))
+
+.PHONY: synth-run
+
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@key=$(SYNTH_KEY); \
+	if [ -n "$(SYNTH_CACHE)" ] && [ -f "$(SYNTH_CACHE)/$$key/1_synth.v" ]; then \
+	  mkdir -p $(SYNTH_DIR) && cp -a "$(SYNTH_CACHE)/$$key/." $(SYNTH_DIR)/ && touch $@ && \
+	  echo "synth: netlist $$key taken from $(SYNTH_CACHE)"; \
+	else \
+	  $(MAKE) --no-print-directory synth-run && \
+	  if [ -n "$(SYNTH_CACHE)" ]; then \
+	    rm -rf "$(SYNTH_CACHE)/$$key.new" && mkdir -p "$(SYNTH_CACHE)/$$key.new" && \
+	    cp -a $(SYNTH_DIR)/. "$(SYNTH_CACHE)/$$key.new/" && rm -rf "$(SYNTH_CACHE)/$$key" && \
+	    mv "$(SYNTH_CACHE)/$$key.new" "$(SYNTH_CACHE)/$$key"; \
+	  fi; \
+	fi
+
+synth-run:
 	$(call orfs_synth,$(SYNTH_DIR),$(SYNTH_WORK)/main,$(WCB_ENTRIES))
 
 $(SYNTH_ODB) $(SYNTH_SDC): $(SYNTH_NETLIST)
