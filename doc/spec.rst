@@ -233,6 +233,11 @@ fill does not use it. No entry is allocated in the two cycles before the
 fill's TAG step, because P2, P3 and the sequencer are idle then, so the
 registered compare that the fill uses is current.
 
+The match and the miss-queue compare come from the east band, so the terms of
+a decision that acts only in the next cycle are registered first and combined
+in that cycle. The store event that ``STORES`` counts is formed this way, and
+the counter still counts one cycle after the store leaves P2.
+
 
 4 Operations
 ============

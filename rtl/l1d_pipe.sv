@@ -786,16 +786,38 @@ module l1d_pipe (
       field_valid     <= 1'b0;
       event_load_hit  <= 1'b0;
       event_load_miss <= 1'b0;
-      event_store     <= 1'b0;
       event_release   <= 1'b0;
     end else begin
       field_valid     <= field_load;
       event_load_hit  <= p2_ready & load_hit;
       event_load_miss <= (p2_ready & (load_secondary | load_primary) & ~mq_full) | (sequence_final & sequence_alloc);
-      event_store     <= p2_ready & p2_is_store & ~p2_wait;
       event_release   <= (p2_ready & release_clean) | (sequence_final & ~sequence_alloc);
     end
   end
+
+  // The store event is put together one cycle after the decision from the
+  // terms of a store's wait, each registered where it is formed. The miss
+  // queue and buffer line compares then end at flops of their own, and the
+  // counter still counts one cycle after the store leaves P2.
+  logic store_decided;
+  logic store_missed;
+  logic store_fill_pending;
+  logic store_entry_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      store_decided <= 1'b0;
+    else
+      store_decided <= p2_ready & p2_is_store;
+  end
+
+  always_ff @(posedge clk) begin
+    store_missed        <= store_buffer;
+    store_fill_pending  <= mq_lookup_hit;
+    store_entry_blocked <= (~wcb_match & ~wcb_free_available) | wcb_match_marked;
+  end
+
+  assign event_store = store_decided & ~(store_missed & (store_fill_pending | store_entry_blocked));
 
   logic gclk_field;
 
