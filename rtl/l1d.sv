@@ -145,7 +145,7 @@ module l1d #(
   logic         wcb_match_marked;
   logic         wcb_marked_open;
   logic [3:0]   wcb_match_index;
-  logic         wcb_fill_match;
+  logic [1:0]   wcb_fill_rows;
   logic [3:0]   wcb_fill_entry;
   logic [63:0]  wcb_fill_mask;
   logic         wcb_free_available;
@@ -460,7 +460,7 @@ module l1d #(
     .fill_tag_word     (fill_tag_word),
     .fill_data         (fill_data),
     .tag_word          (tag_word),
-    .wcb_fill_match    (wcb_fill_match),
+    .wcb_fill_rows     (wcb_fill_rows),
     .wcb_fill_entry    (wcb_fill_entry),
     .wcb_fill_mask     (wcb_fill_mask),
     .wcb_rdata         (wcb_port_rdata),
@@ -485,7 +485,7 @@ module l1d #(
     .lookup_index        (wcb_match_index),
     .fill_queue_index    (fill_queue_index),
     .fill_half           (fill_half),
-    .fill_match          (wcb_fill_match),
+    .fill_rows           (wcb_fill_rows),
     .fill_entry          (wcb_fill_entry),
     .fill_mask           (wcb_fill_mask),
     .free_available      (wcb_free_available),

@@ -50,7 +50,7 @@ module l1d_miss_queue (
   output logic [27:0]      fill_tag_word,
   output logic [511:0]     fill_data,
   input  logic [3:0][27:0] tag_word,
-  input  logic             wcb_fill_match,
+  input  logic [1:0]       wcb_fill_rows,
   input  logic [3:0]       wcb_fill_entry,
   input  logic [63:0]      wcb_fill_mask,
   input  logic [255:0]     wcb_rdata,
@@ -324,7 +324,7 @@ module l1d_miss_queue (
       // The row reads are decided here, so that the buffer port select
       // and the buffer entry gates start from flops.
       FILL_TAG: begin
-        fill_row_buffered <= {2{wcb_fill_match}} & {|wcb_fill_mask[63:32], |wcb_fill_mask[31:0]};
+        fill_row_buffered <= wcb_fill_rows;
         fill_entry        <= wcb_fill_entry;
         fill_half_mask    <= wcb_fill_mask;
       end

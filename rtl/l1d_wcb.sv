@@ -31,7 +31,7 @@ module l1d_wcb #(
   // Fill match
   input  logic [2:0]        fill_queue_index,
   input  logic              fill_half,
-  output logic              fill_match,
+  output logic [1:0]        fill_rows,
   output logic [3:0]        fill_entry,
   output logic [63:0]       fill_mask,
 
@@ -273,22 +273,31 @@ module l1d_wcb #(
     end
   end
 
-  // The fill takes its match from the registered compare of its miss-queue
-  // entry, so the lookup stays inside the buffer. No entry is allocated in
-  // the two cycles before the fill's TAG step, because P2, P3 and the
-  // sequencer are idle then, so the compare is current.
+  // The fill takes its match from the compare of its miss-queue entry, so
+  // the lookup stays inside the buffer. No entry is allocated in the two
+  // cycles before the fill's TAG step, because P2, P3 and the sequencer are
+  // idle then, so the compare is current. It is selected before its register,
+  // because fill_queue_index already holds in the cycle before TAG.
+  logic [ENTRIES-1:0] fill_equal;
   logic [ENTRIES-1:0] fill_vector;
 
-  assign fill_vector = mq_equal[fill_queue_index] & valid & ~draining;
-  assign fill_match  = |fill_vector;
+  always_ff @(posedge clk) begin
+    fill_equal <= mq_equal_now[fill_queue_index];
+  end
 
+  assign fill_vector = fill_equal & valid & ~draining;
+
+  // Rows of the half that hold bytes, reduced per entry ahead of the select
   always_comb begin
     fill_entry = 4'd0;
     fill_mask  = '0;
+    fill_rows  = 2'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (fill_vector[e]) begin
         fill_entry = fill_entry | 4'(e);
         fill_mask  = fill_mask | (fill_half ? mask[e][127:64] : mask[e][63:0]);
+        fill_rows  = fill_rows | (fill_half ? {|mask[e][127:96], |mask[e][95:64]}
+                                            : {|mask[e][63:32], |mask[e][31:0]});
       end
     end
   end
