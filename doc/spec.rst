@@ -236,7 +236,12 @@ registered compare that the fill uses is current.
 The match and the miss-queue compare come from the east band, so the terms of
 a decision that acts only in the next cycle are registered first and combined
 in that cycle. The store event that ``STORES`` counts is formed this way, and
-the counter still counts one cycle after the store leaves P2.
+the counter still counts one cycle after the store leaves P2. The
+``in_buffer`` bit that FINAL writes for an allocation comes from the match of
+the cycle before FINAL, taken against the entries as they stand after that
+edge. It equals the match in FINAL, because FINAL is entered from P2 or from
+the last MIGRATE step with the P2 line as the lookup line in both cycles, and
+no allocation takes effect in FINAL.
 
 
 4 Operations

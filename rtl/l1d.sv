@@ -142,6 +142,7 @@ module l1d #(
   logic [26:0]  wcb_lookup_line;
   logic         wcb_lookup_claim;
   logic         wcb_match;
+  logic         wcb_match_ahead;
   logic         wcb_match_marked;
   logic         wcb_marked_open;
   logic [3:0]   wcb_match_index;
@@ -288,6 +289,7 @@ module l1d #(
     .wcb_lookup_line         (wcb_lookup_line),
     .wcb_lookup_claim        (wcb_lookup_claim),
     .wcb_match               (wcb_match),
+    .wcb_match_ahead         (wcb_match_ahead),
     .wcb_match_marked        (wcb_match_marked),
     .wcb_marked_open         (wcb_marked_open),
     .wcb_match_index         (wcb_match_index),
@@ -480,6 +482,7 @@ module l1d #(
     .lookup_line         (wcb_lookup_line),
     .lookup_claim        (wcb_lookup_claim),
     .lookup_match        (wcb_match),
+    .lookup_match_ahead  (wcb_match_ahead),
     .lookup_marked       (wcb_match_marked),
     .marked_open         (wcb_marked_open),
     .lookup_index        (wcb_match_index),

@@ -67,6 +67,7 @@ module l1d_pipe (
   output logic [26:0]       wcb_lookup_line,
   output logic              wcb_lookup_claim,
   input  logic              wcb_match,
+  input  logic              wcb_match_ahead,
   input  logic              wcb_match_marked,
   input  logic              wcb_marked_open,
   input  logic [3:0]        wcb_match_index,
@@ -517,9 +518,12 @@ module l1d_pipe (
   // Tag port
   // ==========================================================================
 
+  // FINAL is entered from P2 or from the last migration step, with the P2
+  // line as the lookup line in both cycles and no buffer allocation taking
+  // effect in FINAL, so the match taken ahead is the match of FINAL.
   logic [27:0] final_word;
 
-  assign final_word = sequence_alloc ? {1'b0, 1'b1, wcb_match, 4'd0, p2_tag}
+  assign final_word = sequence_alloc ? {1'b0, 1'b1, wcb_match_ahead, 4'd0, p2_tag}
                                 : (sequence_word | (28'd1 << IN_BUFFER));
 
   always_comb begin

@@ -14,6 +14,7 @@ module l1d_wcb #(
   input  logic [26:0]       lookup_line,
   input  logic              lookup_claim,
   output logic              lookup_match,
+  output logic              lookup_match_ahead,
   output logic              lookup_marked,
   output logic              marked_open,
   output logic [3:0]        lookup_index,
@@ -128,6 +129,18 @@ module l1d_wcb #(
   assign lookup_marked  = |(open_match & marked);
   assign marked_open    = |(valid & marked & ~draining);
   assign free_available = ~&in_use;
+
+  // Match of the lookup line against the entries as they stand after this
+  // edge. It equals lookup_match of the next cycle whenever the lookup line
+  // holds and no allocation takes effect in that cycle, and it then comes
+  // from a flop instead of a compare across the die.
+  logic [ENTRIES-1:0] open_after;
+
+  assign open_after = (valid & ~draining & ~({ENTRIES{drain_start}} & candidate)) | allocating;
+
+  always_ff @(posedge clk) begin
+    lookup_match_ahead <= |(line_equal & open_after);
+  end
 
   // Per-entry registers
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
