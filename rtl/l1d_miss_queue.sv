@@ -357,15 +357,22 @@ module l1d_miss_queue (
   assign fill_sector_write = fill_half ? ~fill_word[24:23] : ~fill_word[22:21];
   assign fill_tag_word     = fill_word | (fill_half ? 28'h1800000 : 28'h0600000);
 
-  // The fill-pending flag stays while the other half of the line is fetched
+  // The fill-pending flag stays while the other half of the line is fetched.
+  // The entries do not change during a fill before ANSWER, so the search is
+  // registered and the flag clear at WRITE starts from a flop.
   logic [DEPTH-1:0] other_fetch;
+  logic             other_fetch_any;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_other
     assign other_fetch[i] = valid[i] & primary[i] & (fill_index != 3'(i))
                           & (half_line[i][6:1] == fill_set) & (way[i] == fill_way);
   end
 
-  assign pending_clear = (fill_state == FILL_WRITE) & ~(|other_fetch);
+  always_ff @(posedge clk) begin
+    other_fetch_any <= |other_fetch;
+  end
+
+  assign pending_clear = (fill_state == FILL_WRITE) & ~other_fetch_any;
 
   // ==========================================================================
   // Answers to waiting loads
