@@ -242,6 +242,7 @@ the cycle before FINAL, taken against the entries as they stand after that
 edge. It equals the match in FINAL, because FINAL is entered from P2 or from
 the last MIGRATE step with the P2 line as the lookup line in both cycles, and
 no allocation takes effect in FINAL.
+A release mark is formed the same way from the registered match.
 
 
 4 Operations

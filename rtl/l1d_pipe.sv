@@ -699,7 +699,6 @@ module l1d_pipe (
   logic       lock_set;
   logic [3:0] lock_index;
   logic       lock_clear;
-  logic       mark_now;
   logic [3:0] mark_index_now;
   logic       lock_new;
   logic [3:0] lock_index_last;
@@ -710,26 +709,38 @@ module l1d_pipe (
   assign lock_index = wcb_match ? wcb_match_index : wcb_free_index;
   assign lock_clear = (p3_buffer & p3_done) | (sequence_final & sequence_entry_valid);
 
-  always_comb begin
-    if (sequence_final) begin
-      mark_now       = ~sequence_alloc & sequence_entry_valid;
-      mark_index_now = sequence_entry;
+  assign mark_index_now = sequence_final ? sequence_entry : wcb_match_index;
+
+  // The release mark is put together in the cycle after the decision, so
+  // the buffer line match ends at a flop of its own.
+  logic mark_final;
+  logic mark_release;
+  logic mark_matched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_final   <= 1'b0;
+      mark_release <= 1'b0;
     end else begin
-      mark_now       = p2_ready & release_clean & wcb_match;
-      mark_index_now = wcb_match_index;
+      mark_final   <= sequence_final & ~sequence_alloc & sequence_entry_valid;
+      mark_release <= p2_ready & release_clean;
     end
   end
+
+  always_ff @(posedge clk) begin
+    mark_matched <= wcb_match;
+  end
+
+  assign wcb_mark = mark_final | (mark_release & mark_matched);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wcb_alloc      <= 1'b0;
       wcb_lock_valid <= 1'b0;
       lock_new       <= 1'b0;
-      wcb_mark       <= 1'b0;
       wcb_entry_wait <= 1'b0;
     end else begin
       wcb_alloc      <= alloc_now;
-      wcb_mark       <= mark_now;
       wcb_entry_wait <= (p2_ready & wait_entry) | sequence_no_entry;
       lock_new       <= lock_set;
       if (lock_set)
