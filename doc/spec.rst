@@ -244,6 +244,10 @@ the last MIGRATE step with the P2 line as the lookup line in both cycles, and
 no allocation takes effect in FINAL.
 A release mark is formed the same way from the registered match.
 
+The miss-queue hit of the P2 half-line is registered one cycle ahead, from
+the half-line that P2 will hold, the entries that stay and a primary entry
+allocated at the edge, so the P2 decision takes it from a flop.
+
 
 4 Operations
 ============

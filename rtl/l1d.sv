@@ -108,7 +108,8 @@ module l1d #(
   logic       replace_open;
 
   logic [27:0]      mq_lookup_half_line;
-  logic             mq_lookup_hit;
+  logic             mq_held_hit;
+  logic             mq_head_hit;
   logic             mq_full;
   logic             mq_alloc;
   logic             mq_alloc_primary;
@@ -265,7 +266,8 @@ module l1d #(
     .replace_pending_set     (replace_pending_set),
     .replace_open            (replace_open),
     .mq_lookup_half_line     (mq_lookup_half_line),
-    .mq_lookup_hit           (mq_lookup_hit),
+    .mq_held_hit             (mq_held_hit),
+    .mq_head_hit             (mq_head_hit),
     .mq_full                 (mq_full),
     .mq_alloc                (mq_alloc),
     .mq_alloc_primary        (mq_alloc_primary),
@@ -428,7 +430,9 @@ module l1d #(
     .scan_en           (scan_en),
     .core_ready        (core_ready),
     .lookup_half_line  (mq_lookup_half_line),
-    .lookup_hit        (mq_lookup_hit),
+    .head_half_line    (head_half_line),
+    .held_hit          (mq_held_hit),
+    .head_hit          (mq_head_hit),
     .full              (mq_full),
     .alloc             (mq_alloc),
     .alloc_primary     (mq_alloc_primary),

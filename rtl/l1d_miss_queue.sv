@@ -10,7 +10,9 @@ module l1d_miss_queue (
 
   // P2 lookup and allocation
   input  logic [27:0]      lookup_half_line,
-  output logic             lookup_hit,
+  input  logic [27:0]      head_half_line,
+  output logic             held_hit,
+  output logic             head_hit,
   output logic             full,
   input  logic             alloc,
   input  logic             alloc_primary,
@@ -103,8 +105,18 @@ module l1d_miss_queue (
     assign entry_requested[i] = requested[i];
   end
 
-  assign lookup_hit = |lookup_vector;
-  assign full       = &valid;
+  assign full = &valid;
+
+  // Hits among the primary entries that stay after this edge, for the
+  // half-line in P2 and for the request in P1
+  logic [DEPTH-1:0] head_vector;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_head
+    assign head_vector[i] = valid[i] & primary[i] & (half_line[i] == head_half_line);
+  end
+
+  assign held_hit = |(lookup_vector & ~free_vector);
+  assign head_hit = |(head_vector & ~free_vector);
 
   always_comb begin
     lookup_index  = 3'd0;

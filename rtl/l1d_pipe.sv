@@ -39,7 +39,8 @@ module l1d_pipe (
 
   // Miss queue
   output logic [27:0]       mq_lookup_half_line,
-  input  logic              mq_lookup_hit,
+  input  logic              mq_held_hit,
+  input  logic              mq_head_hit,
   input  logic              mq_full,
   output logic              mq_alloc,
   output logic              mq_alloc_primary,
@@ -190,6 +191,8 @@ module l1d_pipe (
   logic        p2_half;
   logic [20:0] p2_tag;
   logic [26:0] p2_line;
+
+  logic        mq_lookup_hit;
 
   assign p2_set  = p2_half_line[6:1];
   assign p2_half = p2_half_line[0];
@@ -389,6 +392,23 @@ module l1d_pipe (
       p2_valid <= p1_advance | (p2_valid & ~p2_done & ~sequence_final);
       p2_fresh <= p1_advance | p2_reread;
     end
+  end
+
+  // The miss-queue hit of the P2 half-line is taken one cycle ahead, for the
+  // half-line that P2 will hold and the entries that stay, with a primary
+  // entry allocated at this edge added. The queue compare then ends at this
+  // flop and not in the P2 decision.
+  logic primary_alloc;
+
+  assign primary_alloc = mq_alloc & mq_alloc_primary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mq_lookup_hit <= 1'b0;
+    else if (p1_advance)
+      mq_lookup_hit <= mq_head_hit | (primary_alloc & (head_half_line == p2_half_line));
+    else
+      mq_lookup_hit <= mq_held_hit | primary_alloc;
   end
 
   // ==========================================================================
