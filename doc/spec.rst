@@ -246,7 +246,9 @@ A release mark is formed the same way from the registered match.
 
 The miss-queue hit of the P2 half-line is registered one cycle ahead, from
 the half-line that P2 will hold, the entries that stay and a primary entry
-allocated at the edge, so the P2 decision takes it from a flop.
+allocated at the edge, so the P2 decision takes it from a flop. The
+buffer's free-entry and open-mark flags are registered the same way from the
+entry updates at the edge and the allocation decided in the cycle.
 
 
 4 Operations

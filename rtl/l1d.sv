@@ -152,6 +152,7 @@ module l1d #(
   logic [63:0]  wcb_fill_mask;
   logic         wcb_free_available;
   logic [3:0]   wcb_free_index;
+  logic         wcb_alloc_next;
   logic         wcb_alloc;
   logic [3:0]   wcb_alloc_index;
   logic [26:0]  wcb_alloc_line;
@@ -297,6 +298,7 @@ module l1d #(
     .wcb_match_index         (wcb_match_index),
     .wcb_free_available      (wcb_free_available),
     .wcb_free_index          (wcb_free_index),
+    .wcb_alloc_next          (wcb_alloc_next),
     .wcb_alloc               (wcb_alloc),
     .wcb_alloc_index         (wcb_alloc_index),
     .wcb_alloc_line          (wcb_alloc_line),
@@ -497,6 +499,7 @@ module l1d #(
     .fill_mask           (wcb_fill_mask),
     .free_available      (wcb_free_available),
     .free_index          (wcb_free_index),
+    .alloc_next          (wcb_alloc_next),
     .alloc               (wcb_alloc),
     .alloc_index         (wcb_alloc_index),
     .alloc_line          (wcb_alloc_line),

@@ -74,6 +74,7 @@ module l1d_pipe (
   input  logic [3:0]        wcb_match_index,
   input  logic              wcb_free_available,
   input  logic [3:0]        wcb_free_index,
+  output logic              wcb_alloc_next,
   output logic              wcb_alloc,
   output logic [3:0]        wcb_alloc_index,
   output logic [26:0]       wcb_alloc_line,
@@ -728,6 +729,9 @@ module l1d_pipe (
   assign lock_set   = store_buffer_go | (sequence_lookup & sequence_entry_found);
   assign lock_index = wcb_match ? wcb_match_index : wcb_free_index;
   assign lock_clear = (p3_buffer & p3_done) | (sequence_final & sequence_entry_valid);
+
+  // Allocation for the buffer's free-entry flag
+  assign wcb_alloc_next = alloc_now;
 
   assign mark_index_now = sequence_final ? sequence_entry : wcb_match_index;
 

@@ -20,6 +20,7 @@ module l1d_wcb #(
   output logic [3:0]        lookup_index,
   output logic              free_available,
   output logic [3:0]        free_index,
+  input  logic              alloc_next,
   input  logic              alloc,
   input  logic [3:0]        alloc_index,
   input  logic [26:0]       alloc_line,
@@ -127,8 +128,6 @@ module l1d_wcb #(
 
   assign lookup_match   = |open_match;
   assign lookup_marked  = |(open_match & marked);
-  assign marked_open    = |(valid & marked & ~draining);
-  assign free_available = ~&in_use;
 
   // Match of the lookup line against the entries as they stand after this
   // edge. It equals lookup_match of the next cycle whenever the lookup line
@@ -143,6 +142,8 @@ module l1d_wcb #(
   end
 
   // Per-entry registers
+  logic [ENTRIES-1:0] freed_vector;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         allocated;
     logic         written;
@@ -154,6 +155,8 @@ module l1d_wcb #(
     assign allocated = allocating[e];
     assign written   = external_fire & port_row_write & (port_entry == 4'(e));
     assign freed     = beat_pop & beat_last & (beat_entry == 4'(e));
+
+    assign freed_vector[e] = freed;
 
     l1d_clock_gate u_cg (
       .clk     (clk),
@@ -197,6 +200,32 @@ module l1d_wcb #(
         else if (freed | allocated)
           marked[e] <= 1'b0;
       end
+    end
+  end
+
+  // Free entry and open release mark as they stand after this edge, with
+  // the allocation decided in this cycle, so that P1 and P2 take them from
+  // flops. free_index is the entry that the allocation will take.
+  logic [ENTRIES-1:0] kept;
+  logic [ENTRIES-1:0] free_onehot;
+  logic [ENTRIES-1:0] marked_next;
+  logic [ENTRIES-1:0] draining_next;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    assign free_onehot[e]   = (free_index == 4'(e));
+    assign marked_next[e]   = (mark & (mark_index == 4'(e))) | (marked[e] & ~freed_vector[e] & ~allocating[e]);
+    assign draining_next[e] = (drain_start & candidate[e]) | (draining[e] & ~freed_vector[e]);
+  end
+
+  assign kept = in_use & ~freed_vector;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_available <= 1'b1;
+      marked_open    <= 1'b0;
+    end else begin
+      free_available <= alloc_next ? |(~kept & ~free_onehot) : |(~kept);
+      marked_open    <= |(kept & marked_next & ~draining_next);
     end
   end
 
