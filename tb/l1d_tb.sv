@@ -1735,6 +1735,27 @@ module l1d_tb;
         store(address_of(tags[pick], sets[pick], 1'(random32())), chance(30) ? FULL : partial_enables());
     end
     wait_idle();
+    wr_ready_percent = 100;
+
+    // A dirty victim that finds a free entry starts no drain: with the
+    // buffer below the drain level, no wait and no mark, its entry stays
+    set_drain_level(0);
+    wait_idle();
+    set_drain_level(wcb_entries - 1);
+    tag = fresh_tag();
+    preload(tag, 6'd60);
+    store(address_of(tag, 6'd60, 0), FULL);
+    wait_idle();
+    first = drained_lines.size();
+    for (int i = 0; i < 4; i++)
+      load(address_of(fresh_tag(), 6'd60, 0));
+    wait_idle(200);
+    if (drained_lines.size() != first)
+      fail($sformatf("a migration into a free entry below the drain level drained %0d lines", drained_lines.size() - first));
+    expect_status(1, 0, "migration into a free entry below the drain level");
+    set_drain_level(0);
+    wait_idle();
+    check_line_in_l2({tag, 6'd60}, "migrated line after its drain");
     set_drain_level(4);
   endtask
 
