@@ -233,6 +233,23 @@ fill does not use it. No entry is allocated in the two cycles before the
 fill's TAG step, because P2, P3 and the sequencer are idle then, so the
 registered compare that the fill uses is current.
 
+The match and the miss-queue compare come from the east band, so the terms of
+a decision that acts only in the next cycle are registered first and combined
+in that cycle. The store event that ``STORES`` counts is formed this way, and
+the counter still counts one cycle after the store leaves P2. The
+``in_buffer`` bit that FINAL writes for an allocation comes from the match of
+the cycle before FINAL, taken against the entries as they stand after that
+edge. It equals the match in FINAL, because FINAL is entered from P2 or from
+the last MIGRATE step with the P2 line as the lookup line in both cycles, and
+no allocation takes effect in FINAL.
+A release mark is formed the same way from the registered match.
+
+The miss-queue hit of the P2 half-line is registered one cycle ahead, from
+the half-line that P2 will hold, the entries that stay and a primary entry
+allocated at the edge, so the P2 decision takes it from a flop. The
+buffer's free-entry and open-mark flags are registered the same way from the
+entry updates at the edge and the allocation decided in the cycle.
+
 
 4 Operations
 ============

@@ -108,7 +108,8 @@ module l1d #(
   logic       replace_open;
 
   logic [27:0]      mq_lookup_half_line;
-  logic             mq_lookup_hit;
+  logic             mq_held_hit;
+  logic             mq_head_hit;
   logic             mq_full;
   logic             mq_alloc;
   logic             mq_alloc_primary;
@@ -142,14 +143,16 @@ module l1d #(
   logic [26:0]  wcb_lookup_line;
   logic         wcb_lookup_claim;
   logic         wcb_match;
+  logic         wcb_match_ahead;
   logic         wcb_match_marked;
   logic         wcb_marked_open;
   logic [3:0]   wcb_match_index;
-  logic         wcb_fill_match;
+  logic [1:0]   wcb_fill_rows;
   logic [3:0]   wcb_fill_entry;
   logic [63:0]  wcb_fill_mask;
   logic         wcb_free_available;
   logic [3:0]   wcb_free_index;
+  logic         wcb_alloc_next;
   logic         wcb_alloc;
   logic [3:0]   wcb_alloc_index;
   logic [26:0]  wcb_alloc_line;
@@ -264,7 +267,8 @@ module l1d #(
     .replace_pending_set     (replace_pending_set),
     .replace_open            (replace_open),
     .mq_lookup_half_line     (mq_lookup_half_line),
-    .mq_lookup_hit           (mq_lookup_hit),
+    .mq_held_hit             (mq_held_hit),
+    .mq_head_hit             (mq_head_hit),
     .mq_full                 (mq_full),
     .mq_alloc                (mq_alloc),
     .mq_alloc_primary        (mq_alloc_primary),
@@ -288,11 +292,13 @@ module l1d #(
     .wcb_lookup_line         (wcb_lookup_line),
     .wcb_lookup_claim        (wcb_lookup_claim),
     .wcb_match               (wcb_match),
+    .wcb_match_ahead         (wcb_match_ahead),
     .wcb_match_marked        (wcb_match_marked),
     .wcb_marked_open         (wcb_marked_open),
     .wcb_match_index         (wcb_match_index),
     .wcb_free_available      (wcb_free_available),
     .wcb_free_index          (wcb_free_index),
+    .wcb_alloc_next          (wcb_alloc_next),
     .wcb_alloc               (wcb_alloc),
     .wcb_alloc_index         (wcb_alloc_index),
     .wcb_alloc_line          (wcb_alloc_line),
@@ -426,7 +432,9 @@ module l1d #(
     .scan_en           (scan_en),
     .core_ready        (core_ready),
     .lookup_half_line  (mq_lookup_half_line),
-    .lookup_hit        (mq_lookup_hit),
+    .head_half_line    (head_half_line),
+    .held_hit          (mq_held_hit),
+    .head_hit          (mq_head_hit),
     .full              (mq_full),
     .alloc             (mq_alloc),
     .alloc_primary     (mq_alloc_primary),
@@ -460,7 +468,7 @@ module l1d #(
     .fill_tag_word     (fill_tag_word),
     .fill_data         (fill_data),
     .tag_word          (tag_word),
-    .wcb_fill_match    (wcb_fill_match),
+    .wcb_fill_rows     (wcb_fill_rows),
     .wcb_fill_entry    (wcb_fill_entry),
     .wcb_fill_mask     (wcb_fill_mask),
     .wcb_rdata         (wcb_port_rdata),
@@ -480,16 +488,18 @@ module l1d #(
     .lookup_line         (wcb_lookup_line),
     .lookup_claim        (wcb_lookup_claim),
     .lookup_match        (wcb_match),
+    .lookup_match_ahead  (wcb_match_ahead),
     .lookup_marked       (wcb_match_marked),
     .marked_open         (wcb_marked_open),
     .lookup_index        (wcb_match_index),
     .fill_queue_index    (fill_queue_index),
     .fill_half           (fill_half),
-    .fill_match          (wcb_fill_match),
+    .fill_rows           (wcb_fill_rows),
     .fill_entry          (wcb_fill_entry),
     .fill_mask           (wcb_fill_mask),
     .free_available      (wcb_free_available),
     .free_index          (wcb_free_index),
+    .alloc_next          (wcb_alloc_next),
     .alloc               (wcb_alloc),
     .alloc_index         (wcb_alloc_index),
     .alloc_line          (wcb_alloc_line),

@@ -10,7 +10,9 @@ module l1d_miss_queue (
 
   // P2 lookup and allocation
   input  logic [27:0]      lookup_half_line,
-  output logic             lookup_hit,
+  input  logic [27:0]      head_half_line,
+  output logic             held_hit,
+  output logic             head_hit,
   output logic             full,
   input  logic             alloc,
   input  logic             alloc_primary,
@@ -50,7 +52,7 @@ module l1d_miss_queue (
   output logic [27:0]      fill_tag_word,
   output logic [511:0]     fill_data,
   input  logic [3:0][27:0] tag_word,
-  input  logic             wcb_fill_match,
+  input  logic [1:0]       wcb_fill_rows,
   input  logic [3:0]       wcb_fill_entry,
   input  logic [63:0]      wcb_fill_mask,
   input  logic [255:0]     wcb_rdata,
@@ -103,8 +105,18 @@ module l1d_miss_queue (
     assign entry_requested[i] = requested[i];
   end
 
-  assign lookup_hit = |lookup_vector;
-  assign full       = &valid;
+  assign full = &valid;
+
+  // Hits among the primary entries that stay after this edge, for the
+  // half-line in P2 and for the request in P1
+  logic [DEPTH-1:0] head_vector;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_head
+    assign head_vector[i] = valid[i] & primary[i] & (half_line[i] == head_half_line);
+  end
+
+  assign held_hit = |(lookup_vector & ~free_vector);
+  assign head_hit = |(head_vector & ~free_vector);
 
   always_comb begin
     lookup_index  = 3'd0;
@@ -324,7 +336,7 @@ module l1d_miss_queue (
       // The row reads are decided here, so that the buffer port select
       // and the buffer entry gates start from flops.
       FILL_TAG: begin
-        fill_row_buffered <= {2{wcb_fill_match}} & {|wcb_fill_mask[63:32], |wcb_fill_mask[31:0]};
+        fill_row_buffered <= wcb_fill_rows;
         fill_entry        <= wcb_fill_entry;
         fill_half_mask    <= wcb_fill_mask;
       end
@@ -357,15 +369,22 @@ module l1d_miss_queue (
   assign fill_sector_write = fill_half ? ~fill_word[24:23] : ~fill_word[22:21];
   assign fill_tag_word     = fill_word | (fill_half ? 28'h1800000 : 28'h0600000);
 
-  // The fill-pending flag stays while the other half of the line is fetched
+  // The fill-pending flag stays while the other half of the line is fetched.
+  // The entries do not change during a fill before ANSWER, so the search is
+  // registered and the flag clear at WRITE starts from a flop.
   logic [DEPTH-1:0] other_fetch;
+  logic             other_fetch_any;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_other
     assign other_fetch[i] = valid[i] & primary[i] & (fill_index != 3'(i))
                           & (half_line[i][6:1] == fill_set) & (way[i] == fill_way);
   end
 
-  assign pending_clear = (fill_state == FILL_WRITE) & ~(|other_fetch);
+  always_ff @(posedge clk) begin
+    other_fetch_any <= |other_fetch;
+  end
+
+  assign pending_clear = (fill_state == FILL_WRITE) & ~other_fetch_any;
 
   // ==========================================================================
   // Answers to waiting loads

@@ -39,7 +39,8 @@ module l1d_pipe (
 
   // Miss queue
   output logic [27:0]       mq_lookup_half_line,
-  input  logic              mq_lookup_hit,
+  input  logic              mq_held_hit,
+  input  logic              mq_head_hit,
   input  logic              mq_full,
   output logic              mq_alloc,
   output logic              mq_alloc_primary,
@@ -67,11 +68,13 @@ module l1d_pipe (
   output logic [26:0]       wcb_lookup_line,
   output logic              wcb_lookup_claim,
   input  logic              wcb_match,
+  input  logic              wcb_match_ahead,
   input  logic              wcb_match_marked,
   input  logic              wcb_marked_open,
   input  logic [3:0]        wcb_match_index,
   input  logic              wcb_free_available,
   input  logic [3:0]        wcb_free_index,
+  output logic              wcb_alloc_next,
   output logic              wcb_alloc,
   output logic [3:0]        wcb_alloc_index,
   output logic [26:0]       wcb_alloc_line,
@@ -189,6 +192,8 @@ module l1d_pipe (
   logic        p2_half;
   logic [20:0] p2_tag;
   logic [26:0] p2_line;
+
+  logic        mq_lookup_hit;
 
   assign p2_set  = p2_half_line[6:1];
   assign p2_half = p2_half_line[0];
@@ -390,6 +395,23 @@ module l1d_pipe (
     end
   end
 
+  // The miss-queue hit of the P2 half-line is taken one cycle ahead, for the
+  // half-line that P2 will hold and the entries that stay, with a primary
+  // entry allocated at this edge added. The queue compare then ends at this
+  // flop and not in the P2 decision.
+  logic primary_alloc;
+
+  assign primary_alloc = mq_alloc & mq_alloc_primary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mq_lookup_hit <= 1'b0;
+    else if (p1_advance)
+      mq_lookup_hit <= mq_head_hit | (primary_alloc & (head_half_line == p2_half_line));
+    else
+      mq_lookup_hit <= mq_held_hit | primary_alloc;
+  end
+
   // ==========================================================================
   // Eviction and release sequencer
   // ==========================================================================
@@ -517,9 +539,12 @@ module l1d_pipe (
   // Tag port
   // ==========================================================================
 
+  // FINAL is entered from P2 or from the last migration step, with the P2
+  // line as the lookup line in both cycles and no buffer allocation taking
+  // effect in FINAL, so the match taken ahead is the match of FINAL.
   logic [27:0] final_word;
 
-  assign final_word = sequence_alloc ? {1'b0, 1'b1, wcb_match, 4'd0, p2_tag}
+  assign final_word = sequence_alloc ? {1'b0, 1'b1, wcb_match_ahead, 4'd0, p2_tag}
                                 : (sequence_word | (28'd1 << IN_BUFFER));
 
   always_comb begin
@@ -695,7 +720,6 @@ module l1d_pipe (
   logic       lock_set;
   logic [3:0] lock_index;
   logic       lock_clear;
-  logic       mark_now;
   logic [3:0] mark_index_now;
   logic       lock_new;
   logic [3:0] lock_index_last;
@@ -706,26 +730,41 @@ module l1d_pipe (
   assign lock_index = wcb_match ? wcb_match_index : wcb_free_index;
   assign lock_clear = (p3_buffer & p3_done) | (sequence_final & sequence_entry_valid);
 
-  always_comb begin
-    if (sequence_final) begin
-      mark_now       = ~sequence_alloc & sequence_entry_valid;
-      mark_index_now = sequence_entry;
+  // Allocation for the buffer's free-entry flag
+  assign wcb_alloc_next = alloc_now;
+
+  assign mark_index_now = sequence_final ? sequence_entry : wcb_match_index;
+
+  // The release mark is put together in the cycle after the decision, so
+  // the buffer line match ends at a flop of its own.
+  logic mark_final;
+  logic mark_release;
+  logic mark_matched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_final   <= 1'b0;
+      mark_release <= 1'b0;
     end else begin
-      mark_now       = p2_ready & release_clean & wcb_match;
-      mark_index_now = wcb_match_index;
+      mark_final   <= sequence_final & ~sequence_alloc & sequence_entry_valid;
+      mark_release <= p2_ready & release_clean;
     end
   end
+
+  always_ff @(posedge clk) begin
+    mark_matched <= wcb_match;
+  end
+
+  assign wcb_mark = mark_final | (mark_release & mark_matched);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wcb_alloc      <= 1'b0;
       wcb_lock_valid <= 1'b0;
       lock_new       <= 1'b0;
-      wcb_mark       <= 1'b0;
       wcb_entry_wait <= 1'b0;
     end else begin
       wcb_alloc      <= alloc_now;
-      wcb_mark       <= mark_now;
       wcb_entry_wait <= (p2_ready & wait_entry) | sequence_no_entry;
       lock_new       <= lock_set;
       if (lock_set)
@@ -786,16 +825,38 @@ module l1d_pipe (
       field_valid     <= 1'b0;
       event_load_hit  <= 1'b0;
       event_load_miss <= 1'b0;
-      event_store     <= 1'b0;
       event_release   <= 1'b0;
     end else begin
       field_valid     <= field_load;
       event_load_hit  <= p2_ready & load_hit;
       event_load_miss <= (p2_ready & (load_secondary | load_primary) & ~mq_full) | (sequence_final & sequence_alloc);
-      event_store     <= p2_ready & p2_is_store & ~p2_wait;
       event_release   <= (p2_ready & release_clean) | (sequence_final & ~sequence_alloc);
     end
   end
+
+  // The store event is put together one cycle after the decision from the
+  // terms of a store's wait, each registered where it is formed. The miss
+  // queue and buffer line compares then end at flops of their own, and the
+  // counter still counts one cycle after the store leaves P2.
+  logic store_decided;
+  logic store_missed;
+  logic store_fill_pending;
+  logic store_entry_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      store_decided <= 1'b0;
+    else
+      store_decided <= p2_ready & p2_is_store;
+  end
+
+  always_ff @(posedge clk) begin
+    store_missed        <= store_buffer;
+    store_fill_pending  <= mq_lookup_hit;
+    store_entry_blocked <= (~wcb_match & ~wcb_free_available) | wcb_match_marked;
+  end
+
+  assign event_store = store_decided & ~(store_missed & (store_fill_pending | store_entry_blocked));
 
   logic gclk_field;
 

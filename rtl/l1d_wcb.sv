@@ -14,11 +14,13 @@ module l1d_wcb #(
   input  logic [26:0]       lookup_line,
   input  logic              lookup_claim,
   output logic              lookup_match,
+  output logic              lookup_match_ahead,
   output logic              lookup_marked,
   output logic              marked_open,
   output logic [3:0]        lookup_index,
   output logic              free_available,
   output logic [3:0]        free_index,
+  input  logic              alloc_next,
   input  logic              alloc,
   input  logic [3:0]        alloc_index,
   input  logic [26:0]       alloc_line,
@@ -31,7 +33,7 @@ module l1d_wcb #(
   // Fill match
   input  logic [2:0]        fill_queue_index,
   input  logic              fill_half,
-  output logic              fill_match,
+  output logic [1:0]        fill_rows,
   output logic [3:0]        fill_entry,
   output logic [63:0]       fill_mask,
 
@@ -126,10 +128,22 @@ module l1d_wcb #(
 
   assign lookup_match   = |open_match;
   assign lookup_marked  = |(open_match & marked);
-  assign marked_open    = |(valid & marked & ~draining);
-  assign free_available = ~&in_use;
+
+  // Match of the lookup line against the entries as they stand after this
+  // edge. It equals lookup_match of the next cycle whenever the lookup line
+  // holds and no allocation takes effect in that cycle, and it then comes
+  // from a flop instead of a compare across the die.
+  logic [ENTRIES-1:0] open_after;
+
+  assign open_after = (valid & ~draining & ~({ENTRIES{drain_start}} & candidate)) | allocating;
+
+  always_ff @(posedge clk) begin
+    lookup_match_ahead <= |(line_equal & open_after);
+  end
 
   // Per-entry registers
+  logic [ENTRIES-1:0] freed_vector;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         allocated;
     logic         written;
@@ -141,6 +155,8 @@ module l1d_wcb #(
     assign allocated = allocating[e];
     assign written   = external_fire & port_row_write & (port_entry == 4'(e));
     assign freed     = beat_pop & beat_last & (beat_entry == 4'(e));
+
+    assign freed_vector[e] = freed;
 
     l1d_clock_gate u_cg (
       .clk     (clk),
@@ -184,6 +200,32 @@ module l1d_wcb #(
         else if (freed | allocated)
           marked[e] <= 1'b0;
       end
+    end
+  end
+
+  // Free entry and open release mark as they stand after this edge, with
+  // the allocation decided in this cycle, so that P1 and P2 take them from
+  // flops. free_index is the entry that the allocation will take.
+  logic [ENTRIES-1:0] kept;
+  logic [ENTRIES-1:0] free_onehot;
+  logic [ENTRIES-1:0] marked_next;
+  logic [ENTRIES-1:0] draining_next;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    assign free_onehot[e]   = (free_index == 4'(e));
+    assign marked_next[e]   = (mark & (mark_index == 4'(e))) | (marked[e] & ~freed_vector[e] & ~allocating[e]);
+    assign draining_next[e] = (drain_start & candidate[e]) | (draining[e] & ~freed_vector[e]);
+  end
+
+  assign kept = in_use & ~freed_vector;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_available <= 1'b1;
+      marked_open    <= 1'b0;
+    end else begin
+      free_available <= alloc_next ? |(~kept & ~free_onehot) : |(~kept);
+      marked_open    <= |(kept & marked_next & ~draining_next);
     end
   end
 
@@ -273,22 +315,31 @@ module l1d_wcb #(
     end
   end
 
-  // The fill takes its match from the registered compare of its miss-queue
-  // entry, so the lookup stays inside the buffer. No entry is allocated in
-  // the two cycles before the fill's TAG step, because P2, P3 and the
-  // sequencer are idle then, so the compare is current.
+  // The fill takes its match from the compare of its miss-queue entry, so
+  // the lookup stays inside the buffer. No entry is allocated in the two
+  // cycles before the fill's TAG step, because P2, P3 and the sequencer are
+  // idle then, so the compare is current. It is selected before its register,
+  // because fill_queue_index already holds in the cycle before TAG.
+  logic [ENTRIES-1:0] fill_equal;
   logic [ENTRIES-1:0] fill_vector;
 
-  assign fill_vector = mq_equal[fill_queue_index] & valid & ~draining;
-  assign fill_match  = |fill_vector;
+  always_ff @(posedge clk) begin
+    fill_equal <= mq_equal_now[fill_queue_index];
+  end
 
+  assign fill_vector = fill_equal & valid & ~draining;
+
+  // Rows of the half that hold bytes, reduced per entry ahead of the select
   always_comb begin
     fill_entry = 4'd0;
     fill_mask  = '0;
+    fill_rows  = 2'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (fill_vector[e]) begin
         fill_entry = fill_entry | 4'(e);
         fill_mask  = fill_mask | (fill_half ? mask[e][127:64] : mask[e][63:0]);
+        fill_rows  = fill_rows | (fill_half ? {|mask[e][127:96], |mask[e][95:64]}
+                                            : {|mask[e][63:32], |mask[e][31:0]});
       end
     end
   end
