@@ -106,3 +106,84 @@ Repair buffers outnumber the hold buffers three to one. 22,729 of them were
 inserted during placement (the timing-driven rounds of global placement and
 the repair of the placement stage), mostly for the 70 ps transition limit of
 SS on wide nets, and 5,682 by long-wire repair.
+
+4 Power grid
+============
+
+Sign-off's ``ir`` check of run 05 read VDD 7.45% (52.2 mV) and VSS 8.61%
+(60.3 mV), worst at the tag macros. The same analysis, repeated with
+``analyze_power_grid`` on run 05's instance powers and feed points, gave the
+same figures and split the drop:
+
+=============================================  ==================================
+Part of the path (run 05)                      Drop
+=============================================  ==================================
+M8 and M9 mesh, spread from each feed point    20 to 31 mV over the whole block
+Tag M4 pin to its one crossing of the spine    12.9 mV (2.9 um of M4 at 0.86 mA)
+Tag climb M4 to M7, one V5 cut each            10.2 mV
+Four tags on one M7 spine per net              about 3 mV
+Rail-to-spine stacks and spines                about 0.2 mV each
+=============================================  ==================================
+
+The grid of commit f5d6f70 widens the M8 and M9 straps to the deck's limits
+(M9 2.0 um at 6.0 um, M8 1.76 um at 50/9 um), puts an M8 strap of each rail on
+every bump row so that each feed point is an M8 and M9 crossing, halves the
+pitch of the macro climbs to 4.32 um with four cuts a level, and gives the
+tags M7 stripes of their own every 2.16 um. On the cells of run 05 with this
+grid in place of the old one, ``signoff run --only ir`` measured:
+
+=====  ====================================  ====================================
+Rail   Run 05 grid                           New grid
+=====  ====================================  ====================================
+VDD    7.45%, 52.2 mV at tag way 1           1.90%, 13.3 mV at a dirty-macro clock buffer
+VSS    8.61%, 60.3 mV at tag way 2           2.52%, 17.7 mV at tag way 1
+=====  ====================================  ====================================
+
+Global route of the tree database of run 05 on the new grid had no overflow,
+with M6 at 38.2% and M7 at 10.5% of their resources (38.3% and 11.7% before).
+That database kept run 05's signal wires, which cross the new straps, so the
+``drc``, ``routing`` and ``lvs`` checks were not run on it. VSS keeps 0.48
+points of margin, and the straps are already at the deck's width and spacing.
+
+5 Run 06
+========
+
+Run 06 is the RTL of commit c22bf36 synthesized with the settings of commit
+c23ccf2 (state encoding kept, ``-nofsm``), through the grid of commit f5d6f70,
+the tree stage of commit 54133c8 and the route stage with hold buffers freed.
+Global placement kept the buffers of its timing-driven rounds, as in run 05.
+Instances count macros, and taps from the floorplan on.
+
+==============================  ==========  ==========  ==========  ==========
+Stage                           WNS (ps)    TNS (ns)    Hold (ps)   Instances
+==============================  ==========  ==========  ==========  ==========
+Synthesis (ideal clocks)        +89.5       0           n/a         50,678
+Detailed placement (ideal)      -14.7       -0.02       n/a         81,795
+Clock tree, repaired            -64.2       -0.44       +5.8        90,575
+Global route, repaired          -55.2       -0.22       n/a         n/a
+==============================  ==========  ==========  ==========  ==========
+
+The tree stage built 151 tree buffers and 149 register group buffers, sized
+38 of them up, and placed the 9,823 flops between 285.5 and 334.9 ps at SS
+on placement parasitics (49 ps of spread). Repair then inserted 6,741 hold
+buffers in func and 23 in shift, against 9,479 in run 05, and the shift
+session found 12 endpoints to repair once the gated flops were timed in
+shift. The cell counts by kind after the tree, against run 05:
+
+========================================  ========  ========
+Kind                                      Run 05    Run 06
+========================================  ========  ========
+logic                                     35,890    36,209
+flip-flops                                9,835     9,823
+clock-gate copies                         1,023     1,027
+clock tree buffers and inverters          773       347
+clock-gate enable buffers                 300       212
+repair buffers                            27,067    26,772
+hold buffers                              9,479     6,764
+port buffers                              2,745     2,738
+========================================  ========  ========
+
+Global route converged in 3 minutes with no overflow (35.3% of the resources
+in use, 1,127,433 um of wire against 1,206,037 um in run 05). Repair on its
+parasitics left five endpoints below zero, the worst the enable of a miss
+queue gate copy at -55.2 ps.

@@ -139,3 +139,30 @@ netlist was synthesized from.
      - 0
      - 7,928
      - not measured
+   * - 06a
+     - c22bf36
+     - placement with virtual timing-driven repair, stopped in setup repair
+     - -761.6
+     - -276.0
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+   * - 06 tree
+     - c22bf36
+     - clock tree, repaired (synthesis with ``-nofsm``, new grid)
+     - -64.2
+     - -0.44
+     - +5.8
+     - n/a
+     - n/a
+     - 26,127
+   * - 06 route
+     - c22bf36
+     - global route, repaired; detailed route running
+     - -55.2
+     - -0.22
+     - n/a
+     - 0
+     - n/a
+     - n/a

@@ -14,16 +14,22 @@ The picture shows the routed block of run 05 with its M6 wires (blue) and M7
 wires (violet): the nine lane units of data and dirty macros in the field, the
 four tag macros in the west band and the buffer macro in the east band.
 
-**The block is not signed off.** The whole flow runs from synthesis to GDS, and
-run 05 of the frozen RTL went through it with the router bounded to two passes.
-The full `signoff` run on that database ends in SIGNOFF FAIL: setup at SS, the
-transition limit, IR drop, routing, DRC, LVS and the RTL proof miss, and every
-miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** The last full `signoff` run is that of run 05,
+whose router was bounded to two passes, and it ends in SIGNOFF FAIL. Run 06
+takes the fixes found since (synthesis that keeps the RTL's state encoding, a
+new power grid, a new clock tree and hold repair with hold buffers) from
+synthesis through the clock tree and global route; its detailed route and
+sign-off run are in progress at this commit. Every open miss stands in
+`signoff/pending` with its figure.
 
-The RTL is frozen at commit c22bf36, and the outline with it at 249.696 by
+The RTL was frozen at commit c22bf36, and the outline with it at 249.696 by
 166.320 um (41,529 um²), sized from the frozen netlist's cell and macro area at
 52% utilization as a 3:2 rectangle. Later RTL changes need a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. Seven such changes, each giving the
+setup report line that calls for it (commits 0769b6e to cb8627d), register the
+compares that ended the worst paths after the tree one cycle ahead. They keep
+every port behaviour, the bench, coverage and mutant results and the `rtl`
+proof, and have not been through placement yet: run 06 is the RTL of c22bf36.
 
 ## Targets and results
 
@@ -31,8 +37,11 @@ The table gives each target of the specification against the latest measured
 figure and the run that produced it. Run 05 is the RTL at commit c22bf36 through
 the flow at commit e441356 with `L1D_ROUTE_BOUNDED=1`, measured by `signoff`
 and the own scripts on its routed and extracted database (runs/05-first-routed-pass.rst).
-Bench figures come from the same RTL. The fakeram views are typical only, so
-timing through the macros is an estimate.
+Run 06 is the same RTL through the flow of this commit, measured by the
+stages' own reports up to global route (runs/06-tree-and-hold.rst); its
+figures before routing are estimates. Bench figures come from the RTL of this
+commit. The fakeram views are typical only, so timing through the macros is an
+estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,16 +53,16 @@ timing through the macros is an estimate.
 | Partial stores per 1,000 cycles | 500 | 500 | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | run 01 |
-| Instances (estimate) | about 47,000 | 45,793 logic cells, 50,176 cells after synthesis; 89,037 placed cells after routing, fill excluded | `make synth`, `signoff` placement, run 05 |
+| Instances (estimate) | about 47,000 | 46,100 logic cells and 50,655 cells after synthesis (run 06); 83,920 placed cells after the tree of run 06 and 89,037 after the route of run 05, taps and fill excluded | `make synth`, `scripts/cell_breakdown.tcl`, `signoff` placement |
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.2%, frozen | `scripts/check_floorplan.py` |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2, within 2.7 um of their edges | `make check-texture`, run 05 |
 | SLVT share | at most 35% of instances | 3.2% | `make check-slvt`, run 05 |
 | Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF | `make transition-record`, `signoff` electrical, run 05 |
-| Clock skew | 80 ps | 118.6 ps at SS, 69.4 ps at FF | `make clock-report`, run 05 |
-| Clock insertion delay | 350 ps | 432.6 ps at SS, 258.7 ps at FF | `make clock-report`, run 05 |
+| Clock skew | 80 ps | 118.6 ps at SS, 69.4 ps at FF (run 05); 49 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
+| Clock insertion delay | 350 ps | 432.6 ps at SS, 258.7 ps at FF (run 05); 334.9 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
 | Clock trunk on M6 and M7 | at least 90% of length | 87.9% | `make clock-report`, run 05 |
-| Static IR drop | 3% per rail | VDD 7.45%, VSS 8.61%, worst at the tag macros | `signoff` ir, run 05 |
+| Static IR drop | 3% per rail | VDD 1.90%, VSS 2.52% with the new grid on the cells of run 05 (old grid: 7.45% and 8.61%) | `signoff` ir (runs/06-tree-and-hold.rst) |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, grid on M8 and M9 | `signoff` routing, run 05 |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc passes | run 05 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | `make mutants` |
@@ -67,65 +76,61 @@ Closed at this commit:
   with RTL freeze and the frozen outline.
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
-- The full RTL and the self-checking testbench of twelve runs. Sign-off's design,
-  bench, coverage, mutant and goal checks pass, and coverage runs in CI.
+- The full RTL and the self-checking testbench. Sign-off's design, bench,
+  coverage, mutant and goal checks pass.
 - Constraints for `func` and `shift`, with the tightened kit applied by script.
-- The whole flow from synthesis to GDS and hand-off views, each stage saving its
-  database: synthesis, floorplan, power grid, global and detailed placement, scan
-  stitching (16 chains, 4 lockup latches), clock tree, routing, fill, GDS
-  streamed by KLayout, SPEF, netlist, abstract LEF and Liberty views.
-- Bump feed points for the IR analysis at the 50 um bump pitch of the
-  integration notes (`make power-sources`).
+- The whole flow from synthesis to GDS, each stage saving its database:
+  synthesis, floorplan, power grid, global and detailed placement, scan
+  stitching (16 chains), clock tree, routing, the ECO stage, fill, GDS streamed
+  by KLayout and SPEF.
+- Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
+  netlist with and without physical cells, SDC per mode and corner, each read
+  back in the same target. Aged-corner timing reports (`make reports`) and the
+  one-page transition and clock record (`make timing-record`).
+- The RTL proof: synthesis keeps the RTL's state encoding (`-nofsm`) and the
+  one constant register bit, and `signoff`'s `rtl` check then shows every
+  register, output and macro input of the synthesized netlist equal to the RTL
+  (12 age-table bits rest on the random runs), where run 05 left 4,374 registers
+  and 1,484 macro inputs unproved.
+- The power grid: M8 and M9 straps at the deck's widest, M8 on the bump rows,
+  twice the macro climbs and M7 stripes over the tags. `signoff`'s `ir` check
+  measured 1.90% on VDD and 2.52% on VSS on the cells of run 05 with this grid
+  (7.45% and 8.61% on the old one), and global route stays free of overflow.
+- The clock tree: ungated registers in groups behind a buffer that matches the
+  gate copies, and hold repair with the platform's hold buffers. Run 06 has 6,764
+  hold buffers where run 05 had 9,479; most of the remainder sit on inputs whose
+  minimum delay counts from the mean clock arrival (runs/06-tree-and-hold.rst).
 - Own checks with bad inputs that they must reject: four-state reset check,
   floorplan and scan targets, SLVT share, texture stages, scan-shift
-  simulation, transition record. All ran on run 05.
-- A full `signoff run` in `func` and `shift` at SS, TT and FF on the routed
-  database and GDS of run 05, with its figures in `runs/signoff.csv` (written
-  by `signoff run --record`) and every miss in `signoff/pending`.
+  simulation, transition record. `make signoff` runs them after the sign-off run.
+- CI runs the function checks and the flow side by side and reuses a netlist
+  whose inputs are unchanged.
 
 Open:
 
-- Setup at SS misses by 320.4 ps on 667 endpoints (TNS -29.1 ns), mostly P2
-  decision paths (`u_pipe.event_store`, `u_pipe.wcb_alloc`), the tag-macro write
-  data and the enable of the P2 clock gate, which the RTL freeze left unchanged
-  because P2 must hold a waiting operation. After the clock tree it was -105.3
-  ps; the bounded route and the skipped setup repair at global route cost the
-  rest. TT and FF meet setup, and hold passes in `func` at every corner.
-- Detailed routing of run 05 is bounded to the router's first two passes
-  (`L1D_ROUTE_BOUNDED=1`), because the unbounded router took 44 minutes for its
-  first pass on 8 threads, left 32,819 violations and ran its second pass at
-  about 50 minutes. 7,792 markers remain, mostly M2 and M3 pin access in the
-  densest bands, and they show as `routing`, `drc` and `lvs` misses (354
-  shorts).
-- Static IR drop is 7.45% on VDD and 8.61% on VSS against 3%, worst at the tag
-  macros, whose grid climbs to the M7 spines through one crossing per net.
-- The clock tree misses skew, insertion, clock slew at SS and the trunk share on
-  M6 and M7 (87.9%). Gated flops are clocked one gate delay after ungated ones,
-  and hold repair adds about 9,500 buffers.
-- 1,984 pins exceed the 70 ps transition at SS after routing.
-- Shift mode misses output hold at four `scan_out` ports by up to 31.3 ps,
-  where chains end on `pclk` flops.
-- The `rtl` check does not show 4,374 registers and 1,484 macro inputs equal to
-  the RTL. The final netlist is proved equal to the synthesized one and the bench
-  passes on both netlists; the finding has not been analysed.
-- The pending rows of run 05 were those of the placed design, so checks that
-  passed outright there (equivalence, gate-level simulation, placement, macros,
-  grid, antenna, power, parasitics, corners, clocks, SDC, constraints,
-  exceptions) report FAIL only for a row with nothing to cover. The rows are now
-  removed, and `structure` and `crossings` pass with the entries added after the
-  run (`--only structure,crossings`).
+- Setup at SS: run 05 missed by 320.4 ps after its bounded route. Run 06 is at
+  -64.2 ps after the tree and -55.2 ps on five endpoints at global route; the
+  RTL changes above target those endpoints and are not yet through the flow.
+- Detailed routing of the full block without a bound, and with it the
+  `routing`, `drc` and `lvs` checks, which failed on the bounded route of run 05
+  (7,792 markers, 354 shorts). Run 06 routes without a bound.
+- Clock skew, insertion and slew at SS after routing. On placement parasitics
+  the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
+  to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
+  via-stack jogs at the pins of the nets that drive the gate copies.
+- The 70 ps transition limit after routing (1,984 pins over at SS in run 05) and
+  shift output hold at `scan_out` (-31.3 ps in run 05), which the ECO stage and
+  the shift session of the tree stage now repair.
+- The ECO stage has been tested on the bounded route of run 05 only
+  (runs/05-eco.rst). Its setup repair now sizes and swaps Vt only, since
+  buffers that it inserts are judged without wire parasitics.
+- A full `signoff` run on a database of the fixes above.
 - Mutant survivors 97, 98, 99 and 106 change no port value that the interface
   specifies: the L2 read address while `l2_req_valid` is low, a redundant
   sequencer step reset, and two APB handshake terms that change only the number
   of wait states, which the interface leaves free.
-- The locked limits give `cells = 94000`, twice the specification's estimate of
-  about 47,000 instances. The design was sized against 47,000.
-- The ECO stage (`make eco`) between routing and finish is written, and
-  finish now starts from its database. Its first test on run 05 cut the pins
-  over 70 ps from 1,986 to 1,426 but left setup at -404.9 ps against -320.4 ps,
-  because repair judges the nets that it changes without wire parasitics and
-  the router takes the whole bounded route again (runs/05-eco.rst). The full
-  chain of its three sessions has not been run in order.
+- CI took 30 minutes in its last rehearsal, with the route of run 06 on the same
+  machine, against its 20-minute aim.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -146,9 +151,10 @@ folder.
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
 | `make scan cts route eco finish` | Scan stitching, clock tree, routing, the ECO repair on the routed database, GDS and hand-off views |
+| `make views`, `make reports`, `make timing-record RUN=NN` | Hand-off views read back, aged-corner timing reports, the one-page record in `doc/timing_record.rst` |
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
-| `make signoff` | The flow to GDS, then the full `signoff` run |
+| `make signoff` | The flow to GDS, then the full `signoff` run and the own checks |
 
 `L1D_ROUTE_BOUNDED=1 make route` stops the router after its second pass (run 05).
 `make eco` runs on 6 threads (`ECO_THREADS`), one repair round by default
