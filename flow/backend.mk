@@ -12,7 +12,7 @@ L1D_THREADS ?= 8
 FINAL_DIR    = $(L1D_BUILD)/final
 REPORT_DIR   = $(L1D_BUILD)/reports
 ECO_DIR      = $(L1D_BUILD)/eco
-ECO_THREADS ?= 6
+ECO_THREADS ?= 10
 VIEW_CORNERS = slow fast
 MODES        = func shift
 

@@ -157,9 +157,9 @@ folder.
 | `make signoff` | The flow to GDS, then the full `signoff` run and the own checks |
 
 `L1D_ROUTE_BOUNDED=1 make route` stops the router after its second pass (run 05).
-`make eco` runs on 6 threads (`ECO_THREADS`), one repair round by default
-(`L1D_ECO_ROUNDS`), with the router stopped after its second pass
-(`L1D_ECO_ROUTE_ITER=1`); `build/l1d/eco/summary.txt` holds the figures of
+`make eco` runs on 10 threads (`ECO_THREADS`), one repair round by default
+(`L1D_ECO_ROUNDS`), with the router run to the end unless `L1D_ECO_ROUTE_ITER`
+bounds it (the test on run 05 used 1); `build/l1d/eco/summary.txt` holds the figures of
 each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
