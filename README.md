@@ -129,8 +129,10 @@ Open:
   specifies: the L2 read address while `l2_req_valid` is low, a redundant
   sequencer step reset, and two APB handshake terms that change only the number
   of wait states, which the interface leaves free.
-- CI took 30 minutes in its last rehearsal, with the route of run 06 on the same
-  machine, against its 20-minute aim.
+- CI against its 20-minute aim: its last rehearsal took 39 minutes with a full
+  synthesis, while the route of run 06 held 10 cores of the same machine. A run
+  that finds its netlist in the cache skips synthesis; its time has not been
+  measured on an idle machine.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
