@@ -58,6 +58,17 @@ Freed for hold repair alone (RVT, 30 to 40 ps each at FF), repair of the t6
 tree needed 7,624 cells (6,319 HB4xp67, 1,188 BUFx2, 117 HB1xp67) for 6,009
 endpoints with the 10 ps margin, where it had strung 12,208 BUFx2 on t4.
 
+Trunk layers of run 05
+----------------------
+
+The clock report of run 05 found 12.1% of the trunk wire below M6. Every one
+of its 237 non-leaf clock nets has some, and all of it lies in segments under
+2 um but 11.6 um of M3: 127 um on M2, 337 um on M3, 208 um on M4 and 119 um on
+M5, about 3 um a net. These are the jogs of the via stacks from the M1 pins of
+the tree buffers and gate copies up to M6, not routes on the lower layers.
+The nets that drive the gate copies have about ten pins each over a short span,
+so they carry most of it.
+
 2 Timing-driven placement without kept buffers
 ==============================================
 
