@@ -61,6 +61,21 @@ if {$overflow > 0} {
   utl::error FLW 31 "$overflow congested edges after repair, see $congestion"
 }
 
+# A trial stops here with L1D_ROUTE_GLOBAL_ONLY set, so that an idea is judged
+# at global route before a detailed route is spent on it.
+if {[info exists ::env(L1D_ROUTE_GLOBAL_ONLY)]} {
+  write_db $stage_dir/${design}_global.odb
+  set summary [open $stage_dir/summary_global.txt w]
+  puts $summary [format "%-24s %d"   "overflow (edges)"    $overflow]
+  puts $summary [format "%-24s %d"   "slew violations"     [sta::max_slew_violation_count]]
+  puts $summary [format "%-24s %.1f" "utilization (%)"     [expr {[rsz::utilization] * 100}]]
+  close $summary
+  report_worst_slack -max -digits 1 >> $stage_dir/summary_global.txt
+  report_tns                -digits 1 >> $stage_dir/summary_global.txt
+  report_worst_slack -min -digits 1 >> $stage_dir/summary_global.txt
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
