@@ -198,3 +198,64 @@ Global route converged in 3 minutes with no overflow (35.3% of the resources
 in use, 1,127,433 um of wire against 1,206,037 um in run 05). Repair on its
 parasitics left five endpoints below zero, the worst the enable of a miss
 queue gate copy at -55.2 ps.
+
+6 Detailed route of run 06
+==========================
+
+The router ran without a bound on 10 threads, from the repaired global route
+of section 5. Its passes so far:
+
+======  =====================  ==========  ===========
+Pass    Kind                   Time        Violations
+======  =====================  ==========  ===========
+access  pin access             6 min 53 s  n/a
+0       first route            40 min 7 s  30,028
+1       optimization           42 min 7 s  6,657
+2       optimization           27 min 27 s 5,727
+3       optimization           14 min 12 s 505
+4       optimization           4 min 38 s  107
+5       optimization           2 min 12 s  57
+6       guides tiles           1 min 2 s   50
+7       guides tiles           59 s        50
+8       stubborn tiles         running     n/a
+======  =====================  ==========  ===========
+
+The first pass left about as many violations as in run 05 (33,112), mostly
+end-of-line keep-out and shorts on M2 and M3, where the cell pins are reached:
+
+=================  ======  ======  ======  ======  ======
+Type (first pass)  M2      M3      M4      M5      M6
+=================  ======  ======  ======  ======  ======
+eolKeepOut         7,786   1,180   862     351     285
+Short              2,764   3,419   383     168     273
+Recheck            2,967   1,981   718     163     71
+Metal spacing      652     921     229     345     904
+EOL                1,545   436     167     73      38
+=================  ======  ======  ======  ======  ======
+
+Unlike the bounded route of run 05, the passes that follow clear them: 505
+were left after the fourth pass, at 2 h 13 min, and 50 after the eighth. The
+peak memory of the router was 35.1 GB.
+
+7 Run 07: the setup changes through the tree
+============================================
+
+Run 07 takes the RTL of commit 7795100, with the seven changes that register
+the compares of the worst paths one cycle ahead, through the same flow to
+global route. Synthesis gave 47,366 logic cells and 52,067 cells (46,100 and
+50,655 in run 06).
+
+==============================  ==========  ==========  ==========
+Stage                           WNS (ps)    TNS (ns)    Hold (ps)
+==============================  ==========  ==========  ==========
+Detailed placement (ideal)      +1.8        0           n/a
+Clock tree, repaired            -29.4       -0.10       +9.0
+==============================  ==========  ==========  ==========
+
+After the tree only two endpoints miss, both registers that the changes
+added (``u_wcb.marked_open`` at -44.1 ps and ``u_wcb.free_available`` at
+-43.2 ps, on placement parasitics with the M6 clock estimate), and repair
+inserted 5,615 hold buffers. Global route had no overflow, but with 39.9% of
+the resources in use and 1,284,756 um of wire, 14% more than run 06; the
+compares that the changes add across the buffer and the miss queue account
+for it.
