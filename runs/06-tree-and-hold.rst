@@ -256,6 +256,6 @@ After the tree only two endpoints miss, both registers that the changes
 added (``u_wcb.marked_open`` at -44.1 ps and ``u_wcb.free_available`` at
 -43.2 ps, on placement parasitics with the M6 clock estimate), and repair
 inserted 5,615 hold buffers. Global route had no overflow, but with 39.9% of
-the resources in use and 1,284,756 um of wire, 14% more than run 06; the
-compares that the changes add across the buffer and the miss queue account
-for it.
+the resources in use and 1,284,756 um of wire, 14% more than run 06. The
+compares that the changes add across the buffer and the miss queue are the
+likely cause; the extra wire has not been traced to nets yet.

@@ -159,10 +159,19 @@ netlist was synthesized from.
      - 26,127
    * - 06 route
      - c22bf36
-     - global route, repaired; detailed route running
+     - global route, repaired; detailed route running, 50 violations after eight passes
      - -55.2
      - -0.22
      - n/a
      - 0
+     - 50 (router, running)
      - n/a
+   * - 07 tree
+     - 7795100
+     - clock tree, repaired; global route without overflow
+     - -29.4
+     - -0.10
+     - +9.0
+     - 0
      - n/a
+     - 26,270
