@@ -18,9 +18,10 @@ four tag macros in the west band and the buffer macro in the east band.
 whose router was bounded to two passes, and it ends in SIGNOFF FAIL. Run 06
 takes the fixes found since (synthesis that keeps the RTL's state encoding, a
 new power grid, a new clock tree and hold repair with hold buffers) from
-synthesis through the clock tree and global route; its detailed route and
-sign-off run are in progress at this commit. Every open miss stands in
-`signoff/pending` with its figure.
+synthesis through the clock tree, global route and a detailed route without a
+bound, which had cleared all but 50 of its 30,028 first-pass violations after
+eight passes at this commit; its ECO stage, GDS and sign-off run follow. Every
+open miss stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit c22bf36, and the outline with it at 249.696 by
 166.320 um (41,529 um²), sized from the frozen netlist's cell and macro area at
@@ -29,7 +30,8 @@ report, a review finding or a failing test. Seven such changes, each giving the
 setup report line that calls for it (commits 0769b6e to cb8627d), register the
 compares that ended the worst paths after the tree one cycle ahead. They keep
 every port behaviour, the bench, coverage and mutant results and the `rtl`
-proof, and have not been through placement yet: run 06 is the RTL of c22bf36.
+proof. Run 06 is the RTL of c22bf36; run 07 took the changed RTL through the
+clock tree to -29.4 ps on two endpoints (-64.2 ps on five in run 06).
 
 ## Targets and results
 
@@ -109,11 +111,14 @@ Closed at this commit:
 Open:
 
 - Setup at SS: run 05 missed by 320.4 ps after its bounded route. Run 06 is at
-  -64.2 ps after the tree and -55.2 ps on five endpoints at global route; the
-  RTL changes above target those endpoints and are not yet through the flow.
-- Detailed routing of the full block without a bound, and with it the
-  `routing`, `drc` and `lvs` checks, which failed on the bounded route of run 05
-  (7,792 markers, 354 shorts). Run 06 routes without a bound.
+  -64.2 ps after the tree and -55.2 ps on five endpoints at global route. Run
+  07, with the RTL changes above, is at -29.4 ps on two endpoints after the
+  tree, both on registers that the changes added; its route is not done.
+- Detailed routing without a bound, and with it the `routing`, `drc` and `lvs`
+  checks, which failed on the bounded route of run 05 (7,792 markers, 354
+  shorts). The router of run 06 went from 30,028 violations after its first
+  pass to 50 after its eighth (2 h 20 min on 10 threads) and is still running
+  (runs/06-tree-and-hold.rst).
 - Clock skew, insertion and slew at SS after routing. On placement parasitics
   the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
   to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
