@@ -103,7 +103,7 @@ if {[info exists ::env(L1D_ROUTE_BOUNDED)]} {
   set_thread_count 14
   lappend route_args -droute_end_iter 1
 } else {
-  set_thread_count 10
+  set_thread_count 12
 }
 if {[catch {detailed_route {*}$route_args} message]} {
   write_db $stage_dir/${design}_failed.odb
