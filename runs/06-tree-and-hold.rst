@@ -217,7 +217,7 @@ access  pin access             6 min 53 s  n/a
 5       optimization           2 min 12 s  57
 6       guides tiles           1 min 2 s   50
 7       guides tiles           59 s        50
-8       stubborn tiles         running     n/a
+8       stubborn tiles         stopped     n/a
 ======  =====================  ==========  ===========
 
 The first pass left about as many violations as in run 05 (33,112), mostly
@@ -235,7 +235,11 @@ EOL                1,545   436     167     73      38
 
 Unlike the bounded route of run 05, the passes that follow clear them: 505
 were left after the fourth pass, at 2 h 13 min, and 50 after the eighth. The
-peak memory of the router was 35.1 GB.
+router held 35.1 GB through the eighth pass and grew in the ninth, and the
+kernel's out-of-memory killer stopped it at 43.6 GB, when a CI rehearsal
+started beside it. Nothing of the route was saved, since the stage writes its
+database only at the end. The route of run 07 was started in its place, with
+nothing else on the machine.
 
 7 Run 07: the setup changes through the tree
 ============================================

@@ -159,16 +159,16 @@ netlist was synthesized from.
      - 26,127
    * - 06 route
      - c22bf36
-     - global route, repaired; detailed route running, 50 violations after eight passes
+     - global route, repaired; detailed route stopped by the out-of-memory killer in its ninth pass (50 violations after the eighth)
      - -55.2
      - -0.22
      - n/a
      - 0
-     - 50 (router, running)
+     - 50 (router, stopped)
      - n/a
    * - 07 tree
      - 7795100
-     - clock tree, repaired; global route without overflow
+     - clock tree, repaired; global route without overflow, -47.9 ps and -0.80 ns after its repair
      - -29.4
      - -0.10
      - +9.0
