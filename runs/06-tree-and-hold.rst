@@ -262,4 +262,9 @@ added (``u_wcb.marked_open`` at -44.1 ps and ``u_wcb.free_available`` at
 inserted 5,615 hold buffers. Global route had no overflow, but with 39.9% of
 the resources in use and 1,284,756 um of wire, 14% more than run 06. The
 compares that the changes add across the buffer and the miss queue are the
-likely cause; the extra wire has not been traced to nets yet.
+likely cause; the extra wire has not been traced to nets yet. Repair on the
+global-route parasitics then reached -47.9 ps with 57 endpoints below zero
+(TNS -0.80 ns, worst ``u_wcb.marked_open``), against -55.2 ps on five
+endpoints in run 06, and 1,002 pins over the transition limit on that
+estimate. Its detailed route was started on 12 threads after the route of run
+06 was lost.
