@@ -238,8 +238,7 @@ were left after the fourth pass, at 2 h 13 min, and 50 after the eighth. The
 router held 35.1 GB through the eighth pass and grew in the ninth, and the
 kernel's out-of-memory killer stopped it at 43.6 GB, when a CI rehearsal
 started beside it. Nothing of the route was saved, since the stage writes its
-database only at the end. The route of run 07 was started in its place, with
-nothing else on the machine.
+database only at the end.
 
 7 Run 07: the setup changes through the tree
 ============================================
@@ -266,5 +265,6 @@ likely cause; the extra wire has not been traced to nets yet. Repair on the
 global-route parasitics then reached -47.9 ps with 57 endpoints below zero
 (TNS -0.80 ns, worst ``u_wcb.marked_open``), against -55.2 ps on five
 endpoints in run 06, and 1,002 pins over the transition limit on that
-estimate. Its detailed route was started on 12 threads after the route of run
-06 was lost.
+estimate. Its route was started again on 12 threads after the route of run
+06 was lost, and stopped after global route (9 minutes this time), since its
+detailed route could not end within the working session.

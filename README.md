@@ -21,7 +21,7 @@ new power grid, a new clock tree and hold repair with hold buffers) from
 synthesis through the clock tree, global route and a detailed route without a
 bound, which cleared all but 50 of its 30,028 first-pass violations in eight
 passes and was then stopped by the machine's out-of-memory killer. Run 07, with
-the RTL changes below, is being routed in its place. Every open miss stands in
+the RTL changes below, reached global route. Every open miss stands in
 `signoff/pending` with its figure.
 
 The RTL was frozen at commit c22bf36, and the outline with it at 249.696 by
@@ -116,13 +116,14 @@ Open:
   07, with the RTL changes above, is at -29.4 ps on two endpoints after the
   tree, both on registers that the changes added, and at -47.9 ps on 57
   endpoints (TNS -0.80 ns) after the repair at global route, whose wire grew by
-  14%; its detailed route is running.
+  14%; it has not been routed in detail.
 - Detailed routing without a bound, and with it the `routing`, `drc` and `lvs`
   checks, which failed on the bounded route of run 05 (7,792 markers, 354
   shorts). The router of run 06 went from 30,028 violations after its first
   pass to 50 after its eighth (2 h 20 min on 10 threads, 35 GB), and the
   out-of-memory killer stopped it in its ninth at 43.6 GB, when another job
-  started beside it (runs/06-tree-and-hold.rst). The route of run 07 runs alone.
+  started beside it (runs/06-tree-and-hold.rst). An unbounded route takes
+  more than 2 h 20 min and up to 44 GB here, so it must run alone.
 - Clock skew, insertion and slew at SS after routing. On placement parasitics
   the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
   to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
