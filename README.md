@@ -32,7 +32,7 @@ setup report line that calls for it (commits 0769b6e to cb8627d), register the
 compares that ended the worst paths after the tree one cycle ahead. They keep
 every port behaviour, the bench, coverage and mutant results and the `rtl`
 proof. Run 06 is the RTL of c22bf36; run 07 took the changed RTL through the
-clock tree to -29.4 ps on two endpoints (-64.2 ps on five in run 06).
+clock tree to -29.4 ps on two endpoints (-64.2 ps in run 06).
 
 ## Targets and results
 
