@@ -139,10 +139,9 @@ Open:
   specifies: the L2 read address while `l2_req_valid` is low, a redundant
   sequencer step reset, and two APB handshake terms that change only the number
   of wait states, which the interface leaves free.
-- CI against its 20-minute aim: its last rehearsal took 39 minutes with a full
-  synthesis, while the route of run 06 held 10 cores of the same machine. A run
-  that finds its netlist in the cache skips synthesis; its time has not been
-  measured on an idle machine.
+- CI against its 20-minute aim: its last rehearsal took 24 minutes with the
+  netlist from the cache, most of it in global placement (39 minutes with a
+  full synthesis, while the route of run 06 held 10 cores of the machine).
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
