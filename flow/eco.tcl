@@ -24,9 +24,10 @@ file mkdir $stage_dir
 set hold_margin       10
 set setup_iterations  150
 set slvt_limit_pct    35.0
-# The router runs to the end unless L1D_ECO_ROUTE_ITER bounds it, as the
-# test on the bounded route of run 05 did.
-set route_end_iter    [expr {[info exists ::env(L1D_ECO_ROUTE_ITER)] ? $::env(L1D_ECO_ROUTE_ITER) : ""}]
+# The router ends at pass 20 unless L1D_ECO_ROUTE_ITER says otherwise (the
+# test on the bounded route of run 05 used 1), so that markers the router
+# cannot clear do not hold the stage for its 64 default passes.
+set route_end_iter    [expr {[info exists ::env(L1D_ECO_ROUTE_ITER)] ? $::env(L1D_ECO_ROUTE_ITER) : 20}]
 
 # ----------------------------------------------------------------------------
 # Procedures

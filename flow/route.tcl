@@ -99,11 +99,19 @@ if {$antenna_global > 0} {
 # session.
 set drc_report $stage_dir/drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
+# A full route ends at pass 30 (the router's own default is 64) so that a
+# route that stops converging still writes its database with the markers it
+# leaves, for the ECO stage and the record. Run 06 went from 30,028 markers
+# after the first pass to 50 after the seventh and stayed there, in 2 h 20
+# min on 10 threads and up to 35 GB, so the full route runs with nothing
+# beside it.
 if {[info exists ::env(L1D_ROUTE_BOUNDED)]} {
   set_thread_count 14
   lappend route_args -droute_end_iter 1
 } else {
   set_thread_count 12
+  set end_iter [expr {[info exists ::env(L1D_ROUTE_END_ITER)] ? $::env(L1D_ROUTE_END_ITER) : 30}]
+  lappend route_args -droute_end_iter $end_iter
 }
 if {[catch {detailed_route {*}$route_args} message]} {
   write_db $stage_dir/${design}_failed.odb
