@@ -167,10 +167,14 @@ folder.
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make signoff` | The flow to GDS, then the full `signoff` run and the own checks |
 
-`L1D_ROUTE_BOUNDED=1 make route` stops the router after its second pass (run 05).
+`make route` runs the router on 12 threads and ends it at pass 30
+(`L1D_ROUTE_END_ITER`; the router's own default is 64), so that a route that
+stops converging still saves its database; `L1D_ROUTE_BOUNDED=1 make route`
+stops it after its second pass (run 05). The full route takes up to 44 GB, so
+it runs with nothing else beside it.
 `make eco` runs on 10 threads (`ECO_THREADS`), one repair round by default
-(`L1D_ECO_ROUNDS`), with the router run to the end unless `L1D_ECO_ROUTE_ITER`
-bounds it (the test on run 05 used 1); `build/l1d/eco/summary.txt` holds the figures of
+(`L1D_ECO_ROUNDS`), with the router ended at pass 20 unless `L1D_ECO_ROUTE_ITER`
+says otherwise (the test on run 05 used 1); `build/l1d/eco/summary.txt` holds the figures of
 each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
