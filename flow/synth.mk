@@ -3,7 +3,6 @@
 # ============================================================================
 
 FLOW_HOME       ?= /opt/orfs/flow
-export FLOW_HOME
 
 SYNTH_DIR       := $(BUILD)/l1d/synth
 SYNTH_WORK      := $(BUILD)/flow_synth
