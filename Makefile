@@ -9,6 +9,8 @@ CONFIG       := signoff/l1d.toml
 THREADS      ?= 8
 
 export TMPDIR ?= /tmp
+# The stage scripts read FLOW_HOME from the environment.
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci bench mutants coverage early check-floorplan check-floorplan-selftest signoff picture clean tools
 
