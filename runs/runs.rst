@@ -175,3 +175,12 @@ netlist was synthesized from.
      - 0
      - n/a
      - 26,270
+   * - 08
+     - 7795100
+     - detailed route, 31 passes in 3 h 26 min on 12 threads, extracted (runs/08-full-route.rst); ECO and GDS not run
+     - -58.7
+     - -1.64
+     - +3.8
+     - 0
+     - 22 (router)
+     - 26,641

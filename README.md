@@ -8,20 +8,23 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-![Routed l1d](runs/l1d_final.png)
+![Routed l1d](runs/l1d_route08.png)
 
-The picture shows the routed block of run 05 with its M6 wires (blue) and M7
-wires (violet): the nine lane units of data and dirty macros in the field, the
-four tag macros in the west band and the buffer macro in the east band.
+The picture shows the routed block of run 08 (the database of its route
+stage, before the ECO) with its M6 wires (blue) and M7 wires (violet): the
+nine lane units of data and dirty macros in the field, the four tag macros in
+the west band and the buffer macro in the east band.
 
 **The block is not signed off.** The last full `signoff` run is that of run 05,
-whose router was bounded to two passes, and it ends in SIGNOFF FAIL. Run 06
-takes the fixes found since (synthesis that keeps the RTL's state encoding, a
-new power grid, a new clock tree and hold repair with hold buffers) from
-synthesis through the clock tree, global route and a detailed route without a
-bound, which cleared all but 50 of its 30,028 first-pass violations in eight
-passes and was then stopped by the machine's out-of-memory killer. Run 07, with
-the RTL changes below, reached global route. Every open miss stands in
+whose router was bounded to two passes, and it ends in SIGNOFF FAIL. Run 08
+takes the RTL of this commit and the flow with the fixes found since
+(synthesis that keeps the RTL's state encoding, a new power grid, a new clock
+tree and hold repair, the setup changes of the RTL) from an empty `build/`
+through a full detailed route: 31 router passes in 3 h 26 min on 12 threads
+took the markers from 36,233 to 22, and the extracted design misses setup by
+58.7 ps at SS (TNS -1.64 ns) with hold met (+3.8 ps) and 2,838 pins over the
+70 ps transition limit (runs/08-full-route.rst). Its ECO stage, GDS, views and
+full `signoff` run did not fit the working session. Every open miss stands in
 `signoff/pending` with its figure.
 
 The RTL was frozen at commit c22bf36, and the outline with it at 249.696 by
@@ -31,8 +34,8 @@ report, a review finding or a failing test. Seven such changes, each giving the
 setup report line that calls for it (commits 0769b6e to cb8627d), register the
 compares that ended the worst paths after the tree one cycle ahead. They keep
 every port behaviour, the bench, coverage and mutant results and the `rtl`
-proof. Run 06 is the RTL of c22bf36; run 07 took the changed RTL through the
-clock tree to -29.4 ps on two endpoints (-64.2 ps in run 06).
+proof. Run 06 is the RTL of c22bf36; runs 07 and 08 are the changed RTL, at
+-29.4 ps on two endpoints after the clock tree (-64.2 ps in run 06).
 
 ## Targets and results
 
@@ -40,16 +43,18 @@ The table gives each target of the specification against the latest measured
 figure and the run that produced it. Run 05 is the RTL at commit c22bf36 through
 the flow at commit e441356 with `L1D_ROUTE_BOUNDED=1`, measured by `signoff`
 and the own scripts on its routed and extracted database (runs/05-first-routed-pass.rst).
-Run 06 is the same RTL through the flow of this commit, measured by the
+Run 06 is the same RTL through an earlier state of this flow, measured by the
 stages' own reports up to global route (runs/06-tree-and-hold.rst); its
-figures before routing are estimates. Bench figures come from the RTL of this
+figures before routing are estimates. Run 08 is the RTL of this commit through
+the flow of commit 1d4b7b9, measured by the route stage's own report on its
+extracted database (runs/08-full-route.rst). Bench figures come from the RTL of this
 commit. The fakeram views are typical only, so timing through the macros is an
 estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -320.4 ps WNS, -29.1 ns TNS at SS (TT +98.1 ps, FF +231.7 ps) | `signoff` slack, run 05 |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +18.1 ps at SS, +3.2 ps at FF; shift -31.3 ps at `scan_out` | `signoff` slack, run 05 |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -320.4 ps WNS, -29.1 ns TNS at SS (TT +98.1 ps, FF +231.7 ps) (run 05); -58.7 ps WNS, -1.64 ns TNS at SS (run 08, before the ECO) | `signoff` slack, run 05; route stage, run 08 |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +18.1 ps at SS, +3.2 ps at FF; shift -31.3 ps at `scan_out` (run 05); func +3.8 ps (run 08, both corners in one session) | `signoff` slack, run 05; route stage, run 08 |
 | Load-hit latency | at most 6 cycles | 5 cycles | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
@@ -61,7 +66,7 @@ estimate.
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2, within 2.7 um of their edges | `make check-texture`, run 05 |
 | SLVT share | at most 35% of instances | 3.2% | `make check-slvt`, run 05 |
-| Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF | `make transition-record`, `signoff` electrical, run 05 |
+| Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF (run 05); 2,838 pins over (run 08, before the ECO) | `make transition-record`, `signoff` electrical, run 05; route stage, run 08 |
 | Clock skew | 80 ps | 118.6 ps at SS, 69.4 ps at FF (run 05); 49 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
 | Clock insertion delay | 350 ps | 432.6 ps at SS, 258.7 ps at FF (run 05); 334.9 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
 | Clock trunk on M6 and M7 | at least 90% of length | 87.9% | `make clock-report`, run 05 |
@@ -111,26 +116,27 @@ Closed at this commit:
 
 Open:
 
-- Setup at SS: run 05 missed by 320.4 ps after its bounded route. Run 06 is at
-  -64.2 ps after the tree and -55.2 ps on five endpoints at global route. Run
-  07, with the RTL changes above, is at -29.4 ps on two endpoints after the
-  tree, both on registers that the changes added, and at -47.9 ps on 57
-  endpoints (TNS -0.80 ns) after the repair at global route, whose wire grew by
-  14%; it has not been routed in detail.
-- Detailed routing without a bound, and with it the `routing`, `drc` and `lvs`
-  checks, which failed on the bounded route of run 05 (7,792 markers, 354
-  shorts). The router of run 06 went from 30,028 violations after its first
-  pass to 50 after its eighth (2 h 20 min on 10 threads, 35 GB), and the
-  out-of-memory killer stopped it in its ninth at 43.6 GB, when another job
-  started beside it (runs/06-tree-and-hold.rst). An unbounded route takes
-  more than 2 h 20 min and up to 44 GB here, so it must run alone.
+- Setup at SS: run 05 missed by 320.4 ps after its bounded route. Run 08, with
+  the RTL changes above, is at -29.4 ps on two endpoints after the tree, both
+  on registers that the changes added, at -47.9 ps on 57 endpoints (TNS -0.80
+  ns) after the repair at global route, whose wire grew by 14% over run 06,
+  and at -58.7 ps (TNS -1.64 ns) routed and extracted, by the route stage's
+  own timing. The ECO stage has not run on it.
+- Detailed routing: run 08 ran the router for 31 passes (3 h 26 min on 12
+  threads, 40.7 GB peak) and left 22 markers, 19 of them M3 shorts between a
+  signal and VDD or VSS beside the grid's via stacks in the north band and at
+  the south edge; the `routing`, `drc` and `lvs` checks have not been run on
+  it, and they failed on the bounded route of run 05 (7,792 markers, 354
+  shorts). A full route takes about 4 h 15 min from the tree and must run
+  alone.
 - Clock skew, insertion and slew at SS after routing. On placement parasitics
   the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
   to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
   via-stack jogs at the pins of the nets that drive the gate copies.
-- The 70 ps transition limit after routing (1,984 pins over at SS in run 05) and
-  shift output hold at `scan_out` (-31.3 ps in run 05), which the ECO stage and
-  the shift session of the tree stage now repair.
+- The 70 ps transition limit after routing (1,984 pins over at SS in run 05,
+  2,838 in run 08 by the route stage) and shift output hold at `scan_out`
+  (-31.3 ps in run 05), which the ECO stage and the shift session of the tree
+  stage now repair.
 - The ECO stage has been tested on the bounded route of run 05 only
   (runs/05-eco.rst). Its setup repair now sizes and swaps Vt only, since
   buffers that it inserts are judged without wire parasitics.
@@ -140,8 +146,8 @@ Open:
   sequencer step reset, and two APB handshake terms that change only the number
   of wait states, which the interface leaves free.
 - CI against its 20-minute aim: its last rehearsal took 24 minutes with the
-  netlist from the cache, most of it in global placement (39 minutes with a
-  full synthesis, while the route of run 06 held 10 cores of the machine).
+  netlist from the cache, most of it in global placement, and 29 minutes with
+  the cache beside the route repair of run 08.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
