@@ -60,9 +60,13 @@ markers, all on M3 but one. 18 of the shorts are between a signal net and VDD
 or VSS, each 18 by 34 nm, in the north band (y 155 to 162 um, under the
 north texture stage and the M7 tag stripes) and at the south edge near x 90
 um (y 5.9 to 8.1 um); one is a tag-macro read-data net against the macro's
-own obstruction. They sit where signal wires reach cell pins beside the
-grid's via stacks, so the next step is to read those stacks' positions
-against the M3 tracks there, not to run the router longer.
+own obstruction. A probe of the grid's special wires at four of
+them (x 90.1, 117.3, 138.6 and 192.8 um) finds each on the M3 landing of a
+full via stack from an M7 stripe down to an M1/M2 rail (VIA23, VIA34 and
+VIA45 of seven cuts each, 0.5 um wide, one on every rail that the stripe
+crosses). The router's signal wire crosses that landing on M3. The fix lies
+in the grid (fewer or narrower stacks from the M7 stripes in the dense
+bands, or stripes that step down only at M5), not in a longer route.
 
 Results at the end of the route stage
 =====================================
@@ -106,8 +110,8 @@ Findings for the next run
 - A full route on this machine takes about 4 h 15 min from the tree
   database (global route and repair 50 min, detailed route 3 h 26 min) and
   must run alone (40.7 GB peak of 48 GB).
-- The leftover markers are M3 pin access beside the grid's via stacks in
-  the north band and at the south edge; they are for the grid, not the
+- The leftover markers lie on the M3 landings of the M7-to-rail via stacks
+  in the north band and at the south edge; they are for the grid, not the
   router.
 - The transition misses grow from 1,002 at global route to 2,838 routed:
   the repair at global route under-estimates the routed wire, so the ECO
