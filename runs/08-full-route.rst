@@ -91,6 +91,37 @@ Setup came out 10.8 ps worse than at global route, and 2,838 pins break the
 70 ps transition limit on the extracted wires, against 1,002 on the
 global-route estimate.
 
+Sign-off timing on the routed database
+======================================
+
+``signoff run --only timing`` (12 cores, own output folder) judged a
+database read back from the route stage's DEF, before the ECO; it is no
+sign-off run. Its own extraction and SDC gave:
+
+==========================  =====================================================
+Check                       Run 08, routed, before the ECO
+==========================  =====================================================
+parasitics, corners         pass
+slack                       41 of 42 items; setup func SS -65.0 ps,
+                            ``l2_req_ready`` to
+                            ``u_miss_queue.u_cg_request.u_icg_region1/ENA``,
+                            93 of 22,520 endpoints, TNS -1.78 ns; TT +347.4 ps,
+                            FF +403.9 ps; hold func +6.9 ps at SS, +5.5 ps at
+                            FF; shift hold met at every corner, ``scan_out``
+                            included (run 05: -31.3 ps)
+electrical                  7 of 13 items; slew over 70 ps at 2,838 pins (SS),
+                            520 (TT), 383 (FF), worst 248.8 ps at
+                            ``place86193/A`` and 242.8 ps at the output
+                            ``l2_req_addr[1]``
+==========================  =====================================================
+
+The worst setup path starts at an input port and ends at a clock-gate
+enable: the L2 ready input decides the request gate within the same cycle.
+The worst slews are on the L2 outputs, which drive the specification's 44 fF
+port load, and on repair buffers of the route stage, so the port drivers need
+the strength for that load and the ECO stage's repair on routed parasitics
+has to run.
+
 What stopped the run
 ====================
 

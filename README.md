@@ -22,8 +22,9 @@ takes the RTL of this commit and the flow with the fixes found since
 tree and hold repair, the setup changes of the RTL) from an empty `build/`
 through a full detailed route: 31 router passes in 3 h 26 min on 12 threads
 took the markers from 36,233 to 22, and the extracted design misses setup by
-58.7 ps at SS (TNS -1.64 ns) with hold met (+3.8 ps) and 2,838 pins over the
-70 ps transition limit (runs/08-full-route.rst). Its ECO stage, GDS, views and
+65.0 ps at SS on 93 endpoints (TNS -1.78 ns) with hold met in both modes and
+2,838 pins over the 70 ps transition limit, by `signoff --only timing` on the
+route stage's database (runs/08-full-route.rst). Its ECO stage, GDS, views and
 full `signoff` run did not fit the working session. Every open miss stands in
 `signoff/pending` with its figure.
 
@@ -53,8 +54,8 @@ estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -320.4 ps WNS, -29.1 ns TNS at SS (TT +98.1 ps, FF +231.7 ps) (run 05); -58.7 ps WNS, -1.64 ns TNS at SS (run 08, before the ECO) | `signoff` slack, run 05; route stage, run 08 |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +18.1 ps at SS, +3.2 ps at FF; shift -31.3 ps at `scan_out` (run 05); func +3.8 ps (run 08, both corners in one session) | `signoff` slack, run 05; route stage, run 08 |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -320.4 ps WNS, -29.1 ns TNS at SS (TT +98.1 ps, FF +231.7 ps) (run 05); -65.0 ps WNS on 93 of 22,520 endpoints, -1.78 ns TNS at SS, TT +347.4 ps, FF +403.9 ps (run 08, before the ECO) | `signoff` slack, run 05; `signoff --only timing`, run 08 |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +18.1 ps at SS, +3.2 ps at FF; shift -31.3 ps at `scan_out` (run 05); func +6.9 ps at SS, +5.5 ps at FF, shift met with `scan_out` (run 08, before the ECO) | `signoff` slack, run 05; `signoff --only timing`, run 08 |
 | Load-hit latency | at most 6 cycles | 5 cycles | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
@@ -66,7 +67,7 @@ estimate.
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2, within 2.7 um of their edges | `make check-texture`, run 05 |
 | SLVT share | at most 35% of instances | 3.2% | `make check-slvt`, run 05 |
-| Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF (run 05); 2,838 pins over (run 08, before the ECO) | `make transition-record`, `signoff` electrical, run 05; route stage, run 08 |
+| Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF (run 05); data 248.8 ps at SS with 2,838 pins over, 383 over at FF (run 08, before the ECO) | `make transition-record`, `signoff` electrical, run 05; `signoff --only timing`, run 08 |
 | Clock skew | 80 ps | 118.6 ps at SS, 69.4 ps at FF (run 05); 49 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
 | Clock insertion delay | 350 ps | 432.6 ps at SS, 258.7 ps at FF (run 05); 334.9 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
 | Clock trunk on M6 and M7 | at least 90% of length | 87.9% | `make clock-report`, run 05 |
@@ -120,8 +121,9 @@ Open:
   the RTL changes above, is at -29.4 ps on two endpoints after the tree, both
   on registers that the changes added, at -47.9 ps on 57 endpoints (TNS -0.80
   ns) after the repair at global route, whose wire grew by 14% over run 06,
-  and at -58.7 ps (TNS -1.64 ns) routed and extracted, by the route stage's
-  own timing. The ECO stage has not run on it.
+  and at -65.0 ps on 93 endpoints (TNS -1.78 ns) routed and extracted, by
+  `signoff --only timing`; the worst path runs from the input `l2_req_ready`
+  to a clock-gate enable. The ECO stage has not run on it.
 - Detailed routing: run 08 ran the router for 31 passes (3 h 26 min on 12
   threads, 40.7 GB peak) and left 22 markers, 19 of them M3 shorts between a
   signal and VDD or VSS beside the grid's via stacks in the north band and at
@@ -133,10 +135,11 @@ Open:
   the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
   to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
   via-stack jogs at the pins of the nets that drive the gate copies.
-- The 70 ps transition limit after routing (1,984 pins over at SS in run 05,
-  2,838 in run 08 by the route stage) and shift output hold at `scan_out`
-  (-31.3 ps in run 05), which the ECO stage and the shift session of the tree
-  stage now repair.
+- The 70 ps transition limit after routing: 1,984 pins over at SS in run 05,
+  2,838 in run 08 before its ECO, the worst on the L2 outputs, whose drivers
+  need the strength for the 44 fF port load. Shift output hold at `scan_out`
+  (-31.3 ps in run 05) is met in run 08 after the shift session of the tree
+  stage.
 - The ECO stage has been tested on the bounded route of run 05 only
   (runs/05-eco.rst). Its setup repair now sizes and swaps Vt only, since
   buffers that it inserts are judged without wire parasitics.
