@@ -130,7 +130,8 @@ Open:
   the south edge; the `routing`, `drc` and `lvs` checks have not been run on
   it, and they failed on the bounded route of run 05 (7,792 markers, 354
   shorts). A full route takes about 4 h 15 min from the tree and must run
-  alone.
+  alone; from an empty `build/` the flow reaches the routed database in about
+  5 h 15 min on this machine.
 - Clock skew, insertion and slew at SS after routing. On placement parasitics
   the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
   to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
