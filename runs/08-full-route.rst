@@ -96,7 +96,10 @@ Sign-off timing on the routed database
 
 ``signoff run --only timing`` (12 cores, own output folder) judged a
 database read back from the route stage's DEF, before the ECO; it is no
-sign-off run. Its own extraction and SDC gave:
+sign-off run. Its clocks, sdc, constrained and exceptions checks had not
+reported after 35 minutes, when the working session ended, so clock skew,
+insertion and trunk share of the routed tree are not measured. The checks
+that reported gave:
 
 ==========================  =====================================================
 Check                       Run 08, routed, before the ECO
