@@ -67,6 +67,31 @@ proc count_markers {report} {
   return $count
 }
 
+# Signal nets that carry wires but no global-route guides. A database read
+# back from DEF has none, and the incremental global route gives guides only
+# to the nets that repair changes, so a net whose wires a round destroys
+# would reach the router with neither.
+proc nets_without_guides {{names {}}} {
+  set block [ord::get_db_block]
+  set count 0
+  if {[llength $names] == 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+          && [llength [$net getGuides]] == 0} {
+        incr count
+      }
+    }
+    return $count
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getGuides]] == 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc slvt_share {} {
   set cells 0
   set slvt  0
@@ -247,6 +272,15 @@ proc eco_round {round repairs route {carried {}}} {
 
   set congestion $::stage_dir/congestion_$::eco_mode.rpt
   global_route -end_incremental -congestion_report_file $congestion
+  # A destroyed net without a guide is left unrouted by the router, which
+  # run 08 found only after 155 min of routing (394 nets): stop here instead.
+  if {$route} {
+    set unguided [nets_without_guides $nets]
+    if {$unguided > 0} {
+      write_db $::stage_dir/${::design}_${::eco_mode}_unguided.odb
+      utl::error FLW 63 "$unguided of [llength $nets] changed nets have no global-route guide"
+    }
+  }
   set overflow 0
   if {[file exists $congestion]} {
     set map [open $congestion]
@@ -320,6 +354,15 @@ switch $eco_mode {
 read_db $source_db
 setup_design
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# A database without guides (read back from DEF, as the route database of
+# run 08 was) gets a full global route first, so that every net has guides
+# from which the incremental route of the round can start.
+set unguided [nets_without_guides]
+if {$unguided > 0} {
+  utl::warn FLW 64 "$unguided routed nets have no global-route guide, global route runs in full"
+  global_route -congestion_iterations 100
+}
 define_process_corner -ext_model_index 0 X
 read_parasitics $spef
 
