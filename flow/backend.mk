@@ -13,6 +13,7 @@ FINAL_DIR    = $(L1D_BUILD)/final
 REPORT_DIR   = $(L1D_BUILD)/reports
 ECO_DIR      = $(L1D_BUILD)/eco
 ECO_THREADS ?= 10
+ECO_KIND    ?= vt
 VIEW_CORNERS = slow fast
 MODES        = func shift
 
@@ -76,9 +77,11 @@ $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# Three sessions, since an SDC cannot be dropped once read: shift hold
-# repair, func repair with the one router pass, and a shift check that writes
-# the stage database. Every session runs at the same pinned thread count, so
+# ECO_KIND vt (the default) swaps threshold flavours on the routed database
+# in one func session and keeps every wire; ECO_KIND route repairs with new
+# cells and routes again, in a shift hold session and a func session. A
+# shift check session then writes the stage database, since an SDC cannot be
+# dropped once read. Every session runs at the same pinned thread count, so
 # that repair and router results repeat.
 eco_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=constraints/l1d_$(2).sdc L1D_CONSTRAINTS=constraints \
           SIGNOFF_MODE=$(2) SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS L1D_CORNERS="slow fast" \
@@ -88,8 +91,8 @@ eco_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=constraints/l1d_$(2).sdc L1D_CONSTRAINT
 $(ECO_DIR)/l1d.odb: $(L1D_BUILD)/route/l1d.odb flow/eco.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(ECO_DIR)/shift.odb $(ECO_DIR)/func.odb
-	$(call eco_run,shift,shift)
-	$(call eco_run,func,func)
+	$(if $(filter route,$(ECO_KIND)),$(call eco_run,shift,shift),$(call eco_run,vt,func))
+	$(if $(filter route,$(ECO_KIND)),$(call eco_run,func,func),@true)
 	$(call eco_run,check,shift)
 	@test -f $@
 

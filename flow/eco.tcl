@@ -5,6 +5,13 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 
+# Two kinds of ECO. The vt kind (the default) swaps threshold flavours on
+# the routed database and nothing else: the flavours of a cell share its
+# outline and pins, so the wires stay as they are and no router runs. The
+# route kind repairs with new and resized cells and routes again; on this
+# block the router then takes every net again (run 08: 155 min, 382 markers
+# after pass 20, where the route stage had left 22).
+#
 # One session reads one mode, because OpenSTA cannot drop an SDC once read.
 # The shift session repairs shift hold and legalizes its cells but leaves
 # the routing to the func session, which repairs transitions, setup and func
@@ -23,6 +30,7 @@ file mkdir $stage_dir
 # ----------------------------------------------------------------------------
 set hold_margin       10
 set setup_iterations  150
+set vt_iterations     400
 set slvt_limit_pct    35.0
 # The router ends at pass 20 unless L1D_ECO_ROUTE_ITER says otherwise (the
 # test on the bounded route of run 05 used 1), so that markers the router
@@ -92,6 +100,41 @@ proc nets_without_guides {{names {}}} {
   return $count
 }
 
+# Outline and pin shapes of a master, to tell a threshold swap from a resize
+proc master_shape {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [list [$mterm getName] [lsort $boxes]]
+  }
+  return $shape
+}
+
+# Any instance whose new master differs from the old one in outline or pins
+# goes back to its old master, so that the routed wires still fit.
+proc revert_resizes {before} {
+  set db [ord::get_db]
+  set reverted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set old [lindex [dict get $before [$inst getName]] 0]
+    set master [$inst getMaster]
+    if {$old eq [$master getName]} {
+      continue
+    }
+    set old_master [$db findMaster $old]
+    if {[master_shape $old_master] ne [master_shape $master]} {
+      $inst swapMaster $old_master
+      incr reverted
+    }
+  }
+  return $reverted
+}
+
 proc slvt_share {} {
   set cells 0
   set slvt  0
@@ -130,7 +173,7 @@ proc figures {step added resized markers} {
 proc write_summary {} {
   set header [format "%-26s %-6s %8s %8s %6s %8s %6s %6s %5s %6s %7s %8s %6s" \
     step mode "WNS ps" "TNS ns" setup "hold ps" hold slew cap added resized markers "SLVT %"]
-  set new [expr {$::eco_mode eq "shift"}]
+  set new [expr {$::eco_mode in {shift vt}}]
   set file [open $::stage_dir/summary.txt [expr {$new ? "w" : "a"}]]
   if {$new} {
     puts $file $header
@@ -347,8 +390,14 @@ switch $eco_mode {
     set drc_report $stage_dir/drc_func.rpt
     set start_step "func repaired, routed"
   }
+  vt {
+    set source_db  [stage_db route]
+    set spef       $build_dir/route/$design.spef
+    set drc_report $build_dir/route/drc.rpt
+    set start_step "routed database"
+  }
   default {
-    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func or check)"
+    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, check or vt)"
   }
 }
 read_db $source_db
@@ -419,6 +468,37 @@ switch $eco_mode {
       file copy -force $spef $stage_dir/func.spef
       file copy -force $drc_report $stage_dir/drc_func.rpt
     }
+  }
+  vt {
+    set instances_before [instance_state]
+    set nets_before      [net_state]
+    # The resizer reports each swap to the global router, which must be set
+    # up first (without it the swap stops OpenROAD in addDirtyNet). Pin
+    # swaps change connections and are left out; the incremental route is
+    # never ended, so no guide changes.
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_buffering \
+      -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations $vt_iterations
+    set reverted [revert_resizes $instances_before]
+    set instances_after [instance_state]
+    set nets_after      [net_state]
+    lassign [changes $instances_before $instances_after] added resized
+    set moved 0
+    dict for {name state} $instances_after {
+      if {![dict exists $instances_before $name]
+          || [lrange [dict get $instances_before $name] 1 end] ne [lrange $state 1 end]} {
+        incr moved
+      }
+    }
+    set rewired [llength [changed_nets {} $nets_before {} $nets_after]]
+    if {$added > 0 || $moved > 0 || $rewired > 0 || [dict size $nets_before] != [dict size $nets_after]} {
+      utl::error FLW 65 "Vt swap changed the layout: $added cells added, $moved moved, $rewired nets rewired"
+    }
+    utl::info FLW 66 "Vt swap: $resized cells swapped, $reverted resizes reverted, no cell moved or added, no net changed"
+    figures "Vt swap, wires kept" 0 $resized $markers
+    write_db $stage_dir/func.odb
+    file copy -force $spef $stage_dir/func.spef
+    file copy -force $drc_report $stage_dir/drc_func.rpt
   }
   check {
     save_stage eco
