@@ -78,7 +78,8 @@ $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # ECO_KIND vt (the default) swaps threshold flavours on the routed database
-# in one func session and keeps every wire; ECO_KIND route repairs with new
+# and keeps every wire: one func session chooses the swaps, a second applies
+# them to the routed database by plain master swaps; ECO_KIND route repairs with new
 # cells and routes again, in a shift hold session and a func session. A
 # shift check session then writes the stage database, since an SDC cannot be
 # dropped once read. Every session runs at the same pinned thread count, so
@@ -92,7 +93,7 @@ $(ECO_DIR)/l1d.odb: $(L1D_BUILD)/route/l1d.odb flow/eco.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(ECO_DIR)/shift.odb $(ECO_DIR)/func.odb
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,shift,shift),$(call eco_run,vt,func))
-	$(if $(filter route,$(ECO_KIND)),$(call eco_run,func,func),@true)
+	$(if $(filter route,$(ECO_KIND)),$(call eco_run,func,func),$(call eco_run,vt_apply,func))
 	$(call eco_run,check,shift)
 	@test -f $@
 

@@ -135,6 +135,18 @@ proc revert_resizes {before} {
   return $reverted
 }
 
+# Signal nets with two pins or more and no wire
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc slvt_share {} {
   set cells 0
   set slvt  0
@@ -390,14 +402,14 @@ switch $eco_mode {
     set drc_report $stage_dir/drc_func.rpt
     set start_step "func repaired, routed"
   }
-  vt {
+  vt - vt_apply {
     set source_db  [stage_db route]
     set spef       $build_dir/route/$design.spef
     set drc_report $build_dir/route/drc.rpt
     set start_step "routed database"
   }
   default {
-    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, check or vt)"
+    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, check, vt or vt_apply)"
   }
 }
 read_db $source_db
@@ -470,12 +482,15 @@ switch $eco_mode {
     }
   }
   vt {
+    # The resizer chooses the swaps. Its cell replacement drops the wires of
+    # the nets around a swapped cell (149 nets on run 08), so this session
+    # only writes the swaps, and the next applies them to the routed
+    # database with a plain master swap, which keeps every wire.
     set instances_before [instance_state]
     set nets_before      [net_state]
     # The resizer reports each swap to the global router, which must be set
     # up first (without it the swap stops OpenROAD in addDirtyNet). Pin
-    # swaps change connections and are left out; the incremental route is
-    # never ended, so no guide changes.
+    # swaps change connections and are left out.
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_buffering \
       -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations $vt_iterations
@@ -484,23 +499,61 @@ switch $eco_mode {
     set nets_after      [net_state]
     lassign [changes $instances_before $instances_after] added resized
     set moved 0
+    set swaps {}
     dict for {name state} $instances_after {
       if {![dict exists $instances_before $name]
           || [lrange [dict get $instances_before $name] 1 end] ne [lrange $state 1 end]} {
         incr moved
+      } elseif {[lindex [dict get $instances_before $name] 0] ne [lindex $state 0]} {
+        lappend swaps [list $name [lindex $state 0]]
       }
     }
     set rewired [llength [changed_nets {} $nets_before {} $nets_after]]
     if {$added > 0 || $moved > 0 || $rewired > 0 || [dict size $nets_before] != [dict size $nets_after]} {
       utl::error FLW 65 "Vt swap changed the layout: $added cells added, $moved moved, $rewired nets rewired"
     }
+    set file [open $stage_dir/vt_swaps.txt w]
+    puts $file [join $swaps \n]
+    close $file
     utl::info FLW 66 "Vt swap: $resized cells swapped, $reverted resizes reverted, no cell moved or added, no net changed"
-    figures "Vt swap, wires kept" 0 $resized $markers
+    figures "Vt swap chosen" 0 $resized $markers
+  }
+  vt_apply {
+    set block   [ord::get_db_block]
+    set unwired [unwired_nets]
+    set file [open $stage_dir/vt_swaps.txt]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set swapped 0
+    foreach line $lines {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line name master_name
+      set inst   [$block findInst $name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 67 "Vt swap '$line' names no instance or no master"
+      }
+      if {[master_shape [$inst getMaster]] ne [master_shape $master]} {
+        utl::error FLW 68 "Vt swap '$line' changes the cell's outline or pins"
+      }
+      $inst swapMaster $master
+      incr swapped
+    }
+    if {[unwired_nets] != $unwired} {
+      utl::error FLW 69 "[unwired_nets] nets without wires after the Vt swaps, $unwired before"
+    }
+    utl::info FLW 70 "Vt swap: $swapped cells swapped on the routed database, every wire kept"
+    figures "Vt swap applied, wires kept" 0 $swapped $markers
     write_db $stage_dir/func.odb
     file copy -force $spef $stage_dir/func.spef
     file copy -force $drc_report $stage_dir/drc_func.rpt
   }
   check {
+    if {[unwired_nets] > 0} {
+      utl::error FLW 71 "[unwired_nets] signal nets have no wires"
+    }
     save_stage eco
     file copy -force $spef $stage_dir/$design.spef
     file copy -force $drc_report $stage_dir/drc.rpt

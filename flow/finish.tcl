@@ -23,6 +23,12 @@ foreach flavour $vt_flavours {
 }
 filler_placement $fillers
 check_placement -verbose
+# The supply rules of the grid stage travel in the database, but not through
+# a DEF: run 08's route database, read back from DEF, had none, and 874,442
+# supply pins of fill, tree and repair cells stayed on no net. They are
+# stated again here (the same rule twice is kept once).
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -125,7 +125,7 @@ reason = "handshake data, held from the request until its acknowledge and loaded
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_apb_regs.access_wait", "u_apb_regs.apb_prdata", "u_apb_regs.u_sync_pclk.q[1]"]
+from   = ["u_apb_regs.apb_prdata"]
 to     = ["scan_out"]
 reason = "pclk flops that end a scan chain drive scan_out, which only shift mode uses; in func scan_en is 0 and scan_out is not sampled"
 
