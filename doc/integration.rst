@@ -82,6 +82,12 @@ The static IR analysis assumes that each rail is fed from bumps at a 50 um
 pitch on the M9 mesh, and it takes each macro as active in each cycle at its
 stated power (34.2 mW for all 23 macros).
 
+On the release database (run 08) sign-off's static analysis, with each
+rail fed at the bump points of ``signoff/l1d.power.toml`` and 126.6 mW of
+activity from the workload test at TT, measured 1.81% on VDD (12.7 mV, at a
+dirty-macro clock buffer) and 2.66% on VSS (18.6 mV, at a leaf clock buffer).
+The block is flat, so these figures are the whole block's share.
+
 The specification's limit of 3% per rail is the drop from the bumps to the
 cells, which is the block's share. The drops of the levels add, so any drop
 above the bumps, in the package or the chip's supply network, is outside this
@@ -297,3 +303,26 @@ its share on M6 and M7, and the skew and insertion delay of each clock at each
 corner. It names the run and the commit that built the final database. Its
 figures come from the release run. The SRAM macros have only typical views,
 so every timing figure that rests on them is an estimate.
+
+10 Open items at release 1.0
+============================
+
+The block is not signed off. The release database is run 08
+(runs/08-eco-and-signoff.rst); each item stands in ``signoff/pending``.
+
+- Setup at SS misses by 64.9 ps on 15 of 22,520 endpoints (TNS -0.219 ns).
+  The worst paths start at the input ``l2_wr_ready``: a chip that gives the
+  L2 agent's ready less than the 590 ps input budget of section 2 gains the
+  difference here. TT and FF meet setup (+109.3 and +182.4 ps).
+- 2,835 pins exceed the 70 ps transition limit at SS, among them the L2
+  outputs at the 44 fF port load (worst 242.8 ps at ``l2_req_addr[1]``).
+  The output timing at the ports assumes that load; the integrator should
+  read the L2 output slews from the SS Liberty view, not from the limit.
+- 19 M3 shorts between signal nets and VDD or VSS, at the grid's via stacks,
+  and 3 M4 spacing markers at the tag macros remain in the layout; the GDS
+  of release 1.0 is not for tape-out.
+- The clock tree misses the specification at SS (insertion 380.7 ps, skew
+  88.7 ps, clock transition 178.6 ps, trunk 87.2% on M6 and M7) and meets it
+  at FF. The Liberty views include each clock's insertion delay (8.3).
+- Timing through the SRAM macros rests on typical views only.
+

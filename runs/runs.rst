@@ -184,3 +184,21 @@ netlist was synthesized from.
      - 0
      - 22 (router)
      - 26,641
+   * - 08 eco route
+     - 7795100
+     - routed repair (ECO_KIND=route) on run 08's route database: 1,027 cells added, router 21 passes in 148 min on 10 threads; stopped with 394 nets unrouted for want of guides (runs/08-eco-and-signoff.rst)
+     - -40.8 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 382 (router)
+     - n/a
+   * - 08 final
+     - 7795100
+     - threshold-swap ECO (55 cells, no wire changed), fill, GDS, views, full ``signoff`` run: 21 checks pass, routing, lvs, slack and electrical open (runs/08-eco-and-signoff.rst)
+     - -64.9
+     - -0.22
+     - +5.5
+     - 0
+     - 22 (sign-off: 19 shorts, 3 spacing)
+     - 26,641

@@ -8,25 +8,27 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-![Routed l1d](runs/l1d_route08.png)
+**The block is not signed off.** Release 1.0 is the routed block of run 08,
+whose full `signoff` run ends in SIGNOFF FAIL with 21 checks passed and four
+open: setup at SS misses by 64.9 ps on 15 of 22,520 endpoints (TNS -0.219
+ns), 2,835 pins break the 70 ps transition limit at SS, and the router left
+19 M3 shorts to VDD and VSS at the power grid's via stacks (the two shorts
+that `lvs` traces) and 3 spacing markers at the tag macros. Its three other
+failures are pending rows under which nothing failed any more (rtl, ir,
+drc); those rows are now removed, so the same database reads SIGNOFF OPEN.
+Hold is met in both modes at every corner, IR drop is 1.81% and 2.66%
+against 3%, and the clock-tree targets of the specification are met at FF
+but missed at SS (insertion 380.7 ps against 350, skew 88.7 ps against 80,
+clock transition 178.6 ps against 45, trunk 87.2% on M6 and M7 against 90%).
+The figures come from run 08 (RTL of commit 7795100, route stage of commit
+1d4b7b9, ECO and finish of commit f7e3d41) and are recorded in
+runs/08-eco-and-signoff.rst and runs/signoff.csv.
 
-The picture shows the routed block of run 08 (the database of its route
-stage, before the ECO) with its M6 wires (blue) and M7 wires (violet): the
-nine lane units of data and dirty macros in the field, the four tag macros in
-the west band and the buffer macro in the east band.
+![Routed l1d](runs/l1d_final.png)
 
-**The block is not signed off.** The last full `signoff` run is that of run 05,
-whose router was bounded to two passes, and it ends in SIGNOFF FAIL. Run 08
-takes the RTL of this commit and the flow with the fixes found since
-(synthesis that keeps the RTL's state encoding, a new power grid, a new clock
-tree and hold repair, the setup changes of the RTL) from an empty `build/`
-through a full detailed route: 31 router passes in 3 h 26 min on 12 threads
-took the markers from 36,233 to 22, and the extracted design misses setup by
-65.0 ps at SS on 93 endpoints (TNS -1.78 ns) with hold met in both modes and
-2,838 pins over the 70 ps transition limit, by `signoff --only timing` on the
-route stage's database (runs/08-full-route.rst). Its ECO stage, GDS, views and
-full `signoff` run did not fit the working session. Every open miss stands in
-`signoff/pending` with its figure.
+The picture shows the final database of run 08 with its M6 wires (blue) and
+M7 wires (violet): the nine lane units of data and dirty macros in the field,
+the four tag macros in the west band and the buffer macro in the east band.
 
 The RTL was frozen at commit c22bf36, and the outline with it at 249.696 by
 166.320 um (41,529 um²), sized from the frozen netlist's cell and macro area at
@@ -35,47 +37,42 @@ report, a review finding or a failing test. Seven such changes, each giving the
 setup report line that calls for it (commits 0769b6e to cb8627d), register the
 compares that ended the worst paths after the tree one cycle ahead. They keep
 every port behaviour, the bench, coverage and mutant results and the `rtl`
-proof. Run 06 is the RTL of c22bf36; runs 07 and 08 are the changed RTL, at
--29.4 ps on two endpoints after the clock tree (-64.2 ps in run 06).
+proof. Run 06 is the RTL of c22bf36; runs 07 and 08 are the changed RTL.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run that produced it. Run 05 is the RTL at commit c22bf36 through
-the flow at commit e441356 with `L1D_ROUTE_BOUNDED=1`, measured by `signoff`
-and the own scripts on its routed and extracted database (runs/05-first-routed-pass.rst).
-Run 06 is the same RTL through an earlier state of this flow, measured by the
-stages' own reports up to global route (runs/06-tree-and-hold.rst); its
-figures before routing are estimates. Run 08 is the RTL of this commit through
-the flow of commit 1d4b7b9, measured by the route stage's own report on its
-extracted database (runs/08-full-route.rst). Bench figures come from the RTL of this
-commit. The fakeram views are typical only, so timing through the macros is an
-estimate.
+The table gives each target of the specification against the figure of the
+release database, run 08, measured by the full `signoff` run and the own
+records on its routed and extracted database (runs/08-eco-and-signoff.rst,
+doc/timing_record.rst). Bench figures come from the RTL of this commit. The
+fakeram views are typical only, so timing through the macros is an estimate.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -320.4 ps WNS, -29.1 ns TNS at SS (TT +98.1 ps, FF +231.7 ps) (run 05); -65.0 ps WNS on 93 of 22,520 endpoints, -1.78 ns TNS at SS, TT +347.4 ps, FF +403.9 ps (run 08, before the ECO) | `signoff` slack, run 05; `signoff --only timing`, run 08 |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +18.1 ps at SS, +3.2 ps at FF; shift -31.3 ps at `scan_out` (run 05); func +6.9 ps at SS, +5.5 ps at FF, shift met with `scan_out` (run 08, before the ECO) | `signoff` slack, run 05; `signoff --only timing`, run 08 |
-| Load-hit latency | at most 6 cycles | 5 cycles | bench, `test=workload` |
-| Load hits per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
-| Full-width stores per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
-| Partial stores per 1,000 cycles | 500 | 500 | bench, `test=workload` |
-| Drain beats per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
-| Buffer entries | 8 to 12, nearest 47,000 cells | 12 | run 01 |
-| Instances (estimate) | about 47,000 | 46,100 logic cells and 50,655 cells after synthesis (run 06); 83,920 placed cells after the tree of run 06 and 89,037 after the route of run 05, taps and fill excluded | `make synth`, `scripts/cell_breakdown.tcl`, `signoff` placement |
-| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.2%, frozen | `scripts/check_floorplan.py` |
-| Edges and bit order | LSU west; L2, APB, scan east; texture north to south | met | `scripts/check_floorplan.py` |
-| Texture stages | exactly two, at the north and south pins | 2, within 2.7 um of their edges | `make check-texture`, run 05 |
-| SLVT share | at most 35% of instances | 3.2% | `make check-slvt`, run 05 |
-| Maximum transition | 70 ps data, 45 ps clock | data 174.7 ps at SS (1,984 pins over), 163.7 ps at FF; clock 63.8 ps at SS, 41.2 ps at FF (run 05); data 248.8 ps at SS with 2,838 pins over, 383 over at FF (run 08, before the ECO) | `make transition-record`, `signoff` electrical, run 05; `signoff --only timing`, run 08 |
-| Clock skew | 80 ps | 118.6 ps at SS, 69.4 ps at FF (run 05); 49 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
-| Clock insertion delay | 350 ps | 432.6 ps at SS, 258.7 ps at FF (run 05); 334.9 ps at SS on placement parasitics (run 06 tree) | `make clock-report`, run 05; tree stage, run 06 |
-| Clock trunk on M6 and M7 | at least 90% of length | 87.9% | `make clock-report`, run 05 |
-| Static IR drop | 3% per rail | VDD 1.90%, VSS 2.52% with the new grid on the cells of run 05 (old grid: 7.45% and 8.61%) | `signoff` ir (runs/06-tree-and-hold.rst) |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, grid on M8 and M9 | `signoff` routing, run 05 |
-| Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc passes | run 05 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | `make mutants` |
-| Coverage | 90% of lines and branches | 99.36% lines, 99.37% branches | `make coverage` |
+| Target | Limit | Run 08 (release 1.0) | Verdict | Source |
+|---|---|---|---|---|
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -64.9 ps WNS on 15 of 22,520 endpoints, TNS -0.219 ns at SS; TT +109.3 ps, FF +182.4 ps (run 05: -320.4 ps) | missed at SS | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +6.9 ps at SS, +5.5 ps at FF; shift +6.9 ps at SS, +5.5 ps at FF, `scan_out` output hold +26.5 ps at FF | met | `signoff` slack |
+| Load-hit latency | at most 6 cycles | 5 cycles | met | bench, `test=workload` |
+| Load hits per 1,000 cycles | 1,000 | 1,000 | met | bench, `test=workload` |
+| Full-width stores per 1,000 cycles | 1,000 | 1,000 | met | bench, `test=workload` |
+| Partial stores per 1,000 cycles | 500 | 500 | met | bench, `test=workload` |
+| Drain beats per 1,000 cycles | 1,000 | 1,000 | met | bench, `test=workload` |
+| Buffer entries | 8 to 12, nearest 47,000 cells | 12 | met | run 01 |
+| Instances | about 47,000 | 47,366 cells after synthesis, buffers and ties aside (52,067 in all) | met | `signoff` size |
+| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.2%, frozen | met | `scripts/check_floorplan.py`, `signoff` goals |
+| Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | met | `scripts/check_floorplan.py` |
+| Texture stages | exactly two, at the north and south pins | 2 | met | `make check-texture` |
+| SLVT share | at most 35% of instances | 3.1% | met | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | data 248.8 ps at SS (2,835 pins over), 234.0 ps at FF (383 over); clock 178.6 ps at SS (196 pins over), 171.1 ps at FF | missed | `signoff` electrical, `make timing-record` |
+| Clock skew | 80 ps | 88.7 ps at SS, 72.1 ps at FF; port-register skew 46.7 ps against sign-off's 58.8 | missed at SS | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 380.7 ps at SS, 267.9 ps at FF | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 87.2% | missed | `make timing-record` |
+| Static IR drop | 3% per rail | VDD 1.81%, VSS 2.66% | met | `signoff` ir |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | met | `signoff` routing |
+| Routing and layout | no DRC marker, no short or open | 19 M3 shorts and 3 M4 spacing markers; `lvs` 2 shorts, no open; `drc` passes | missed | `signoff` routing, lvs, drc |
+| Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | met | `signoff` sdc |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | met | `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.39% lines, 99.39% branches | met | `signoff` coverage |
+| Power (reported) | none stated | 126.6 mW at TT on the workload test | n/a | `signoff` power |
 
 ## Status
 
@@ -86,73 +83,106 @@ Closed at this commit:
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
-  coverage, mutant and goal checks pass.
-- Constraints for `func` and `shift`, with the tightened kit applied by script.
+  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 08.
+- Constraints for `func` and `shift`, with the tightened kit applied by
+  script; sign-off's sdc, constrained, exceptions, crossings and clocks checks
+  pass on run 08.
 - The whole flow from synthesis to GDS, each stage saving its database:
   synthesis, floorplan, power grid, global and detailed placement, scan
-  stitching (16 chains), clock tree, routing, the ECO stage, fill, GDS streamed
-  by KLayout and SPEF.
+  stitching (16 chains), clock tree, global and detailed routing, the ECO
+  stage, fill, GDS streamed by KLayout and SPEF. Run 08 took it from an empty
+  `build/` to a routed block with 22 router markers.
+- The ECO stage swaps threshold flavours on the routed database without
+  touching a wire (run 08: 55 swaps, setup -58.7 to -49.8 ps in the flow's
+  session, 86 to 3 endpoints); the routed repair stays available as
+  `ECO_KIND=route`.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
-  back in the same target. Aged-corner timing reports (`make reports`) and the
-  one-page transition and clock record (`make timing-record`).
-- The RTL proof: synthesis keeps the RTL's state encoding (`-nofsm`) and the
-  one constant register bit, and `signoff`'s `rtl` check then shows every
-  register, output and macro input of the synthesized netlist equal to the RTL
-  (12 age-table bits rest on the random runs), where run 05 left 4,374 registers
-  and 1,484 macro inputs unproved.
-- The power grid: M8 and M9 straps at the deck's widest, M8 on the bump rows,
-  twice the macro climbs and M7 stripes over the tags. `signoff`'s `ir` check
-  measured 1.90% on VDD and 2.52% on VSS on the cells of run 05 with this grid
-  (7.45% and 8.61% on the old one), and global route stays free of overflow.
-- The clock tree: ungated registers in groups behind a buffer that matches the
-  gate copies, and hold repair with the platform's hold buffers. Run 06 has 6,764
-  hold buffers where run 05 had 9,479; most of the remainder sit on inputs whose
-  minimum delay counts from the mean clock arrival (runs/06-tree-and-hold.rst).
+  back in the same target. Aged-corner timing reports (`make reports`,
+  excerpts in runs/08/) and the one-page transition and clock record
+  (`make timing-record`, doc/timing_record.rst), all from run 08.
+- The RTL proof: every register, output and macro input of the final netlist
+  equal to the RTL but 12 age-table bits of 32,771 compare points, which rest
+  on random runs (run 05 left 4,374 registers and 1,484 macro inputs
+  unproved).
+- Static IR drop: VDD 1.81% and VSS 2.66% on run 08 against 3% (run 05:
+  7.45% and 8.61%).
+- Hold in both modes at every corner, `scan_out` included.
+- DRC on the deck's windows, placement, grid and macro checks.
 - Own checks with bad inputs that they must reject: four-state reset check,
   floorplan and scan targets, SLVT share, texture stages, scan-shift
   simulation, transition record. `make signoff` runs them after the sign-off run.
 - CI runs the function checks and the flow side by side and reuses a netlist
   whose inputs are unchanged.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: run 05 missed by 320.4 ps after its bounded route. Run 08, with
-  the RTL changes above, is at -29.4 ps on two endpoints after the tree, both
-  on registers that the changes added, at -47.9 ps on 57 endpoints (TNS -0.80
-  ns) after the repair at global route, whose wire grew by 14% over run 06,
-  and at -65.0 ps on 93 endpoints (TNS -1.78 ns) routed and extracted, by
-  `signoff --only timing`; the worst path runs from the input `l2_req_ready`
-  to a clock-gate enable. The ECO stage has not run on it.
-- Detailed routing: run 08 ran the router for 31 passes (3 h 26 min on 12
-  threads, 40.7 GB peak) and left 22 markers, 19 of them M3 shorts between a
-  signal and VDD or VSS beside the grid's via stacks in the north band and at
-  the south edge; the `routing`, `drc` and `lvs` checks have not been run on
-  it, and they failed on the bounded route of run 05 (7,792 markers, 354
-  shorts). A full route takes about 4 h 15 min from the tree and must run
-  alone; from an empty `build/` the flow reaches the routed database in about
-  5 h 15 min on this machine.
-- Clock skew, insertion and slew at SS after routing. On placement parasitics
-  the tree of run 06 spans 285.5 to 334.9 ps (run 05: 323 to 438 ps, routed 314
-  to 433 ps). The trunk share on M6 and M7 was 87.9% in run 05, the rest being
-  via-stack jogs at the pins of the nets that drive the gate copies.
-- The 70 ps transition limit after routing: 1,984 pins over at SS in run 05,
-  2,838 in run 08 before its ECO, the worst on the L2 outputs, whose drivers
-  need the strength for the 44 fF port load. Shift output hold at `scan_out`
-  (-31.3 ps in run 05) is met in run 08 after the shift session of the tree
-  stage.
-- The ECO stage has been tested on the bounded route of run 05 only
-  (runs/05-eco.rst). Its setup repair now sizes and swaps Vt only, since
-  buffers that it inserts are judged without wire parasitics.
-- A full `signoff` run on a database of the fixes above.
-- Mutant survivors 97, 98, 99 and 106 change no port value that the interface
-  specifies: the L2 read address while `l2_req_valid` is low, a redundant
-  sequencer step reset, and two APB handshake terms that change only the number
-  of wait states, which the interface leaves free.
+- Setup at SS: -64.9 ps on 15 endpoints (TNS -0.219 ns). The two worst
+  start at the L2 input `l2_wr_ready` and end at the buffer's free and open
+  flags: the 590 ps input budget leaves about 468 ps for 15 cells that are
+  SLVT already and a long wire, out of a threshold swap's reach. Every other
+  path group misses by 11.5 ps at most.
+- Transition: 2,835 pins over 70 ps at SS, the worst on repair buffers and on
+  the L2 outputs at the 44 fF port load. The route stage's repair at global
+  route under-estimates the routed wire, and a repair after routing costs a
+  full detailed route (run 08's routed ECO: 155 min, 382 markers after 20
+  passes).
+- Routing: 19 M3 shorts between signals and VDD or VSS on the landings of the
+  grid's M7-to-rail via stacks, and 3 M4 spacing markers between a tag
+  macro's `rdata[0]` pin and the macro beside it. A trial of two-cut stacks
+  gave M3 7.7% more room at global route for 0.15 points more IR drop; its
+  effect on the router is not measured.
+- Clock tree at SS: insertion 380.7 ps (350), skew 88.7 ps (80), clock
+  transition 178.6 ps at leaf-buffer inputs (45), trunk 87.2% on M6 and M7
+  (90%). Met at FF.
+- A full run takes longer than a working session on this machine: from an
+  empty `build/` the routed database takes about 5 h 15 min (the detailed
+  route alone 3 h 26 min on 12 threads, 40.7 GB), then the ECO, finish and
+  `signoff` about 1 h 30 min. The release database's route stage ran at
+  commit 1d4b7b9 and was read back from its DEF (the stage's database was
+  lost when the chain stopped at FLW-0032, since made a warning); no
+  `make signoff` has yet run from a clean checkout of this commit in one
+  piece.
+- Mutant survivors 97, 98, 99 and 109 of the control draw (16 of 20 caught,
+  against 14 required): 97 holds a term of the L2 request's clock-gate
+  enable at 1, so the gate opens more often with the same register values;
+  98 inverts a redundant sequencer step reset; 99 changes an APB handshake
+  term that changes only the number of wait states, which the interface
+  leaves free; 109 holds off the synchronized APB reset of the read request,
+  which the bench's reset runs do not tell apart. 109 was not analysed
+  further.
 - CI against its 20-minute aim: its last rehearsal took 24 minutes with the
-  netlist from the cache, most of it in global placement, and 29 minutes with
-  the cache beside the route repair of run 08.
+  netlist from the cache, most of it in global placement.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, the commit that carries this
+section. Its database is run 08's final database (RTL of commit 7795100,
+route stage of commit 1d4b7b9 read back from its DEF, ECO and finish of
+commit f7e3d41); `make` from this commit rebuilds it with no other change to
+the flow than the route stage's handling of leftover markers (a warning in
+place of an error) and its end at pass 30, which run 08 already used.
+
+**Nothing of the block is signed off.** The run of `signoff run
+signoff/l1d.toml --release` on the release database had not ended at this
+commit. The full run without the release bars gave SIGNOFF
+FAIL with 21 checks passed, and with the three emptied pending rows removed
+its open items are:
+
+| Pending row | Figure (run 08) | Cause |
+|---|---|---|
+| `l1d:slack` | setup func SS -64.9 ps, 15 of 22,520 endpoints, TNS -0.219 ns | L2 input `l2_wr_ready` into the buffer's free and open flags: 590 ps of input budget leave about 468 ps for 15 SLVT cells and a long wire |
+| `l1d:electrical` | 2,835 pins over 70 ps at SS, 520 at TT, 383 at FF; worst 248.8 ps | repair at global route under-estimates the routed wire; the L2 outputs drive 44 fF; a routed repair costs a full detailed route |
+| `l1d:routing` | 19 M3 shorts to VDD or VSS, 3 M4 spacing markers | M3 landings of the grid's M7-to-rail via stacks in the dense north band and at the south edge; tag macro `rdata[0]` pins beside the next macro |
+| `l1d:lvs` | 2 shorts (VDD and VSS, each to three signal nets) | the M3 shorts of the routing row |
+| `transition-record` (own) | SS data 248.8 ps, clock 178.6 ps; FF data 234.0 ps, clock 171.1 ps; trunk 87.2% | as electrical; leaf-buffer inputs on long trunk nets; via jogs on the trunk |
+| `clock-report` (own) | clk at SS: skew 88.7 ps, insertion 380.7 ps | tree depth and trunk drive at SS with the aging derate |
+
+What passes on the release database: lock, size, design, bench, coverage,
+mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+power, ir, drc, corners, parasitics, clocks, sdc, constrained, exceptions and
+goals; the own checks (`make own-checks`) pass but for the clock report.
 
 ## Building and testing
 
@@ -171,7 +201,7 @@ folder.
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
-| `make scan cts route eco finish` | Scan stitching, clock tree, routing, the ECO repair on the routed database, GDS and hand-off views |
+| `make scan cts route eco finish` | Scan stitching, clock tree, routing, the ECO on the routed database, GDS and hand-off views |
 | `make views`, `make reports`, `make timing-record RUN=NN` | Hand-off views read back, aged-corner timing reports, the one-page record in `doc/timing_record.rst` |
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
@@ -182,9 +212,14 @@ folder.
 stops converging still saves its database; `L1D_ROUTE_BOUNDED=1 make route`
 stops it after its second pass (run 05). The full route takes up to 44 GB, so
 it runs with nothing else beside it.
-`make eco` runs on 10 threads (`ECO_THREADS`), one repair round by default
-(`L1D_ECO_ROUNDS`), with the router ended at pass 20 unless `L1D_ECO_ROUTE_ITER`
-says otherwise (the test on run 05 used 1); `build/l1d/eco/summary.txt` holds the figures of
+`make eco` runs on 10 threads (`ECO_THREADS`). By default (`ECO_KIND=vt`) it
+swaps threshold flavours on the routed database in two func sessions (the
+resizer chooses, plain master swaps apply) and keeps every wire; it stops if
+a cell moves or is added, a net changes or a wire is lost. `ECO_KIND=route`
+repairs transitions, setup and hold with new cells and routes again, one
+round by default (`L1D_ECO_ROUNDS`), with the router ended at pass 20 unless
+`L1D_ECO_ROUTE_ITER` says otherwise; on this block that is a full detailed
+route (2.5 h on run 08). `build/l1d/eco/summary.txt` holds the figures of
 each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
