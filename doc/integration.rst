@@ -321,8 +321,8 @@ The block is not signed off. The release database is run 08
 - 19 M3 shorts between signal nets and VDD or VSS, at the grid's via stacks,
   and 3 M4 spacing markers at the tag macros remain in the layout; the GDS
   of release 1.0 is not for tape-out.
-- The clock tree misses the specification at SS (insertion 380.7 ps, skew
-  88.7 ps, clock transition 178.6 ps, trunk 87.2% on M6 and M7) and meets it
-  at FF. The Liberty views include each clock's insertion delay (8.3).
+- The clock tree misses insertion (380.7 ps) and skew (88.7 ps) at SS and
+  meets them at FF; its transition (178.6 ps at SS, 183.1 ps at FF) and its
+  trunk share on M6 and M7 (87.2%) miss at both corners. The Liberty views include each clock's insertion delay (8.3).
 - Timing through the SRAM macros rests on typical views only.
 

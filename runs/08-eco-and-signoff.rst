@@ -208,8 +208,8 @@ Trunk on M6 and M7     87.2%          90%         87.9%
 The clock transition at SS is worst at ``clkbuf_leaf_55_clk_port92694/A``
 (196 clock pins over 45 ps at SS, 38 at FF), the input of leaf buffers
 whose driving trunk net is long; sign-off's clock slew item reads the
-typical corner (33.9 ps). Insertion and skew improved on run 05 but still
-miss at SS.
+typical corner (33.9 ps); the clock report reads 183.1 ps at FF. Insertion
+and skew improved on run 05 but still miss at SS, and meet at FF.
 
 5 Findings for the next run
 ===========================

@@ -17,9 +17,10 @@ that `lvs` traces) and 3 spacing markers at the tag macros. Its three other
 failures are pending rows under which nothing failed any more (rtl, ir,
 drc); those rows are now removed, so the same database reads SIGNOFF OPEN.
 Hold is met in both modes at every corner, IR drop is 1.81% and 2.66%
-against 3%, and the clock-tree targets of the specification are met at FF
-but missed at SS (insertion 380.7 ps against 350, skew 88.7 ps against 80,
-clock transition 178.6 ps against 45, trunk 87.2% on M6 and M7 against 90%).
+against 3%. Clock skew and insertion are met at FF and missed at SS (88.7
+ps against 80, 380.7 ps against 350); the clock transition (178.6 ps at SS,
+against 45) and the trunk share on M6 and M7 (87.2%, against 90%) are
+missed.
 The figures come from run 08 (RTL of commit 7795100, route stage of commit
 1d4b7b9, ECO and finish of commit f7e3d41) and are recorded in
 runs/08-eco-and-signoff.rst and runs/signoff.csv.
@@ -132,9 +133,9 @@ Open (each stands in `signoff/pending` with its figure):
   macro's `rdata[0]` pin and the macro beside it. A trial of two-cut stacks
   gave M3 7.7% more room at global route for 0.15 points more IR drop; its
   effect on the router is not measured.
-- Clock tree at SS: insertion 380.7 ps (350), skew 88.7 ps (80), clock
-  transition 178.6 ps at leaf-buffer inputs (45), trunk 87.2% on M6 and M7
-  (90%). Met at FF.
+- Clock tree: insertion 380.7 ps (350) and skew 88.7 ps (80) at SS, met at
+  FF; clock transition 178.6 ps at SS and 183.1 ps at FF at leaf-buffer
+  inputs on long trunk nets (45); trunk 87.2% on M6 and M7 (90%).
 - A full run takes longer than a working session on this machine: from an
   empty `build/` the routed database takes about 5 h 15 min (the detailed
   route alone 3 h 26 min on 12 threads, 40.7 GB), then the ECO, finish and
@@ -160,9 +161,11 @@ Open (each stands in `signoff/pending` with its figure):
 Release 1.0 is the commit tagged `v1.0`, the commit that carries this
 section. Its database is run 08's final database (RTL of commit 7795100,
 route stage of commit 1d4b7b9 read back from its DEF, ECO and finish of
-commit f7e3d41); `make` from this commit rebuilds it with no other change to
-the flow than the route stage's handling of leftover markers (a warning in
-place of an error) and its end at pass 30, which run 08 already used.
+commit f7e3d41). Between commit 1d4b7b9 and this commit the flow before the
+ECO changed only in the route stage's handling of leftover markers (a
+warning in place of an error) and in the Makefile's export of FLOW_HOME, so
+`make signoff` from this commit is expected to rebuild the same database;
+that has not been run in one piece (see Open).
 
 **Nothing of the block is signed off.** The run of `signoff run
 signoff/l1d.toml --release` on the release database had not ended at this
@@ -177,12 +180,13 @@ its open items are:
 | `l1d:routing` | 19 M3 shorts to VDD or VSS, 3 M4 spacing markers | M3 landings of the grid's M7-to-rail via stacks in the dense north band and at the south edge; tag macro `rdata[0]` pins beside the next macro |
 | `l1d:lvs` | 2 shorts (VDD and VSS, each to three signal nets) | the M3 shorts of the routing row |
 | `transition-record` (own) | SS data 248.8 ps, clock 178.6 ps; FF data 234.0 ps, clock 171.1 ps; trunk 87.2% | as electrical; leaf-buffer inputs on long trunk nets; via jogs on the trunk |
-| `clock-report` (own) | clk at SS: skew 88.7 ps, insertion 380.7 ps | tree depth and trunk drive at SS with the aging derate |
+| `clock-report` (own) | clk skew 88.7 ps and insertion 380.7 ps at SS; clock slew 178.6 ps at SS, 183.1 ps at FF; trunk 87.2% | tree depth and trunk drive at SS with the aging derate; leaf-buffer inputs on long trunk nets; via jogs on the trunk |
 
 What passes on the release database: lock, size, design, bench, coverage,
 mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
 power, ir, drc, corners, parasitics, clocks, sdc, constrained, exceptions and
-goals; the own checks (`make own-checks`) pass but for the clock report.
+goals; of the own checks (`make own-checks`), the clock report and the
+transition record fail on the figures above.
 
 ## Building and testing
 
