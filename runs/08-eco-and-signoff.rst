@@ -227,3 +227,14 @@ and skew improved on run 05 but still miss at SS, and meet at FF.
   two-cut stacks of section 3 give M3 7.7% more room for 0.15 points of IR.
 - The clock trunk's leaf feeds at SS (178.6 ps) and the insertion of 380.7
   ps need stronger trunk buffers or one more level.
+
+6 Release run
+=============
+
+``signoff run signoff/l1d.toml --release -j 12 --out build/signoff/release``
+on the same database, at commit c752d7a with the pending rows of rtl, ir
+and drc removed, took 50 minutes: SIGNOFF FAIL, 25 checks passed (record
+among them: the figures agree with runs/signoff.csv), and routing, lvs,
+slack and electrical failed as open items, which the release bars do not
+allow. Status lines in runs/08-release.txt.
+

@@ -9,21 +9,20 @@ macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
 **The block is not signed off.** Release 1.0 is the routed block of run 08,
-whose full `signoff` run ends in SIGNOFF FAIL with 21 checks passed and four
-open: setup at SS misses by 64.9 ps on 15 of 22,520 endpoints (TNS -0.219
-ns), 2,835 pins break the 70 ps transition limit at SS, and the router left
-19 M3 shorts to VDD and VSS at the power grid's via stacks (the two shorts
-that `lvs` traces) and 3 spacing markers at the tag macros. Its three other
-failures are pending rows under which nothing failed any more (rtl, ir,
-drc); those rows are now removed, so the same database reads SIGNOFF OPEN.
-Hold is met in both modes at every corner, IR drop is 1.81% and 2.66%
-against 3%. Clock skew and insertion are met at FF and missed at SS (88.7
-ps against 80, 380.7 ps against 350); the clock transition (178.6 ps at SS,
-against 45) and the trunk share on M6 and M7 (87.2%, against 90%) are
-missed.
-The figures come from run 08 (RTL of commit 7795100, route stage of commit
-1d4b7b9, ECO and finish of commit f7e3d41) and are recorded in
-runs/08-eco-and-signoff.rst and runs/signoff.csv.
+whose `signoff` run with the release bars ends in SIGNOFF FAIL with 25 checks
+passed and four failed as open items: setup at SS misses by 64.9 ps on 15 of
+22,520 endpoints (TNS -0.219 ns), 2,835 pins break the 70 ps transition limit
+at SS, and the router left 19 M3 shorts to VDD and VSS at the power grid's via
+stacks (the two shorts that `lvs` traces) and 3 spacing markers at the tag
+macros. Every failing check is under a pending row, so a run without the
+release bars should read SIGNOFF OPEN; that was inferred from the two runs
+and not run again. Hold is met in both modes at every corner, and the IR drop
+is 1.81% and 2.66% against 3%. Clock skew and insertion are met at FF and
+missed at SS (88.7 ps against 80, 380.7 ps against 350); the clock transition
+(178.6 ps at SS, against 45) and the trunk share on M6 and M7 (87.2%, against
+90%) are missed. The figures come from run 08 (RTL of commit 7795100, route
+stage of commit 1d4b7b9, ECO and finish of commit f7e3d41) and are recorded
+in runs/08-eco-and-signoff.rst, runs/08-release.txt and runs/signoff.csv.
 
 ![Routed l1d](runs/l1d_final.png)
 
@@ -167,11 +166,11 @@ warning in place of an error) and in the Makefile's export of FLOW_HOME, so
 `make signoff` from this commit is expected to rebuild the same database;
 that has not been run in one piece (see Open).
 
-**Nothing of the block is signed off.** The run of `signoff run
-signoff/l1d.toml --release` on the release database had not ended at this
-commit. The full run without the release bars gave SIGNOFF
-FAIL with 21 checks passed, and with the three emptied pending rows removed
-its open items are:
+**Nothing of the block is signed off.** `signoff run signoff/l1d.toml
+--release` on the release database ends in SIGNOFF FAIL: 25 checks pass
+(the record check among them, which holds the figures of runs/signoff.csv),
+and routing, lvs, slack and electrical fail, being open items, which the
+release bars do not allow (runs/08-release.txt). The open items are:
 
 | Pending row | Figure (run 08) | Cause |
 |---|---|---|
@@ -184,8 +183,8 @@ its open items are:
 
 What passes on the release database: lock, size, design, bench, coverage,
 mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, drc, corners, parasitics, clocks, sdc, constrained, exceptions and
-goals; of the own checks (`make own-checks`), the clock report and the
+power, ir, drc, corners, parasitics, clocks, sdc, constrained, exceptions,
+goals and record; of the own checks (`make own-checks`), the clock report and the
 transition record fail on the figures above.
 
 ## Building and testing
