@@ -23,8 +23,13 @@ foreach inst [$block getInsts] {
 # Clock wires and layers
 # ----------------------------------------------------------------------------
 # The platform's clock estimate (51 ohm/um) is far above the M6 and M7 wires
-# that carry the trunks, and it inflates every buffer level.
-set_wire_rc -clock -layer M6
+# that carry the trunks, and it inflates every buffer level. The M6 layer
+# figures (11.9 ohm/um) in turn are below the extracted trunk: the twelve
+# upper tree nets of run 08 came out at 17.6 ohm/um and 0.155 fF/um over
+# 753 um of wire, vias to the buffer pins included, and the nets from the
+# last tree level to the cluster buffers reached 178.6 ps of slew at SS. The
+# builder takes the extracted figures.
+set_wire_rc -clock -resistance 1.76E-02 -capacitance 1.55E-01
 
 # Non-leaf clock nets are held to M6 and M7, leaf nets route as signals.
 set_routing_layers -signal M2-M7 -clock M6-M7

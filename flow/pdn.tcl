@@ -57,7 +57,13 @@ add_pdn_stripe -grid core -layer M8 -width $row_strap_width -pitch $row_strap_pi
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+# Each rail-to-spine stack is two cuts wide. At the full width of the spine
+# (seven cuts, 0.5 um) its M3 landing closed the M3 tracks beside it, and
+# the router left 19 shorts on such landings in the north band and at the
+# south edge (run 08). Two cuts gave 7.7% more M3 and 5.8% more M5 in the
+# global route and raised the static drop by 0.18 (VDD) and 0.15 (VSS)
+# points on the cells of run 08 (VSS 2.87% of the 3% limit).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -29,7 +29,15 @@ if {[catch {global_route -congestion_report_file $congestion -congestion_iterati
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
-repair_design
+# The detailed route makes the wires longer than the global route's
+# estimate: on run 08 the extracted design had 2,838 pins over the 70 ps
+# limit against 1,002 on the global-route estimate, and a sample of eight
+# failing nets ran 1.25 to 3.9 times their pin span, at the resistance and
+# capacitance per micron that the estimate assumes. Slew and load are
+# therefore repaired to 70% and 80% of their limits.
+set slew_margin 30
+set cap_margin  20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -44,6 +52,11 @@ if {![info exists ::env(L1D_ROUTE_BOUNDED)]} {
   repair_timing -setup -repair_tns 0 -max_iterations 100
 }
 repair_hold
+# Setup repair moves and resizes drivers without the margins above (run 08:
+# the 44 fF output l2_req_addr[1] was left on a 64 um wire from a BUFx24 that
+# setup repair had placed by its source, 242.8 ps after extraction), so slew
+# and load are repaired once more, last.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -92,6 +92,7 @@ module l1d_wcb #(
   logic               drain_start;
   logic               external_fire;
   logic               beat_pop;
+  logic               beat_waiting;
   logic               beat_last;
   logic [3:0]         beat_entry;
 
@@ -206,26 +207,46 @@ module l1d_wcb #(
   // Free entry and open release mark as they stand after this edge, with
   // the allocation decided in this cycle, so that P1 and P2 take them from
   // flops. free_index is the entry that the allocation will take.
-  logic [ENTRIES-1:0] kept;
+  // l2_wr_ready arrives late from the port, so both outcomes of this cycle's
+  // beat are formed from registers (hold: no entry freed; pop: the entry of
+  // a last beat freed) and the port selects between them in front of the
+  // flops. This equals the same terms formed from freed_vector.
+  logic [ENTRIES-1:0] freed_on_pop;
   logic [ENTRIES-1:0] free_onehot;
-  logic [ENTRIES-1:0] marked_next;
-  logic [ENTRIES-1:0] draining_next;
+  logic [ENTRIES-1:0] kept_hold;
+  logic [ENTRIES-1:0] kept_pop;
+  logic [ENTRIES-1:0] marked_hold;
+  logic [ENTRIES-1:0] marked_pop;
+  logic [ENTRIES-1:0] draining_hold;
+  logic [ENTRIES-1:0] draining_pop;
+  logic               free_hold;
+  logic               free_pop;
+  logic               open_hold;
+  logic               open_pop;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    assign freed_on_pop[e]  = beat_waiting & beat_last & (beat_entry == 4'(e));
     assign free_onehot[e]   = (free_index == 4'(e));
-    assign marked_next[e]   = (mark & (mark_index == 4'(e))) | (marked[e] & ~freed_vector[e] & ~allocating[e]);
-    assign draining_next[e] = (drain_start & candidate[e]) | (draining[e] & ~freed_vector[e]);
+    assign marked_hold[e]   = (mark & (mark_index == 4'(e))) | (marked[e] & ~allocating[e]);
+    assign marked_pop[e]    = (mark & (mark_index == 4'(e))) | (marked[e] & ~freed_on_pop[e] & ~allocating[e]);
+    assign draining_hold[e] = (drain_start & candidate[e]) | draining[e];
+    assign draining_pop[e]  = (drain_start & candidate[e]) | (draining[e] & ~freed_on_pop[e]);
   end
 
-  assign kept = in_use & ~freed_vector;
+  assign kept_hold = in_use;
+  assign kept_pop  = in_use & ~freed_on_pop;
+  assign free_hold = alloc_next ? |(~kept_hold & ~free_onehot) : |(~kept_hold);
+  assign free_pop  = alloc_next ? |(~kept_pop & ~free_onehot) : |(~kept_pop);
+  assign open_hold = |(kept_hold & marked_hold & ~draining_hold);
+  assign open_pop  = |(kept_pop & marked_pop & ~draining_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_available <= 1'b1;
       marked_open    <= 1'b0;
     end else begin
-      free_available <= alloc_next ? |(~kept & ~free_onehot) : |(~kept);
-      marked_open    <= |(kept & marked_next & ~draining_next);
+      free_available <= l2_wr_ready ? free_pop : free_hold;
+      marked_open    <= l2_wr_ready ? open_pop : open_hold;
     end
   end
 
@@ -486,7 +507,8 @@ module l1d_wcb #(
   logic         slot1_free;
 
   assign land_tag   = {land_entry, land_row};
-  assign beat_pop   = slot_valid[0] & l2_wr_ready;
+  assign beat_waiting = slot_valid[0];
+  assign beat_pop     = beat_waiting & l2_wr_ready;
   assign beat_entry = slot0_tag[5:2];
   assign beat_last  = (slot0_tag[1:0] == 2'd3);
 
