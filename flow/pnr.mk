@@ -37,6 +37,14 @@ define pnr_stage
 	@test -f $@
 endef
 
+# The same for a stage run from a phony target: $(1) script, $(2) database
+define pnr_stage_at
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	$(PNR_RUN) -log $(dir $(2))$(1).log flow/$(1).tcl
+	@test -f $(2)
+endef
+
 .PHONY: floorplan pdn global place
 
 floorplan: $(FLOORPLAN_ODB)
@@ -54,8 +62,30 @@ $(FLOORPLAN_ODB): $(L1D_NETLIST) $(STAMPS)/pnr_common.sha $(STAMPS)/floorplan.sh
 $(PDN_ODB): $(FLOORPLAN_ODB) $(STAMPS)/pnr_common.sha $(STAMPS)/pdn.sha
 	$(call pnr_stage,pdn)
 
+# With GLOBAL_CACHE set to a folder outside the checkout, the globally
+# placed stage is kept there under the content hash of the netlist and the
+# scripts up to this stage, and reused while they are unchanged. CI sets it.
+GLOBAL_CACHE ?=
+GLOBAL_KEY    = $$(cat $(STAMPS)/synth.sha $(STAMPS)/pnr_common.sha $(STAMPS)/floorplan.sha \
+                  $(STAMPS)/pdn.sha $(STAMPS)/global_place.sha | sha256sum | cut -c1-24)
+
 $(GLOBAL_ODB): $(PDN_ODB) $(STAMPS)/pnr_common.sha $(STAMPS)/global_place.sha
-	$(call pnr_stage,global_place)
+	@key=$(GLOBAL_KEY); \
+	if [ -n "$(GLOBAL_CACHE)" ] && [ -f "$(GLOBAL_CACHE)/$$key/l1d.odb" ]; then \
+	  rm -rf $(@D) && mkdir -p $(@D) && cp -a "$(GLOBAL_CACHE)/$$key/." $(@D)/ && touch $@ && \
+	  echo "global: placed database $$key taken from $(GLOBAL_CACHE)"; \
+	else \
+	  $(MAKE) --no-print-directory global-run && \
+	  if [ -n "$(GLOBAL_CACHE)" ]; then \
+	    rm -rf "$(GLOBAL_CACHE)/$$key.new" && mkdir -p "$(GLOBAL_CACHE)/$$key.new" && \
+	    cp -a $(@D)/. "$(GLOBAL_CACHE)/$$key.new/" && rm -rf "$(GLOBAL_CACHE)/$$key" && \
+	    mv "$(GLOBAL_CACHE)/$$key.new" "$(GLOBAL_CACHE)/$$key"; \
+	  fi; \
+	fi
+
+.PHONY: global-run
+global-run:
+	$(call pnr_stage_at,global_place,$(GLOBAL_ODB))
 
 $(PLACE_ODB): $(GLOBAL_ODB) $(STAMPS)/pnr_common.sha $(STAMPS)/place.sha
 	$(call pnr_stage,place)
