@@ -470,6 +470,9 @@ edge of ``clk`` at which both are high.
 A read requests one half-line. ``l2_req_id`` is the miss-queue entry, 0 to 5.
 At most one read per entry is outstanding, so the ids of outstanding reads are
 unique. A read is outstanding from its transfer until its fill is taken.
+``l2_req_addr`` and ``l2_req_id`` change only at an edge after which
+``l2_req_valid`` is high, so the request bus stays quiet while no read is
+offered.
 
 A fill is one beat that carries the id of the read it answers and the 64 bytes
 of that half. Fills may return in any order. The block takes each fill within
@@ -633,8 +636,11 @@ completes without error and changes nothing.
 
 An access to a register in the ``clk`` domain (``STATUS`` and the counters)
 takes wait states while a request and acknowledge handshake crosses to ``clk``
-and back with qualified data. It always completes. The counters are reset by
-the core reset and not by ``presetn``.
+and back with qualified data. It always completes, within 7 wait states at
+the clock ratio of the specification. The count starts at the access phase,
+or at the release of the ``presetn`` synchronizer when a pulse on
+``presetn`` restarts an access in progress. The counters are reset by the
+core reset and not by ``presetn``.
 
 The core keeps a copy of the drain level. It follows a write to
 ``DRAIN_LEVEL`` within 8 pclk + 8 clk cycles.

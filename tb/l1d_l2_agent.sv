@@ -70,6 +70,7 @@ module l1d_l2_agent
 
   // Handshake stability
   bit           req_waiting   = 0;
+  bit           req_idle      = 0;
   logic [30:0]  req_held      = '0;
   bit           wr_waiting    = 0;
   logic [316:0] wr_held       = '0;
@@ -112,6 +113,7 @@ module l1d_l2_agent
       fill_wait         = 0;
       beat_index        = 0;
       req_waiting       = 0;
+      req_idle          = 0;
       wr_waiting        = 0;
       reads_accepted    = 0;
       fills_accepted    = 0;
@@ -137,7 +139,14 @@ module l1d_l2_agent
       if (wr_waiting && !(l2_wr_valid && {l2_wr_addr, l2_wr_data, l2_wr_mask} == wr_held))
         fail($sformatf("l2_wr withdrawn or changed before it was accepted: valid %0d sector %h, offered sector %h",
                        l2_wr_valid, l2_wr_addr, wr_held[316:288]));
+
+      // Request bus quiet while nothing is offered
+      if (req_idle && !l2_req_valid && {l2_req_addr, l2_req_id} != req_held)
+        fail($sformatf("l2_req changed while not valid: half %h id %0d, before half %h id %0d",
+                       l2_req_addr, l2_req_id, req_held[30:3], req_held[2:0]));
+
       req_waiting = l2_req_valid && !l2_req_ready;
+      req_idle    = !l2_req_valid;
       req_held    = {l2_req_addr, l2_req_id};
       wr_waiting  = l2_wr_valid && !l2_wr_ready;
       wr_held     = {l2_wr_addr, l2_wr_data, l2_wr_mask};

@@ -21,6 +21,7 @@ module l1d_tb;
 
   localparam int          MISS_QUEUE_DEPTH = 6;
   localparam int          APB_WAIT_LIMIT   = 400;
+  localparam int          CORE_WAIT_LIMIT  = 7;
   localparam int          READY_LIMIT      = 100;
   localparam int          RESPONSE_WAIT    = 3000;
   localparam int          HIT_LATENCY      = 5;
@@ -329,6 +330,41 @@ module l1d_tb;
     presetn_low_one = !presetn;
   end
 
+  // Wait states of STATUS and counter accesses, counted from the first edge
+  // at which the block is out of reset. Its synchronizer is followed from
+  // the falling edge of presetn, because a pulse between two pclk edges
+  // resets the block and not the master, and the block restarts the access.
+  bit          block_reset_one = 1;
+  bit          block_reset_two = 1;
+  int unsigned wait_states     = 0;
+  int unsigned wait_states_max = 0;
+
+  always @(negedge presetn) begin
+    block_reset_one = 1;
+    block_reset_two = 1;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_paddr >= REG_STATUS && apb_paddr < REG_CONFIG) begin
+      if (apb_pready) begin
+        if (wait_states > CORE_WAIT_LIMIT)
+          fail($sformatf("APB access to %h completed after %0d wait states, limit %0d", apb_paddr, wait_states,
+                         CORE_WAIT_LIMIT));
+        if (wait_states > wait_states_max)
+          wait_states_max = wait_states;
+        wait_states = 0;
+      end else if (block_reset_two) begin
+        wait_states = 0;
+      end else begin
+        wait_states++;
+      end
+    end else begin
+      wait_states = 0;
+    end
+    block_reset_two = block_reset_one;
+    block_reset_one = !presetn;
+  end
+
   // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
@@ -341,6 +377,7 @@ module l1d_tb;
     note($sformatf("since the last core reset: %0d loads, %0d responses, %0d stores, %0d releases, %0d reserved, %0d reads, %0d beats",
                    loads_accepted, responses_seen, stores_accepted, releases_accepted, reserved_accepted,
                    reads_accepted, beats_accepted));
+    note($sformatf("longest access to STATUS or a counter: %0d wait states", wait_states_max));
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -951,14 +988,24 @@ module l1d_tb;
   task automatic core_reset_in_traffic();
     logic [31:0] data;
     bit          error;
-    logic [31:0] status_data;
-    bit          status_error;
+    logic [31:0] reply_data;
+    bit          reply_error;
     int unsigned rise_cycle;
+    int unsigned ticket;
 
+    // The reset asserts in the first access cycle of a STATUS read
+    while (apb_commands.size() > 0 || apb_phase != 0)
+      @(posedge pclk);
+    apb_post(0, REG_STATUS, 32'd0, ticket);
+    wait (apb_phase == 2);
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n      = 0;
     traffic_on = 0;
+    apb_collect(ticket, data, error);
+    if (!error && (data[3:1] != 0 || data[31:11] != 0))
+      fail($sformatf("L6: STATUS read over the start of a core reset gave %h", data));
+    note($sformatf("STATUS read over the start of the core reset completed with pslverr %0d", error));
 
     // Core registers answer with the error, APB registers as usual
     pclk_cycles(4);
@@ -990,11 +1037,26 @@ module l1d_tb;
         fork
           first_request_after_reset(rise_cycle);
           begin
-            // STATUS[0] stays low until the tags are initialized
-            pclk_cycles(3);
-            apb_read(REG_STATUS, status_data, status_error);
-            if (status_data[0] && cycle - rise_cycle < INIT_CYCLES)
-              fail($sformatf("L6: STATUS reads %h %0d cycles after the core reset", status_data, cycle - rise_cycle));
+            // Reads right after the reset, while the acknowledge of the cut
+            // read crosses back. STATUS[0] rises one cycle before the load
+            // at the port is taken, and the counters hold only the loads
+            // taken since the reset.
+            logic [11:0] addresses [4];
+            int unsigned tickets   [4];
+            bit          wrong;
+            addresses = '{REG_STATUS, REG_LOAD_HITS, REG_STATUS, REG_LOAD_MISSES};
+            foreach (addresses[i])
+              apb_post(0, addresses[i], 32'd0, tickets[i]);
+            foreach (addresses[i]) begin
+              apb_collect(tickets[i], reply_data, reply_error);
+              if (addresses[i] == REG_STATUS)
+                wrong = reply_data[0] && loads_accepted == 0;
+              else
+                wrong = reply_data > loads_accepted;
+              if (!reply_error && wrong)
+                fail($sformatf("L6: read of %h gave %h %0d cycles after the core reset, %0d loads taken",
+                               addresses[i], reply_data, cycle - rise_cycle, loads_accepted));
+            end
           end
         join
       end
@@ -1273,6 +1335,22 @@ module l1d_tb;
     check_counters("counters after presetn in a counter read");
     expect_status(2, 0, "STATUS after presetn in a counter read");
     apb_expect(REG_DRAIN_LEVEL, 32'd4, "DRAIN_LEVEL after presetn in a counter read");
+
+    // Fourth pulse between two pclk edges, in the first access cycle of a
+    // STATUS read. The master does not see it, so the block must restart
+    // the access once its synchronizer releases.
+    while (apb_commands.size() > 0 || apb_phase != 0)
+      @(posedge pclk);
+    fork
+      expect_status(2, 0, "STATUS read over a presetn pulse between two edges");
+      begin
+        wait (apb_phase == 2);
+        #2.9;
+        presetn = 0;
+        #2.0;
+        presetn = 1;
+      end
+    join
   endtask
 
   // --------------------------------------------------------------------------
