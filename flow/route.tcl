@@ -4,10 +4,21 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
-load_stage cts
 
 set stage_dir  $build_dir/route
 file mkdir $stage_dir
+
+# The database after global route and repair is kept, and a run with
+# L1D_ROUTE_RESUME set starts the detailed route from it.
+set global_db $stage_dir/${design}_global.odb
+set resume    [expr {[info exists ::env(L1D_ROUTE_RESUME)] && [file exists $global_db]}]
+if {$resume} {
+  read_db $global_db
+  setup_design
+} else {
+  file delete -force $global_db
+  load_stage cts
+}
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -18,66 +29,73 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# An overflow stops the stage here, with the database and the congestion map
-# kept for the viewer.
-set congestion $stage_dir/congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]} {
-  write_db $stage_dir/${design}_overflow.odb
-  utl::error FLW 30 "global route overflows, see $congestion: $message"
-}
+if {$resume} {
+  set overflow 0
+} else {
+  # An overflow stops the stage here, with the database and the congestion map
+  # kept for the viewer.
+  set congestion $stage_dir/congestion.rpt
+  if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]} {
+    write_db $stage_dir/${design}_overflow.odb
+    utl::error FLW 30 "global route overflows, see $congestion: $message"
+  }
 
-estimate_parasitics -global_routing
+  # Repair on global-route parasitics
+  # The detailed route makes the wires longer than the global route's
+  # estimate: on run 08 the extracted design had 2,838 pins over the 70 ps
+  # limit against 1,002 on the global-route estimate, and a sample of eight
+  # failing nets ran 1.25 to 3.9 times their pin span, at the resistance and
+  # capacitance per micron that the estimate assumes. Slew and load are
+  # therefore repaired to 70% and 80% of their limits. Each repeater that
+  # repair inserts on global-route parasitics reroutes the dirty nets, which
+  # took over 50 minutes at these margins, so the bulk is repaired on
+  # placement parasitics first.
+  set slew_margin 30
+  set cap_margin  20
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
 
-# Repair on global-route parasitics
-# The detailed route makes the wires longer than the global route's
-# estimate: on run 08 the extracted design had 2,838 pins over the 70 ps
-# limit against 1,002 on the global-route estimate, and a sample of eight
-# failing nets ran 1.25 to 3.9 times their pin span, at the resistance and
-# capacitance per micron that the estimate assumes. Slew and load are
-# therefore repaired to 70% and 80% of their limits.
-set slew_margin 30
-set cap_margin  20
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
 
-estimate_parasitics -global_routing
-# Repair works on the worst paths only and stops after 100 iterations. An
-# iteration takes about 8 s on the full block with both corners, and the
-# gating checks of the clock-gate copies that fail after the tree are not
-# within its reach.
-# A bounded run (L1D_ROUTE_BOUNDED) leaves setup repair to the tree stage.
-if {![info exists ::env(L1D_ROUTE_BOUNDED)]} {
-  repair_timing -setup -repair_tns 0 -max_iterations 100
-}
-repair_hold
-# Setup repair moves and resizes drivers without the margins above (run 08:
-# the 44 fF output l2_req_addr[1] was left on a 64 um wire from a BUFx24 that
-# setup repair had placed by its source, 242.8 ps after extraction), so slew
-# and load are repaired once more, last.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-check_placement -verbose
+  estimate_parasitics -global_routing
+  # Repair works on the worst paths only and stops after 100 iterations. An
+  # iteration takes about 8 s on the full block with both corners, and the
+  # gating checks of the clock-gate copies that fail after the tree are not
+  # within its reach.
+  # A bounded run (L1D_ROUTE_BOUNDED) leaves setup repair to the tree stage.
+  if {![info exists ::env(L1D_ROUTE_BOUNDED)]} {
+    repair_timing -setup -repair_tns 0 -max_iterations 100
+  }
+  repair_hold
+  # Setup repair moves and resizes drivers without the margins above (run 08:
+  # the 44 fF output l2_req_addr[1] was left on a 64 um wire from a BUFx24 that
+  # setup repair had placed by its source, 242.8 ps after extraction), so slew
+  # and load are repaired once more, last.
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  check_placement -verbose
 
-# Congestion map
-set overflow 0
-if {[file exists $congestion]} {
-  set map [open $congestion]
-  set overflow [regexp -all -line {^violation type} [read $map]]
-  close $map
-}
-if {$overflow > 0} {
-  write_db $stage_dir/${design}_overflow.odb
-  utl::error FLW 31 "$overflow congested edges after repair, see $congestion"
-}
+  # Congestion map
+  set overflow 0
+  if {[file exists $congestion]} {
+    set map [open $congestion]
+    set overflow [regexp -all -line {^violation type} [read $map]]
+    close $map
+  }
+  if {$overflow > 0} {
+    write_db $stage_dir/${design}_overflow.odb
+    utl::error FLW 31 "$overflow congested edges after repair, see $congestion"
+  }
 
-# A trial stops here with L1D_ROUTE_GLOBAL_ONLY set, so that an idea is judged
-# at global route before a detailed route is spent on it.
-if {[info exists ::env(L1D_ROUTE_GLOBAL_ONLY)]} {
-  write_db $stage_dir/${design}_global.odb
   set summary [open $stage_dir/summary_global.txt w]
   puts $summary [format "%-24s %d"   "overflow (edges)"    $overflow]
   puts $summary [format "%-24s %d"   "slew violations"     [sta::max_slew_violation_count]]
@@ -86,7 +104,13 @@ if {[info exists ::env(L1D_ROUTE_GLOBAL_ONLY)]} {
   report_worst_slack -max -digits 1 >> $stage_dir/summary_global.txt
   report_tns                -digits 1 >> $stage_dir/summary_global.txt
   report_worst_slack -min -digits 1 >> $stage_dir/summary_global.txt
-  exit
+  write_db $global_db
+
+  # A trial stops here with L1D_ROUTE_GLOBAL_ONLY set, so that an idea is judged
+  # at global route before a detailed route is spent on it.
+  if {[info exists ::env(L1D_ROUTE_GLOBAL_ONLY)]} {
+    exit
+  }
 }
 
 # ----------------------------------------------------------------------------
