@@ -32,6 +32,22 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 if {$resume} {
   set overflow 0
 } else {
+  # Slew repair with margin
+  # The detailed route makes the wires longer than the global route's
+  # estimate: on run 08 the extracted design had 2,838 pins over the 70 ps
+  # limit against 1,002 on the global-route estimate, and a sample of eight
+  # failing nets ran 1.25 to 3.9 times their pin span, at the resistance and
+  # capacitance per micron that the estimate assumes. Slew and load are
+  # therefore repaired to 70% and 80% of their limits. Each repeater that
+  # repair inserts on global-route parasitics reroutes the dirty nets, which
+  # took over 50 minutes at these margins, so the bulk is repaired on
+  # placement parasitics before the global route.
+  set slew_margin 30
+  set cap_margin  20
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement
+
   # An overflow stops the stage here, with the database and the congestion map
   # kept for the viewer.
   set congestion $stage_dir/congestion.rpt
@@ -41,23 +57,6 @@ if {$resume} {
   }
 
   # Repair on global-route parasitics
-  # The detailed route makes the wires longer than the global route's
-  # estimate: on run 08 the extracted design had 2,838 pins over the 70 ps
-  # limit against 1,002 on the global-route estimate, and a sample of eight
-  # failing nets ran 1.25 to 3.9 times their pin span, at the resistance and
-  # capacitance per micron that the estimate assumes. Slew and load are
-  # therefore repaired to 70% and 80% of their limits. Each repeater that
-  # repair inserts on global-route parasitics reroutes the dirty nets, which
-  # took over 50 minutes at these margins, so the bulk is repaired on
-  # placement parasitics first.
-  set slew_margin 30
-  set cap_margin  20
-  estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
-
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
