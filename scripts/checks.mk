@@ -86,3 +86,19 @@ transition-record-selftest:
 	  L1D_RECORD=$(CHECKS_DIR)/record_selftest/transition_record.txt \
 	  $(CHECK_OPENROAD) scripts/transition_record.tcl,\
 	  clock transition over 45 ps)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the buffer across an RTL change
+# ----------------------------------------------------------------------------
+# EQUIV_BASE names the revision before the change.
+EQUIV_BASE ?= 663a9a4
+
+.PHONY: equiv-wcb equiv-wcb-selftest
+
+equiv-wcb:
+	scripts/equiv_wcb $(EQUIV_BASE) rtl/l1d_wcb.sv $(CHECKS_DIR)/equiv_wcb
+
+equiv-wcb-selftest:
+	$(call expect_failure,equiv-wcb-selftest,\
+	  scripts/equiv_wcb $(EQUIV_BASE) tests/cases/wcb_equiv/bad_select.sv $(CHECKS_DIR)/equiv_wcb_selftest,\
+	  not proven equivalent)

@@ -1,0 +1,115 @@
+=====================================================
+Run 09: late ready select, grid stacks, slew margins
+=====================================================
+
+Run 09 takes four changes, each answering a figure of run 08, from
+synthesis to the global route and into the detailed route. It ran in its
+own build folder beside run 08's, at the flow's pinned thread counts.
+
+1 Changes
+=========
+
+The table gives each change with the run 08 figure that calls for it.
+
+==============================  ===============================================  ===========================================
+Change                          Run 08 figure                                     Commit
+==============================  ===============================================  ===========================================
+``free_available`` and          setup func SS -64.9 ps, ``l2_wr_ready`` to        f2616df (RTL)
+``marked_open`` select on       ``u_wcb.free_available`` (-61.3 ps to
+``l2_wr_ready`` at the flop     ``marked_open``), 15 cells behind 590 ps
+Rail-to-spine stacks two cuts   19 M3 shorts to VDD and VSS on the landings of    f2616df (``flow/pdn.tcl``)
+wide                            seven-cut stacks
+Slew and load repaired to 70%   2,838 pins over 70 ps extracted, 1,002 on the     f2616df, c98dbc7, 2b7e9c9
+and 80% of their limits, and    global-route estimate; ``l2_req_addr[1]`` at
+once more after setup repair    242.8 ps on a 64 um wire behind a setup-repair
+                                buffer
+Clock wire model 17.6 ohm/um,   upper tree nets extracted at 17.6 ohm/um and      f2616df (``flow/cts.tcl``)
+0.155 fF/um                     0.155 fF/um against the M6 figures (11.9
+                                ohm/um); 178.6 ps clock slew at SS
+==============================  ===============================================  ===========================================
+
+The RTL change forms both outcomes of the beat, no entry freed and the entry
+of a last beat freed, from registers, and ``l2_wr_ready`` selects between
+them in front of the two flops. ``scripts/equiv_wcb 663a9a4`` proves the new
+buffer equivalent to the old one (yosys ``equiv_simple`` and
+``equiv_induct`` over five cycles, clock gate and RAM replaced by the same
+stand-ins in both) in about 4 minutes, and fails on
+``tests/cases/wcb_equiv/bad_select.sv``, where the two outcomes of
+``free_available`` are swapped. Bench, coverage and mutants pass on the new
+RTL.
+
+The failing nets of run 08 were measured on its final database. The sample
+below compares each net's routed length (from the DEF) with the span of its
+pins, and its extracted resistance and capacitance with the estimate's
+32.3 ohm/um and 0.173 fF/um.
+
+================  =========  ==========  ==========  =========  ============
+Net               Pin span   Routed      Slew (ps)   ohm/um     fF/um
+================  =========  ==========  ==========  =========  ============
+net100381         46 um      162 um      241.6       27.3       0.182
+net101159         47 um      181 um      223.6       21.0       0.188
+net100251         62 um      194 um      171.6       15.6       0.176
+net78960          60 um      151 um      192.5       26.9       0.182
+net86196          135 um     169 um      248.8       28.6       0.214
+net101024         116 um     123 um      161.8       29.8       0.208
+================  =========  ==========  ==========  =========  ============
+
+The wires cost what the estimate assumes per micron; the routed length is
+what grows. On the same database the placement estimate counts 287 pins
+over the limit against 2,835 extracted.
+
+2 Through the clock tree
+========================
+
+Figures at SS on placement parasitics, from each stage's summary.
+
+=========================  ==============  ==============
+Stage (ps)                 Run 08          Run 09
+=========================  ==============  ==============
+Placement, WNS / TNS       +1.8 / 0.0      -16.3 / -25.9
+Scan, WNS / TNS            -14.6 / -21.6   -52.4 / -175.2
+Tree, repaired, WNS / TNS  -29.4 / -102.2  -3.1 / -4.8
+Tree, hold WNS             +9.0            +7.6
+Clock buffers              336             336
+Slew misses (estimate)     322             335
+=========================  ==============  ==============
+
+Setup after the tree repair is 26 ps better than run 08's. The
+builder placed the same 336 clock buffers as in run 08, so the clock wire
+model changed only the sizing pass after it (23 and 13 buffers sized up,
+against 26 and 11).
+
+3 Global route
+==============
+
+The first global route of the tree's database, before any repair, shows the
+grid change:
+
+=====  ==================  ==================  ==========  ==========
+Layer  Resources, run 08   Resources, run 09   Use, 08     Use, 09
+=====  ==================  ==================  ==========  ==========
+M2     691,671             691,814             52.7%       49.5%
+M3     877,181             944,473             55.5%       49.4%
+M4     722,684             722,073             42.3%       38.3%
+M5     806,330             852,828             36.3%       30.3%
+M6     989,521             991,378             37.5%       37.2%
+M7     710,507             710,507             13.6%       10.1%
+=====  ==================  ==================  ==========  ==========
+
+No overflow, 1,187,274 um of wire against 1,284,756 um, 6 min 24 s.
+
+4 Repair with margins
+=====================
+
+The first attempt repaired slew at 70% of the limit on global-route
+parasitics. Each repeater that the resizer inserts there re-routes the
+dirty nets (a stack taken with gdb showed ``resizeToTargetSlew`` in
+``GlobalRouter::updateDirtyRoutes``), and after 51 minutes the repair had not
+ended, so the run was stopped. The second repaired on placement parasitics
+after the global route; detailed placement then crashed in the router's
+dirty-net callback (``grt::GlobalRouter::addDirtyNet``, SIGSEGV), since the
+new nets came before the incremental mode. The third, commit 2b7e9c9,
+repairs on placement parasitics before the global route: 6,273 slew misses
+at 49 ps, 5,812 buffers in 3,377 nets and 3,620 cells resized, 2.2% more
+area. The global route after it used 36.8% of the resources with no
+overflow and 1,209,644 um of wire.

@@ -38,6 +38,12 @@ setup report line that calls for it (commits 0769b6e to cb8627d), register the
 compares that ended the worst paths after the tree one cycle ahead. They keep
 every port behaviour, the bench, coverage and mutant results and the `rtl`
 proof. Run 06 is the RTL of c22bf36; runs 07 and 08 are the changed RTL.
+Commit f2616df answers run 08's worst setup path (`l2_wr_ready` into the
+buffer's free and open flags, -64.9 ps): both outcomes of the beat are formed
+from registers and `l2_wr_ready` selects at the flops. `scripts/equiv_wcb`
+proves the buffer equivalent to the one before the change (yosys,
+equiv_simple and equiv_induct; it fails on `tests/cases/wcb_equiv/bad_select.sv`),
+and run 09 is the first on this RTL.
 
 ## Targets and results
 
@@ -70,8 +76,8 @@ fakeram views are typical only, so timing through the macros is an estimate.
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | met | `signoff` routing |
 | Routing and layout | no DRC marker, no short or open | 19 M3 shorts and 3 M4 spacing markers; `lvs` 2 shorts, no open; `drc` passes | missed | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | met | `signoff` sdc |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | met | `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.39% lines, 99.39% branches | met | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit 026cf00) | met | `signoff` mutants |
+| Coverage | 90% of lines and branches | 651 of 652 lines, 331 of 332 branches (commit 026cf00) | met | `signoff` coverage |
 | Power (reported) | none stated | 126.6 mW at TT on the workload test | n/a | `signoff` power |
 
 ## Status
@@ -113,7 +119,7 @@ Closed at this commit:
   floorplan and scan targets, SLVT share, texture stages, scan-shift
   simulation, transition record. `make signoff` runs them after the sign-off run.
 - CI runs the function checks and the flow side by side and reuses a netlist
-  whose inputs are unchanged.
+  and a globally placed database whose inputs are unchanged.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -143,16 +149,20 @@ Open (each stands in `signoff/pending` with its figure):
   lost when the chain stopped at FLW-0032, since made a warning); no
   `make signoff` has yet run from a clean checkout of this commit in one
   piece.
-- Mutant survivors 97, 98, 99 and 109 of the control draw (16 of 20 caught,
-  against 14 required): 97 holds a term of the L2 request's clock-gate
-  enable at 1, so the gate opens more often with the same register values;
-  98 inverts a redundant sequencer step reset; 99 changes an APB handshake
-  term that changes only the number of wait states, which the interface
-  leaves free; 109 holds off the synchronized APB reset of the read request,
-  which the bench's reset runs do not tell apart. 109 was not analysed
-  further.
-- CI against its 20-minute aim: its last rehearsal took 24 minutes with the
-  netlist from the cache, most of it in global placement.
+- Mutant survivors 98 and 99 of the control draw (18 of 20 caught, against
+  14 required; 30 of 30 over all modules). 98 clears the eviction
+  sequencer's step count in the lookup and final states instead of the idle
+  state; the count is read only in the migrate state, which is entered only
+  from lookup, so no output changes in any cycle. 99 lets a STATUS or
+  counter read start its handshake on the stale acknowledge of a read cut
+  off by a core reset; the bench reaches that case (`test=reset_core`), and
+  the read then completes with fewer wait states and the same data, since
+  every core register reads 0 during tag initialization. Only a lower bound
+  on wait states would tell it apart, and the interface sets none.
+- CI against its 20-minute aim: with the netlist and the globally placed
+  database taken from their caches it took 260 s at commit 026cf00; a change
+  to the RTL or to the scripts up to global placement misses both caches,
+  and such a run took 1,715 s at commit cd1bf9a.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -208,6 +218,7 @@ folder.
 | `make views`, `make reports`, `make timing-record RUN=NN` | Hand-off views read back, aged-corner timing reports, the one-page record in `doc/timing_record.rst` |
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
+| `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
 | `make signoff` | The flow to GDS, then the full `signoff` run and the own checks |
 
 `make route` runs the router on 12 threads and ends it at pass 30
