@@ -38,12 +38,14 @@ if {$resume} {
   # limit against 1,002 on the global-route estimate, and a sample of eight
   # failing nets ran 1.25 to 3.9 times their pin span, at the resistance and
   # capacitance per micron that the estimate assumes. Slew and load are
-  # therefore repaired to 70% and 80% of their limits. Each repeater that
-  # repair inserts on global-route parasitics reroutes the dirty nets, which
-  # took over 50 minutes at these margins, so the bulk is repaired on
-  # placement parasitics before the global route.
-  set slew_margin 30
-  set cap_margin  20
+  # therefore repaired to 85% and 90% of their limits. Margins of 30% and
+  # 20% (run 09) strung small repeaters along every long net and took setup
+  # from -3.1 to -148.4 ps on placement parasitics, and to -273.0 ps at the
+  # global route; 15% cost -39.8 ps. Each repeater that repair inserts on
+  # global-route parasitics reroutes the dirty nets, so the bulk is repaired
+  # on placement parasitics before the global route.
+  set slew_margin 15
+  set cap_margin  10
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
@@ -76,8 +78,8 @@ if {$resume} {
   # Setup repair moves and resizes drivers without the margins above (run 08:
   # the 44 fF output l2_req_addr[1] was left on a 64 um wire from a BUFx24 that
   # setup repair had placed by its source, 242.8 ps after extraction), so slew
-  # and load are repaired once more, last.
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # and load are repaired once more, last, at their limits.
+  repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
