@@ -112,4 +112,79 @@ new nets came before the incremental mode. The third, commit 2b7e9c9,
 repairs on placement parasitics before the global route: 6,273 slew misses
 at 49 ps, 5,812 buffers in 3,377 nets and 3,620 cells resized, 2.2% more
 area. The global route after it used 36.8% of the resources with no
-overflow and 1,209,644 um of wire.
+overflow and 1,209,644 um of wire, and repair on its parasitics at the same
+margins inserted 3,904 more buffers in 2,622 nets.
+
+Setup then failed by far more than in run 08:
+
+============================================  ==================  ==================
+Global route, SS                              Run 08              Run 09
+============================================  ==================  ==================
+Buffers from slew repair                      2,138               9,716
+Setup before timing repair, WNS / endpoints   -252.1 ps / 1,221   -333.6 ps / 2,710
+Setup after 100 repair iterations             -47.9 ps / 57       -128.4 ps / 658
+TNS after repair (endpoints)                  -0.80 ns            -19.8 ns
+Hold endpoints before hold repair             267                 561
+============================================  ==================  ==================
+
+The margins cost the setup, not the global route: on the tree's database,
+placement parasitics alone, setup went from -3.1 ps (TNS -4.8 ps) to
+-148.4 ps (TNS -27.1 ns) across the first repair, 3,313 cells were sized up
+and 125 down, and the worst path (``u_pipe.sequence_state[0]`` to a buffer
+entry's mask) gained chains of two to four BUFx2 and BUFx3 repeaters on each
+long net, 25 to 37 ps apiece.
+
+After hold repair (561 endpoints, 415 buffers) and the last slew repair
+(746 misses, 493 buffers), the stage's summary at the global route read:
+
+=========================  ==============
+``summary_global.txt``     Run 09
+=========================  ==============
+Overflow                   0
+Slew misses (70 ps)        461
+Utilization                67.5%
+Setup WNS / TNS            -273.0 ps / -25.6 ns
+Hold WNS                   -18.7 ps
+=========================  ==============
+
+Run 09 is judged at the global route as not fit for the detailed route, and
+its route session was stopped once it had written this database. A margin
+of 15% cost -39.8 ps on the tree's database (placement parasitics), against
+-148.4 ps at 30%; a trial with BUFx2 and BUFx3 barred from the repair did
+not finish in time to be read. Commit e70a2f5 takes 15% and 10% into the
+first two repairs and repairs at the limits after setup and hold repair;
+that is run 10, below.
+
+5 Clock tree trials
+===================
+
+The tree of run 09 was measured on placement parasitics with the extracted
+clock wire figures (17.6 ohm/um, 0.155 fF/um), at SS. On that estimate 150
+clock pins break 45 ps, the worst (79.4 ps) at the inputs of the cluster
+buffers behind the last H-tree level: each of its 16 buffers drives 6 to 14
+cluster buffers spread over its sixteenth of the die, and 13 of them are
+already BUFx24. The port buffer's trunk to the root reaches 66.5 ps.
+Four trials rebuilt the tree from run 09's scan database:
+
+=====  ===============================================  ==========  ==========  =========  ==========
+Trial  Change                                           clk sinks   Spread      Pins over  Worst
+                                                        (ps)        (ps)        45 ps      (ps)
+=====  ===============================================  ==========  ==========  =========  ==========
+09     tree of run 09                                   287 to 340  52.5        150        79.4
+t1     ``-sink_clustering_levels 2``                    287 to 340  52.5        150        79.4
+t2     ``-sink_clustering_max_diameter 25``             269 to 347  78.1        154        87.9
+t3     BUFx24 over 38 ps cloned on its input net,       299 to 361  62.5        99         91.0
+       loads split at the median
+t4     t3 without clones under the root, then two       282 to 357  75.0        84         75.9
+       more sizing rounds
+=====  ===============================================  ==========  ==========  =========  ==========
+
+The builder ignored the second clustering level (the same 336 buffers). t3
+halves the overloaded leaf nets but clones the two level-1 buffers too, and
+the root, a BUFx16f, then drives four BUFx24 inputs at 91 ps, with 21 ps more
+insertion. t4 keeps the upper levels and sizes up the parents that the
+clones load, and leaves 84 pins over 45 ps, but the spread of the clock
+arrivals grows from 52.5 to 75.0 ps. None of the trials is taken into the
+flow. A tree that meets
+45 ps needs the last H-tree level split without loading the levels above it,
+and a root and trunk sized for what they drive; that stays open.

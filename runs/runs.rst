@@ -202,3 +202,21 @@ netlist was synthesized from.
      - 0
      - 22 (sign-off: 19 shorts, 3 spacing)
      - 26,641
+   * - 09 tree
+     - f2616df
+     - clock tree, repaired (late ``l2_wr_ready`` select, two-cut grid stacks, clock wire model from extraction; runs/09-global-route.rst)
+     - -3.1
+     - -0.005
+     - +7.6
+     - n/a
+     - n/a
+     - 26,360
+   * - 09 global
+     - f2616df
+     - global route after slew repair at 30% and 20% margins (9,716 buffers) and timing repair; judged unfit for the detailed route, stopped
+     - -273.0
+     - -25.6
+     - -18.7
+     - 0
+     - n/a
+     - n/a

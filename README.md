@@ -123,24 +123,36 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -64.9 ps on 15 endpoints (TNS -0.219 ns). The two worst
-  start at the L2 input `l2_wr_ready` and end at the buffer's free and open
-  flags: the 590 ps input budget leaves about 468 ps for 15 cells that are
-  SLVT already and a long wire, out of a threshold swap's reach. Every other
-  path group misses by 11.5 ps at most.
-- Transition: 2,835 pins over 70 ps at SS, the worst on repair buffers and on
-  the L2 outputs at the 44 fF port load. The route stage's repair at global
-  route under-estimates the routed wire, and a repair after routing costs a
-  full detailed route (run 08's routed ECO: 155 min, 382 markers after 20
-  passes).
+- Setup at SS: -64.9 ps on 15 endpoints (TNS -0.219 ns) on run 08. The two
+  worst start at the L2 input `l2_wr_ready` and end at the buffer's free and
+  open flags; commit f2616df moves `l2_wr_ready` to a select at those flops
+  (proven equivalent), and on run 09 setup after the tree repair was -3.1 ps
+  against run 08's -29.4 ps. No routed database has that RTL yet. Every other
+  path group of run 08 misses by 11.5 ps at most.
+- Transition: 2,835 pins over 70 ps at SS on run 08, the worst on repair
+  buffers and on the L2 outputs at the 44 fF port load. The routed nets that
+  fail run 1.25 to 3.9 times their pin span at the resistance and capacitance
+  per micron that the estimate assumes, so the global-route estimate counts
+  a third of them. A routed repair costs a full detailed route (run 08's
+  routed ECO: 155 min, 382 markers after 20 passes), so run 09 repaired slew
+  to 70% of the limit before the detailed route: 9,716 more buffers took
+  setup to -273.0 ps at the global route, and the run was stopped there.
+  Run 10 takes 85% (runs/09-global-route.rst).
 - Routing: 19 M3 shorts between signals and VDD or VSS on the landings of the
   grid's M7-to-rail via stacks, and 3 M4 spacing markers between a tag
-  macro's `rdata[0]` pin and the macro beside it. A trial of two-cut stacks
-  gave M3 7.7% more room at global route for 0.15 points more IR drop; its
-  effect on the router is not measured.
+  macro's `rdata[0]` pin and the macro beside it, on run 08. Commit f2616df
+  makes the stacks two cuts wide: 7.7% more M3 and 5.8% more M5 at the global
+  route of run 09, whose M3 use fell from 55.5% to 49.4%. Its effect on the
+  router is not measured yet, and the drop estimated on run 08's cells rises
+  to VDD 2.19% and VSS 2.87% against 3%.
 - Clock tree: insertion 380.7 ps (350) and skew 88.7 ps (80) at SS, met at
   FF; clock transition 178.6 ps at SS and 183.1 ps at FF at leaf-buffer
-  inputs on long trunk nets (45); trunk 87.2% on M6 and M7 (90%).
+  inputs on long trunk nets (45); trunk 87.2% on M6 and M7 (90%), run 08. On
+  the extracted wire figures the tree of run 09 already breaks 45 ps at 150
+  clock pins: each buffer of the last H-tree level drives 6 to 14 cluster
+  buffers over its sixteenth of the die. Four trials (a second clustering
+  level, a smaller cluster diameter, cloning overloaded BUFx24) did not
+  improve on it without adding skew or insertion (runs/09-global-route.rst).
 - A full run takes longer than a working session on this machine: from an
   empty `build/` the routed database takes about 5 h 15 min (the detailed
   route alone 3 h 26 min on 12 threads, 40.7 GB), then the ECO, finish and
@@ -225,7 +237,10 @@ folder.
 (`L1D_ROUTE_END_ITER`; the router's own default is 64), so that a route that
 stops converging still saves its database; `L1D_ROUTE_BOUNDED=1 make route`
 stops it after its second pass (run 05). The full route takes up to 44 GB, so
-it runs with nothing else beside it.
+it runs with nothing else beside it. The stage writes
+`build/l1d/route/l1d_global.odb` and `summary_global.txt` after the global
+route and its repair; `L1D_ROUTE_GLOBAL_ONLY=1` stops there, and
+`L1D_ROUTE_RESUME=1 make route` starts the detailed route from that database.
 `make eco` runs on 10 threads (`ECO_THREADS`). By default (`ECO_KIND=vt`) it
 swaps threshold flavours on the routed database in two func sessions (the
 resizer chooses, plain master swaps apply) and keeps every wire; it stops if
