@@ -188,3 +188,32 @@ arrivals grows from 52.5 to 75.0 ps. None of the trials is taken into the
 flow. A tree that meets
 45 ps needs the last H-tree level split without loading the levels above it,
 and a root and trunk sized for what they drive; that stays open.
+
+6 Run 10: margins of 15% and 10%
+================================
+
+Run 10 repeats the route stage of run 09 from the same tree database, with
+commit e70a2f5: slew and load repaired to 85% and 90% of their limits before
+and after the global route, and at the limits after setup and hold repair.
+
+============================================  ==================  ==================  ==================
+Global route, SS                              Run 08              Run 09              Run 10
+============================================  ==================  ==================  ==================
+Buffers from slew repair, all rounds          2,138               10,209              4,471
+Wire after the global route                   1,284,756 um        1,209,644 um        1,192,868 um
+Resources in use                              39.9%               36.8%               36.5%
+Setup before timing repair, WNS / endpoints   -252.1 ps / 1,221   -333.6 ps / 2,710   -195.0 ps / 937
+Setup after 100 repair iterations             -47.9 ps / 57       -128.4 ps / 658     -21.4 ps / 14
+Hold buffers                                  259                 415                 578
+Setup at the end of the stage, WNS / TNS      n/a                 -273.0 ps / -25.6   -33.1 ps / -0.42 ns
+                                                                  ns
+Hold at the end of the stage                  n/a                 -18.7 ps            +10.0 ps
+Slew misses (70 ps, estimate)                 1,002               461                 442
+============================================  ==================  ==================  ==================
+
+Hold repair and the last slew repair (214 misses, 140 buffers) cost 11.7 ps
+of setup after the timing repair. The stage's database after the global
+route is kept (``route/l1d_global.odb``), and ``L1D_ROUTE_RESUME=1 make
+route`` starts the detailed route from it; that route had not finished when
+the working session ended. Setup after the tree was -3.1 ps, within a few ps
+of zero, so the detailed route of run 10 is the next step.

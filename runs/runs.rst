@@ -213,10 +213,19 @@ netlist was synthesized from.
      - 26,360
    * - 09 global
      - f2616df
-     - global route after slew repair at 30% and 20% margins (9,716 buffers) and timing repair; judged unfit for the detailed route, stopped
+     - global route after slew repair at 30% and 20% margins (10,209 buffers) and timing repair; judged unfit for the detailed route, stopped
      - -273.0
      - -25.6
      - -18.7
+     - 0
+     - n/a
+     - n/a
+   * - 10 global
+     - f2616df
+     - global route after slew repair at 15% and 10% margins (4,471 buffers), timing, hold and a last slew repair; database kept for the detailed route (runs/09-global-route.rst)
+     - -33.1
+     - -0.42
+     - +10.0
      - 0
      - n/a
      - n/a

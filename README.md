@@ -23,6 +23,8 @@ missed at SS (88.7 ps against 80, 380.7 ps against 350); the clock transition
 90%) are missed. The figures come from run 08 (RTL of commit 7795100, route
 stage of commit 1d4b7b9, ECO and finish of commit f7e3d41) and are recorded
 in runs/08-eco-and-signoff.rst, runs/08-release.txt and runs/signoff.csv.
+Runs 09 and 10, on the RTL of commit f2616df, have reached the global route
+(runs/09-global-route.rst); neither is routed yet.
 
 ![Routed l1d](runs/l1d_final.png)
 
@@ -135,9 +137,12 @@ Open (each stands in `signoff/pending` with its figure):
   per micron that the estimate assumes, so the global-route estimate counts
   a third of them. A routed repair costs a full detailed route (run 08's
   routed ECO: 155 min, 382 markers after 20 passes), so run 09 repaired slew
-  to 70% of the limit before the detailed route: 9,716 more buffers took
+  to 70% of the limit before the detailed route: 10,209 buffers took
   setup to -273.0 ps at the global route, and the run was stopped there.
-  Run 10 takes 85% (runs/09-global-route.rst).
+  Run 10 repairs to 85%: 4,471 buffers, setup -33.1 ps (TNS -0.42 ns) and
+  hold +10.0 ps at the global route, and 442 slew misses on its estimate
+  against run 08's 1,002 (runs/09-global-route.rst). Its detailed route is
+  the next step.
 - Routing: 19 M3 shorts between signals and VDD or VSS on the landings of the
   grid's M7-to-rail via stacks, and 3 M4 spacing markers between a tag
   macro's `rdata[0]` pin and the macro beside it, on run 08. Commit f2616df
