@@ -120,6 +120,8 @@ Closed at this commit:
 - Own checks with bad inputs that they must reject: four-state reset check,
   floorplan and scan targets, SLVT share, texture stages, scan-shift
   simulation, transition record. `make signoff` runs them after the sign-off run.
+- The buffer's late `l2_wr_ready` select (commit f2616df), proven equivalent
+  to the buffer before it (`make equiv-wcb`, with its bad-input test).
 - CI runs the function checks and the flow side by side and reuses a netlist
   and a globally placed database whose inputs are unchanged.
 
