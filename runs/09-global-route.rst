@@ -214,6 +214,9 @@ Slew misses (70 ps, estimate)                 1,002               461           
 Hold repair and the last slew repair (214 misses, 140 buffers) cost 11.7 ps
 of setup after the timing repair. The stage's database after the global
 route is kept (``route/l1d_global.odb``), and ``L1D_ROUTE_RESUME=1 make
-route`` starts the detailed route from it; that route had not finished when
-the working session ended. Setup after the tree was -3.1 ps, within a few ps
-of zero, so the detailed route of run 10 is the next step.
+route`` starts the detailed route from it. Setup after the tree was -3.1 ps,
+within a few ps of zero, so the detailed route of run 10 was started from
+that database on 12 threads. Its first pass ended with 28,532 markers in
+about 28 minutes, against 36,233 in 31 min 34 s on run 08, and the route was
+stopped there at the end of the working session; its later passes, the ECO,
+the finish and the sign-off run of run 10 have not run.

@@ -222,7 +222,7 @@ netlist was synthesized from.
      - n/a
    * - 10 global
      - f2616df
-     - global route after slew repair at 15% and 10% margins (4,471 buffers), timing, hold and a last slew repair; database kept for the detailed route (runs/09-global-route.rst)
+     - global route after slew repair at 15% and 10% margins (4,471 buffers), timing, hold and a last slew repair; database kept; detailed route stopped after its first pass, 28,532 markers (run 08: 36,233) (runs/09-global-route.rst)
      - -33.1
      - -0.42
      - +10.0

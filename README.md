@@ -143,8 +143,9 @@ Open (each stands in `signoff/pending` with its figure):
   setup to -273.0 ps at the global route, and the run was stopped there.
   Run 10 repairs to 85%: 4,471 buffers, setup -33.1 ps (TNS -0.42 ns) and
   hold +10.0 ps at the global route, and 442 slew misses on its estimate
-  against run 08's 1,002 (runs/09-global-route.rst). Its detailed route is
-  the next step.
+  against run 08's 1,002 (runs/09-global-route.rst). Its detailed route
+  left 28,532 markers after the first pass (run 08: 36,233) and was stopped
+  there; its later passes, ECO, finish and sign-off have not run.
 - Routing: 19 M3 shorts between signals and VDD or VSS on the landings of the
   grid's M7-to-rail via stacks, and 3 M4 spacing markers between a tag
   macro's `rdata[0]` pin and the macro beside it, on run 08. Commit f2616df
