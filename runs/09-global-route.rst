@@ -11,22 +11,31 @@ own build folder beside run 08's, at the flow's pinned thread counts.
 
 The table gives each change with the run 08 figure that calls for it.
 
-==============================  ===============================================  ===========================================
-Change                          Run 08 figure                                     Commit
-==============================  ===============================================  ===========================================
-``free_available`` and          setup func SS -64.9 ps, ``l2_wr_ready`` to        f2616df (RTL)
-``marked_open`` select on       ``u_wcb.free_available`` (-61.3 ps to
-``l2_wr_ready`` at the flop     ``marked_open``), 15 cells behind 590 ps
-Rail-to-spine stacks two cuts   19 M3 shorts to VDD and VSS on the landings of    f2616df (``flow/pdn.tcl``)
-wide                            seven-cut stacks
-Slew and load repaired to 70%   2,838 pins over 70 ps extracted, 1,002 on the     f2616df, c98dbc7, 2b7e9c9
-and 80% of their limits, and    global-route estimate; ``l2_req_addr[1]`` at
-once more after setup repair    242.8 ps on a 64 um wire behind a setup-repair
-                                buffer
-Clock wire model 17.6 ohm/um,   upper tree nets extracted at 17.6 ohm/um and      f2616df (``flow/cts.tcl``)
-0.155 fF/um                     0.155 fF/um against the M6 figures (11.9
-                                ohm/um); 178.6 ps clock slew at SS
-==============================  ===============================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Run 08 figure
+     - Commit
+   * - ``free_available`` and ``marked_open`` select on ``l2_wr_ready`` at
+       the flop
+     - setup func SS -64.9 ps, ``l2_wr_ready`` to ``u_wcb.free_available``
+       (-61.3 ps to ``marked_open``), 15 cells behind 590 ps
+     - f2616df (RTL)
+   * - Rail-to-spine stacks two cuts wide
+     - 19 M3 shorts to VDD and VSS on the landings of seven-cut stacks
+     - f2616df (``flow/pdn.tcl``)
+   * - Slew and load repaired with a margin before the detailed route, and
+       once more after setup repair
+     - 2,838 pins over 70 ps extracted, 1,002 on the global-route estimate;
+       ``l2_req_addr[1]`` at 242.8 ps on a 64 um wire behind a setup-repair
+       buffer
+     - f2616df, c98dbc7, 2b7e9c9 (run 09), e70a2f5 (run 10)
+   * - Clock wire model 17.6 ohm/um, 0.155 fF/um
+     - upper tree nets extracted at 17.6 ohm/um and 0.155 fF/um against the
+       M6 figures (11.9 ohm/um); 178.6 ps clock slew at SS
+     - f2616df (``flow/cts.tcl``)
 
 The RTL change forms both outcomes of the beat, no entry freed and the entry
 of a last beat freed, from registers, and ``l2_wr_ready`` selects between
@@ -120,7 +129,7 @@ Setup then failed by far more than in run 08:
 ============================================  ==================  ==================
 Global route, SS                              Run 08              Run 09
 ============================================  ==================  ==================
-Buffers from slew repair                      2,138               9,716
+Slew repair buffers before timing repair      2,138               9,716
 Setup before timing repair, WNS / endpoints   -252.1 ps / 1,221   -333.6 ps / 2,710
 Setup after 100 repair iterations             -47.9 ps / 57       -128.4 ps / 658
 TNS after repair (endpoints)                  -0.80 ns            -19.8 ns
@@ -200,13 +209,12 @@ and after the global route, and at the limits after setup and hold repair.
 Global route, SS                              Run 08              Run 09              Run 10
 ============================================  ==================  ==================  ==================
 Buffers from slew repair, all rounds          2,138               10,209              4,471
-Wire after the global route                   1,284,756 um        1,209,644 um        1,192,868 um
-Resources in use                              39.9%               36.8%               36.5%
+Wire after the first global route             1,284,756 um        1,209,644 um        1,192,868 um
+Resources in use, first global route          39.9%               36.8%               36.5%
 Setup before timing repair, WNS / endpoints   -252.1 ps / 1,221   -333.6 ps / 2,710   -195.0 ps / 937
 Setup after 100 repair iterations             -47.9 ps / 57       -128.4 ps / 658     -21.4 ps / 14
 Hold buffers                                  259                 415                 578
-Setup at the end of the stage, WNS / TNS      n/a                 -273.0 ps / -25.6   -33.1 ps / -0.42 ns
-                                                                  ns
+Setup at the end of the stage, WNS / TNS      n/a                 -273.0 / -25.6 ns   -33.1 / -0.42 ns
 Hold at the end of the stage                  n/a                 -18.7 ps            +10.0 ps
 Slew misses (70 ps, estimate)                 1,002               461                 442
 ============================================  ==================  ==================  ==================

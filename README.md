@@ -180,7 +180,7 @@ Open (each stands in `signoff/pending` with its figure):
   every core register reads 0 during tag initialization. Only a lower bound
   on wait states would tell it apart, and the interface sets none.
 - CI against its 20-minute aim: with the netlist and the globally placed
-  database taken from their caches it took 260 s at commit 026cf00; a change
+  database taken from their caches it took 324 s at commit 09d27c2; a change
   to the RTL or to the scripts up to global placement misses both caches,
   and such a run took 1,715 s at commit cd1bf9a.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
