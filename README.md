@@ -187,14 +187,15 @@ Open (each stands in `signoff/pending` with its figure):
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, the commit that carries this
-section. Its database is run 08's final database (RTL of commit 7795100,
-route stage of commit 1d4b7b9 read back from its DEF, ECO and finish of
-commit f7e3d41). Between commit 1d4b7b9 and this commit the flow before the
-ECO changed only in the route stage's handling of leftover markers (a
-warning in place of an error) and in the Makefile's export of FLOW_HOME, so
-`make signoff` from this commit is expected to rebuild the same database;
-that has not been run in one piece (see Open).
+Release 1.0 is the commit tagged `v1.0` (663a9a4). Its database is run
+08's final database (RTL of commit 7795100, route stage of commit 1d4b7b9
+read back from its DEF, ECO and finish of commit f7e3d41). Between commit
+1d4b7b9 and v1.0 the flow before the ECO changed only in the route stage's
+handling of leftover markers (a warning in place of an error) and in the
+Makefile's export of FLOW_HOME, so `make signoff` from v1.0 is expected to
+rebuild the same database; that has not been run in one piece (see Open).
+Later commits change the RTL, the grid and the route stage (runs 09 and 10),
+so `make signoff` from them builds a different block, not yet routed.
 
 **Nothing of the block is signed off.** `signoff run signoff/l1d.toml
 --release` on the release database ends in SIGNOFF FAIL: 25 checks pass
