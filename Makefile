@@ -101,12 +101,14 @@ ci-flow:
 # Full sign-off
 # ----------------------------------------------------------------------------
 # The own checks run even when the sign-off run fails, and either failing
-# fails the target.
+# fails the target. SIGNOFF_ARGS passes options to the run, such as --record
+# (writes runs/signoff.csv) or --release.
 .PHONY: own-checks
+SIGNOFF_ARGS ?=
 
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
