@@ -141,15 +141,22 @@ foreach {lane column row} $lane_units {
   place_at [lindex $units 1] [expr {$x + $data_width + $lane_channel}] $y R0
 }
 
-# Tags stacked at mid-height in the west band, pins east toward the compare
+# Tags stacked at mid-height in the west band, pins east toward the compare.
+# Each tag's rd_out[0] pin lies on M4 48 nm above its lower edge, and the
+# macro's M4 obstruction fills its whole outline, so with the tags abutted
+# the router cannot reach that pin without breaking M4 spacing to the tag
+# below (runs 08 and 10: three M4 Metal Spacing markers, one at each inner
+# edge, at x 34.9 um). A gap of six M4 tracks (0.288 um) separates them; the
+# placement halo keeps cells out of it.
 lassign [master_size fakeram7_64x28] tag_width tag_height
 set compare_channel 18.0
+set tag_gap 0.288
 set tags [macros_of fakeram7_64x28 {u_tag}]
 set tag_x [expr {$field_x - $compare_channel - $tag_width}]
-set tag_y [expr {$die_height / 2 - 2 * $tag_height}]
+set tag_y [expr {$die_height / 2 - 2 * $tag_height - 1.5 * $tag_gap}]
 foreach tag $tags {
   place_at $tag $tag_x $tag_y MY
-  set tag_y [expr {$tag_y + $tag_height}]
+  set tag_y [expr {$tag_y + $tag_height + $tag_gap}]
 }
 
 # Buffer macro flush with the field, pins east toward the L2 write registers
