@@ -52,6 +52,92 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $spine_pitch -offset $spine_offset
+
+# Rail-end spines. Rows stop at the macros' halos, so a rail beside a macro
+# is fed from one side only, and where the nearest spine of its own net
+# stands far from that end the whole stub hangs on one stack. Run 10's worst
+# static drop (VDD 3.10%, 21.7 mV) was a BUFx24 clock buffer at the east end
+# of the lane-6 channel, 8.7 um from the channel's only VDD spine; the next
+# worst (2.6%) another at the west end of the rows east of the buffer macro.
+# A stub of length L fed from one end drops as much as a rail between two
+# stacks 2L apart, so every rail end is kept within half a spine pitch of a
+# spine of its own net: where it is not, one more spine of that net goes
+# 1 um inside the end, moved along until it stands 1 um clear of every other
+# spine. The spine pattern is the one pdngen lays from the pitch and offset
+# above: centres at the core's left edge plus the offset and each half
+# pitch, VSS first. The check after pdngen reads the spines back.
+set core_x0      [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_x1      [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set end_reach    [expr {$spine_pitch / 2.0}]
+set spine_clear  1.0
+set spine_centres {}
+for {set k 0} {$core_x0 + $spine_offset + $k * $spine_pitch / 2.0 < $core_x1} {incr k} {
+  lappend spine_centres [list [expr {$core_x0 + $spine_offset + $k * $spine_pitch / 2.0}] \
+                              [expr {$k % 2 == 0 ? "VSS" : "VDD"}]]
+}
+
+# Row segments: each distinct stretch of row between macros or core edges
+proc row_segments {block dbu} {
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend segments [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+  return [lsort -unique $segments]
+}
+
+# The farthest a rail end of a net lies from a spine of that net in one
+# segment, and which end it is (a spine counts if it stands 0.3 um inside)
+proc rail_dead_end {spines net low high} {
+  set inside {}
+  foreach spine $spines {
+    lassign $spine x n
+    if {$n eq $net && $x >= $low + 0.3 && $x <= $high - 0.3} { lappend inside $x }
+  }
+  if {[llength $inside] == 0} { return [list [expr {$high - $low}] low] }
+  set inside [lsort -real $inside]
+  set left  [expr {[lindex $inside 0] - $low}]
+  set right [expr {$high - [lindex $inside end]}]
+  if {$left >= $right} { return [list $left low] }
+  return [list $right high]
+}
+
+proc spine_clear_at {spines x clear} {
+  foreach spine $spines {
+    if {abs([lindex $spine 0] - $x) < $clear} { return 0 }
+  }
+  return 1
+}
+
+set added_spines {}
+foreach segment [row_segments $block $dbu] {
+  lassign $segment low high
+  foreach net {VDD VSS} {
+    for {set round 0} {$round < 4} {incr round} {
+      lassign [rail_dead_end $spine_centres $net $low $high] reach side
+      if {$reach <= $end_reach} { break }
+      # Candidates from 1 um inside the end, alternately farther in and out
+      set start [expr {$side eq "low" ? $low + 1.0 : $high - 1.0}]
+      set found ""
+      for {set step 0} {$step < 200} {incr step} {
+        foreach sign {1 -1} {
+          set x [expr {$start + $sign * $step * 0.054}]
+          if {$x < $low + 0.3 || $x > $high - 0.3} { continue }
+          if {[spine_clear_at $spine_centres $x $spine_clear]} { set found $x; break }
+        }
+        if {$found ne ""} { break }
+      }
+      if {$found eq ""} {
+        utl::error FLW 70 "no room for a $net spine in the rows from $low to $high um"
+      }
+      lappend spine_centres [list $found $net]
+      lappend added_spines  [list [format %.3f $found] $net]
+      add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $spine_pitch \
+        -offset [expr {$found - $core_x0}] -nets $net -number_of_straps 1
+    }
+  }
+}
+utl::info FLW 71 "[llength $added_spines] rail-end spines: [lsort -real -index 0 $added_spines]"
 add_pdn_stripe -grid core -layer M8 -width $row_strap_width -pitch $row_strap_pitch \
   -offset $row_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 1.0
@@ -100,6 +186,32 @@ add_pdn_connect -grid tags -layers {M4 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid tags -layers {M7 M8}
 
 pdngen
+
+# Read the spines back and hold every rail end within reach of its own net
+set built_spines {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend built_spines [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $net]
+      }
+    }
+  }
+}
+set far_ends 0
+foreach segment [row_segments $block $dbu] {
+  lassign $segment low high
+  foreach net {VDD VSS} {
+    lassign [rail_dead_end $built_spines $net $low $high] reach side
+    if {$reach > $end_reach + 0.01} {
+      utl::warn FLW 72 "$net rails from $low to $high um reach [format %.2f $reach] um to a spine"
+      incr far_ends
+    }
+  }
+}
+if {$far_ends > 0} {
+  utl::error FLW 73 "$far_ends rail segments end farther than $end_reach um from a spine of their net"
+}
 
 # ----------------------------------------------------------------------------
 # Checks
