@@ -25,11 +25,13 @@ define expect_failure
 endef
 
 .PHONY: checks checks-selftest xprop xprop-selftest check-slvt check-slvt-selftest \
-        check-texture check-texture-selftest transition-record transition-record-selftest
+        check-texture check-texture-selftest transition-record transition-record-selftest \
+        grid-selftest
 
 checks: xprop check-slvt check-texture transition-record
 
-checks-selftest: xprop-selftest check-slvt-selftest check-texture-selftest transition-record-selftest
+checks-selftest: xprop-selftest check-slvt-selftest check-texture-selftest transition-record-selftest \
+                 grid-selftest
 
 # ----------------------------------------------------------------------------
 # Unknown state after reset
@@ -69,6 +71,22 @@ check-texture-selftest:
 	$(call expect_failure,check-texture-selftest,\
 	  L1D_ODB=$(CHECKS_DIR)/cases/texture_stage_bypass.odb $(CHECK_OPENROAD) scripts/check_texture_stages.tcl,\
 	  not from one register)
+
+# ----------------------------------------------------------------------------
+# Rail ends of the power grid
+# ----------------------------------------------------------------------------
+# The grid stage reads its spines back and stops (FLW-0073) when a rail end
+# lies more than half a spine pitch from a spine of its own net. Its bad
+# input is the same stage with the rail-end spines left out, run on the
+# floorplan database.
+grid-selftest: $(FLOORPLAN_ODB)
+	@rm -rf $(CHECKS_DIR)/grid_selftest && mkdir -p $(CHECKS_DIR)/grid_selftest/l1d
+	tests/cases/pdn_without_rail_end_spines.sh flow $(CHECKS_DIR)/grid_selftest/flow
+	cp -a $(L1D_BUILD)/floorplan $(CHECKS_DIR)/grid_selftest/l1d/
+	$(call expect_failure,grid-selftest,\
+	  $(CHECK_ENV) L1D_BUILD=$(CHECKS_DIR)/grid_selftest/l1d \
+	  $(CHECK_OPENROAD) $(CHECKS_DIR)/grid_selftest/flow/pdn.tcl,\
+	  FLW-0073)
 
 # ----------------------------------------------------------------------------
 # Transition record
