@@ -229,3 +229,12 @@ netlist was synthesized from.
      - 0
      - n/a
      - n/a
+   * - 10 final
+     - f2616df
+     - flow of e70a2f5 again from an empty ``build/`` at 68abe5b from an empty ``build/``: detailed route in one session with the global route (31 passes, 49 min), threshold-swap ECO (44 cells), fill, GDS, views, full ``signoff`` run: 22 checks pass, ir and clocks fail, routing, slack and electrical open, lvs clean (runs/10-route-and-signoff.rst)
+     - -42.9
+     - -0.354
+     - +2.0
+     - 0
+     - 3 (sign-off: 3 spacing, no short)
+     - 26,859

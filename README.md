@@ -8,27 +8,25 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**The block is not signed off.** Release 1.0 is the routed block of run 08,
-whose `signoff` run with the release bars ends in SIGNOFF FAIL with 25 checks
-passed and four failed as open items: setup at SS misses by 64.9 ps on 15 of
-22,520 endpoints (TNS -0.219 ns), 2,835 pins break the 70 ps transition limit
-at SS, and the router left 19 M3 shorts to VDD and VSS at the power grid's via
-stacks (the two shorts that `lvs` traces) and 3 spacing markers at the tag
-macros. Every failing check is under a pending row, so a run without the
-release bars should read SIGNOFF OPEN; that was inferred from the two runs
-and not run again. Hold is met in both modes at every corner, and the IR drop
-is 1.81% and 2.66% against 3%. Clock skew and insertion are met at FF and
-missed at SS (88.7 ps against 80, 380.7 ps against 350); the clock transition
-(178.6 ps at SS, against 45) and the trunk share on M6 and M7 (87.2%, against
-90%) are missed. The figures come from run 08 (RTL of commit 7795100, route
-stage of commit 1d4b7b9, ECO and finish of commit f7e3d41) and are recorded
-in runs/08-eco-and-signoff.rst, runs/08-release.txt and runs/signoff.csv.
-Runs 09 and 10, on the RTL of commit f2616df, have reached the global route
-(runs/09-global-route.rst); neither is routed yet.
+**The block is not signed off.** The best routed database is run 10 (RTL
+of commit f2616df, flow of commit e70a2f5), built from an empty `build/`
+at commit 68abe5b by `make eco`, `make finish` and `make signoff
+SIGNOFF_ARGS=--record` in 2 h 20 min. Its `signoff` run ends in SIGNOFF
+FAIL with 22 checks passed: setup at SS misses by 42.9 ps on 20 of 22,524
+endpoints (TNS -0.354 ns), 812 pins break the 70 ps transition limit at SS,
+the router left 3 M4 spacing markers at the stacked tag macros (no short,
+no open; `lvs` is clean), the static drop on VDD is 3.10% against 3%, and
+36 port registers of the north texture stage are clocked 71.7 ps from the
+mean against 58.8 ps. Hold is met in both modes at every corner (worst
++2.0 ps at FF). Clock skew (137.9 ps at SS against 80), insertion (431.2 ps
+against 350), clock transition (265.8 ps against 45) and the trunk share on
+M6 and M7 (83.5% against 90%) are missed. The figures are recorded in
+runs/10-route-and-signoff.rst, runs/10/ and runs/signoff.csv. Release 1.0
+(tag v1.0) is still run 08's database; see the release section.
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows the final database of run 08 with its M6 wires (blue) and
+The picture shows the final database of run 10 with its M6 wires (blue) and
 M7 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -50,37 +48,38 @@ and run 09 is the first on this RTL.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-release database, run 08, measured by the full `signoff` run and the own
-records on its routed and extracted database (runs/08-eco-and-signoff.rst,
-doc/timing_record.rst). Bench figures come from the RTL of this commit. The
-fakeram views are typical only, so timing through the macros is an estimate.
+best routed database, run 10, measured by the full `signoff` run and the own
+records on its routed and extracted database (runs/10-route-and-signoff.rst,
+runs/10/, doc/timing_record.rst), with run 08 (release 1.0) beside it. Bench
+figures come from the RTL of this commit. The fakeram views are typical
+only, so timing through the macros is an estimate.
 
-| Target | Limit | Run 08 (release 1.0) | Verdict | Source |
-|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -64.9 ps WNS on 15 of 22,520 endpoints, TNS -0.219 ns at SS; TT +109.3 ps, FF +182.4 ps (run 05: -320.4 ps) | missed at SS | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func +6.9 ps at SS, +5.5 ps at FF; shift +6.9 ps at SS, +5.5 ps at FF, `scan_out` output hold +26.5 ps at FF | met | `signoff` slack |
-| Load-hit latency | at most 6 cycles | 5 cycles | met | bench, `test=workload` |
-| Load hits per 1,000 cycles | 1,000 | 1,000 | met | bench, `test=workload` |
-| Full-width stores per 1,000 cycles | 1,000 | 1,000 | met | bench, `test=workload` |
-| Partial stores per 1,000 cycles | 500 | 500 | met | bench, `test=workload` |
-| Drain beats per 1,000 cycles | 1,000 | 1,000 | met | bench, `test=workload` |
-| Buffer entries | 8 to 12, nearest 47,000 cells | 12 | met | run 01 |
-| Instances | about 47,000 | 47,366 cells after synthesis, buffers and ties aside (52,067 in all) | met | `signoff` size |
-| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.2%, frozen | met | `scripts/check_floorplan.py`, `signoff` goals |
-| Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | met | `scripts/check_floorplan.py` |
-| Texture stages | exactly two, at the north and south pins | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 3.1% | met | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | data 248.8 ps at SS (2,835 pins over), 234.0 ps at FF (383 over); clock 178.6 ps at SS (196 pins over), 171.1 ps at FF | missed | `signoff` electrical, `make timing-record` |
-| Clock skew | 80 ps | 88.7 ps at SS, 72.1 ps at FF; port-register skew 46.7 ps against sign-off's 58.8 | missed at SS | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 380.7 ps at SS, 267.9 ps at FF | missed at SS | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 87.2% | missed | `make timing-record` |
-| Static IR drop | 3% per rail | VDD 1.81%, VSS 2.66% | met | `signoff` ir |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | met | `signoff` routing |
-| Routing and layout | no DRC marker, no short or open | 19 M3 shorts and 3 M4 spacing markers; `lvs` 2 shorts, no open; `drc` passes | missed | `signoff` routing, lvs, drc |
-| Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | met | `signoff` sdc |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit 026cf00) | met | `signoff` mutants |
-| Coverage | 90% of lines and branches | 651 of 652 lines, 331 of 332 branches (commit 026cf00) | met | `signoff` coverage |
-| Power (reported) | none stated | 126.6 mW at TT on the workload test | n/a | `signoff` power |
+| Target | Limit | Run 10 | Run 08 (release 1.0) | Verdict (run 10) | Source |
+|---|---|---|---|---|---|
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -42.9 ps WNS on 20 of 22,524 endpoints, TNS -0.354 ns at SS; TT +122.6 ps, FF +190.5 ps | -64.9 ps, 15 endpoints, TNS -0.219 ns | missed at SS | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +16.2 ps at SS, +2.0 ps at FF; output hold +21.5 ps at FF | +6.9 ps SS, +5.5 ps FF | met | `signoff` slack |
+| Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
+| Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
+| Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
+| Partial stores per 1,000 cycles | 500 | 500 | 500 | met | bench, `test=workload` |
+| Drain beats per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
+| Buffer entries | 8 to 12, nearest 47,000 cells | 12 | 12 | met | run 01 |
+| Instances | about 47,000 | 47,396 cells after synthesis, buffers and ties aside (52,431 in all) | 47,366 (52,067) | met | `signoff` size |
+| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | 249.696 x 166.320 um, 52.2% | met | `scripts/check_floorplan.py`, `signoff` goals |
+| Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
+| Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
+| SLVT share | at most 35% of instances | 3.5% | 3.1% | met | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | data 148.7 ps at SS (785 pins over), 131.1 ps at FF (120 over); clock 265.8 ps at SS (214 pins over), 255.0 ps at FF; sign-off counts 812 pins at SS | data 248.8 ps (2,835 pins), clock 178.6 ps | missed | `signoff` electrical, `make timing-record` |
+| Clock skew | 80 ps | 137.9 ps at SS, 112.1 ps at FF; port-register skew 71.7 ps against sign-off's 58.8 | 88.7 ps SS, 72.1 ps FF; port 46.7 ps | missed | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 431.2 ps at SS, 298.6 ps at FF | 380.7 ps SS, 267.9 ps FF | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 83.5% | 87.2% | missed | `make timing-record` |
+| Static IR drop | 3% per rail | VDD 3.10%, VSS 2.50% | VDD 1.81%, VSS 2.66% | missed (VDD) | `signoff` ir |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
+| Routing and layout | no DRC marker, no short or open | 3 M4 spacing markers at the tag stack; no short, no open; `lvs` and `drc` pass | 19 M3 shorts, 3 M4 markers; `lvs` 2 shorts | missed | `signoff` routing, lvs, drc |
+| Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit 026cf00) | same | met | `signoff` mutants |
+| Coverage | 90% of lines and branches | 651 of 652 lines, 331 of 332 branches (commit 026cf00) | same | met | `signoff` coverage |
+| Power (reported) | none stated | 125.9 mW at TT on the workload test | 126.6 mW | n/a | `signoff` power |
 
 ## Status
 
@@ -91,84 +90,74 @@ Closed at this commit:
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
-  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 08.
+  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 10.
 - Constraints for `func` and `shift`, with the tightened kit applied by
-  script; sign-off's sdc, constrained, exceptions, crossings and clocks checks
-  pass on run 08.
+  script; sign-off's sdc, constrained, exceptions and crossings checks pass
+  on run 10 (clocks passed on run 08 and fails on run 10, see Open).
 - The whole flow from synthesis to GDS, each stage saving its database:
   synthesis, floorplan, power grid, global and detailed placement, scan
   stitching (16 chains), clock tree, global and detailed routing, the ECO
-  stage, fill, GDS streamed by KLayout and SPEF. Run 08 took it from an empty
-  `build/` to a routed block with 22 router markers.
+  stage, fill, GDS streamed by KLayout and SPEF. Run 10 took it from an
+  empty `build/` to the GDS in 1 h 45 min and through the sign-off run and
+  own checks in about 2 h 20 min on this machine (15 cores; the detailed
+  route 49 min on 12 threads, 36.1 GB at its peak). Every stage up to the
+  detailed route gave the figures of the first build of the same commits.
+- Routing without shorts or opens: the two-cut rail-to-spine stacks of
+  commit f2616df took run 08's 19 M3 shorts to none; `lvs` passes on run 10.
 - The ECO stage swaps threshold flavours on the routed database without
-  touching a wire (run 08: 55 swaps, setup -58.7 to -49.8 ps in the flow's
-  session, 86 to 3 endpoints); the routed repair stays available as
+  touching a wire (run 10: 44 swaps, setup -63.1 to -30.8 ps in the flow's
+  session, 58 to 17 endpoints); the routed repair stays available as
   `ECO_KIND=route`.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
   back in the same target. Aged-corner timing reports (`make reports`,
-  excerpts in runs/08/) and the one-page transition and clock record
-  (`make timing-record`, doc/timing_record.rst), all from run 08.
+  excerpts in runs/10/) and the one-page transition and clock record
+  (`make timing-record`, doc/timing_record.rst), all from run 10.
 - The RTL proof: every register, output and macro input of the final netlist
-  equal to the RTL but 12 age-table bits of 32,771 compare points, which rest
-  on random runs (run 05 left 4,374 registers and 1,484 macro inputs
-  unproved).
-- Static IR drop: VDD 1.81% and VSS 2.66% on run 08 against 3% (run 05:
-  7.45% and 8.61%).
+  equal to the RTL but 12 age-table bits, which rest on random runs (run 05
+  left 4,374 registers and 1,484 macro inputs unproved).
 - Hold in both modes at every corner, `scan_out` included.
 - DRC on the deck's windows, placement, grid and macro checks.
 - Own checks with bad inputs that they must reject: four-state reset check,
   floorplan and scan targets, SLVT share, texture stages, scan-shift
   simulation, transition record. `make signoff` runs them after the sign-off run.
 - The buffer's late `l2_wr_ready` select (commit f2616df), proven equivalent
-  to the buffer before it (`make equiv-wcb`, with its bad-input test).
+  to the buffer before it (`make equiv-wcb`, with its bad-input test). Run
+  08's worst path (`l2_wr_ready`, -64.9 ps) is gone from run 10.
 - CI runs the function checks and the flow side by side and reuses a netlist
-  and a globally placed database whose inputs are unchanged.
+  and a globally placed database whose inputs are unchanged; a rehearsal in
+  a fresh clone at commit 68abe5b with both caches filled passed in 140 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -64.9 ps on 15 endpoints (TNS -0.219 ns) on run 08. The two
-  worst start at the L2 input `l2_wr_ready` and end at the buffer's free and
-  open flags; commit f2616df moves `l2_wr_ready` to a select at those flops
-  (proven equivalent), and on run 09 setup after the tree repair was -3.1 ps
-  against run 08's -29.4 ps. No routed database has that RTL yet. Every other
-  path group of run 08 misses by 11.5 ps at most.
-- Transition: 2,835 pins over 70 ps at SS on run 08, the worst on repair
-  buffers and on the L2 outputs at the 44 fF port load. The routed nets that
-  fail run 1.25 to 3.9 times their pin span at the resistance and capacitance
-  per micron that the estimate assumes, so the global-route estimate counts
-  a third of them. A routed repair costs a full detailed route (run 08's
-  routed ECO: 155 min, 382 markers after 20 passes), so run 09 repaired slew
-  to 70% of the limit before the detailed route: 10,209 buffers took
-  setup to -273.0 ps at the global route, and the run was stopped there.
-  Run 10 repairs to 85%: 4,471 buffers, setup -33.1 ps (TNS -0.42 ns) and
-  hold +10.0 ps at the global route, and 442 slew misses on its estimate
-  against run 08's 1,002 (runs/09-global-route.rst). Its detailed route
-  left 28,532 markers after the first pass (run 08: 36,233) and was stopped
-  there; its later passes, ECO, finish and sign-off have not run.
-- Routing: 19 M3 shorts between signals and VDD or VSS on the landings of the
-  grid's M7-to-rail via stacks, and 3 M4 spacing markers between a tag
-  macro's `rdata[0]` pin and the macro beside it, on run 08. Commit f2616df
-  makes the stacks two cuts wide: 7.7% more M3 and 5.8% more M5 at the global
-  route of run 09, whose M3 use fell from 55.5% to 49.4%. Its effect on the
-  router is not measured yet, and the drop estimated on run 08's cells rises
-  to VDD 2.19% and VSS 2.87% against 3%.
-- Clock tree: insertion 380.7 ps (350) and skew 88.7 ps (80) at SS, met at
-  FF; clock transition 178.6 ps at SS and 183.1 ps at FF at leaf-buffer
-  inputs on long trunk nets (45); trunk 87.2% on M6 and M7 (90%), run 08. On
-  the extracted wire figures the tree of run 09 already breaks 45 ps at 150
-  clock pins: each buffer of the last H-tree level drives 6 to 14 cluster
-  buffers over its sixteenth of the die. Four trials (a second clustering
-  level, a smaller cluster diameter, cloning overloaded BUFx24) did not
-  improve on it without adding skew or insertion (runs/09-global-route.rst).
-- A full run takes longer than a working session on this machine: from an
-  empty `build/` the routed database takes about 5 h 15 min (the detailed
-  route alone 3 h 26 min on 12 threads, 40.7 GB), then the ECO, finish and
-  `signoff` about 1 h 30 min. The release database's route stage ran at
-  commit 1d4b7b9 and was read back from its DEF (the stage's database was
-  lost when the chain stopped at FLW-0032, since made a warning); no
-  `make signoff` has yet run from a clean checkout of this commit in one
-  piece.
+- Setup at SS: -42.9 ps on 20 endpoints (TNS -0.354 ns) on run 10. The worst
+  starts at the L2 input `l2_req_ready` (590 ps budget) and ends at the
+  enable of a copy of the miss queue's request clock gate, which is clocked
+  early; register to macro follows at -26.4 ps, and every other path group
+  has positive slack (runs/10/timing_func_ss.txt).
+- Transition: 812 pins over 70 ps at SS on run 10 (run 08: 2,835), the worst
+  at leaf clock-buffer inputs. The route stage repairs slew to 85% of the
+  limit before the detailed route (runs/09-global-route.rst); a routed
+  repair costs a full detailed route (run 08's routed ECO: 155 min, 382
+  markers after 20 passes).
+- Routing: 3 M4 spacing markers, one at each inner edge of the abutted tag
+  stack, where each tag's `rd_out[0]` pin lies 48 nm above its lower edge.
+- IR drop: VDD 3.10% against 3% on run 10 (VSS 2.50%), at a BUFx24 leaf
+  clock buffer at the end of rails in the lane-6 channel that reach their
+  only VDD spine 8.7 um away. The two-cut stacks had raised the drop by
+  0.15 to 0.18 points on run 08's cells (runs/08-eco-and-signoff.rst).
+- Port-register skew: 36 registers of the north texture stage (bits 312 to
+  347) are clocked 71.7 ps after the mean at SS against 58.8 ps; they hang
+  on the leaf buffer whose input has the worst clock transition.
+- Clock tree: skew 137.9 ps (80) and insertion 431.2 ps (350) at SS, skew
+  112.1 ps at FF; clock transition 265.8 ps at SS and 269.0 ps at FF at
+  leaf-buffer inputs on the nets of the last H-tree level (45); trunk 83.5%
+  on M6 and M7 (90%), run 10, all worse than run 08. Each buffer of the last
+  H-tree level drives up to 14 cluster buffers over its sixteenth of the die
+  (the one behind the worst pins spans 47 by 66 um), and the tree is sized
+  on placement parasitics. Four trials (a second clustering level, a smaller
+  cluster diameter, cloning overloaded BUFx24) did not improve on it without
+  adding skew or insertion (runs/09-global-route.rst).
 - Mutant survivors 98 and 99 of the control draw (18 of 20 caught, against
   14 required; 30 of 30 over all modules). 98 clears the eviction
   sequencer's step count in the lookup and final states instead of the idle
@@ -179,10 +168,9 @@ Open (each stands in `signoff/pending` with its figure):
   the read then completes with fewer wait states and the same data, since
   every core register reads 0 during tag initialization. Only a lower bound
   on wait states would tell it apart, and the interface sets none.
-- CI against its 20-minute aim: with the netlist and the globally placed
-  database taken from their caches it took 324 s at commit 09d27c2; a change
-  to the RTL or to the scripts up to global placement misses both caches,
-  and such a run took 1,715 s at commit cd1bf9a.
+- CI against its 20-minute aim: a change to the RTL or to the scripts up to
+  global placement misses both caches, and such a run took 1,715 s at
+  commit cd1bf9a on the earlier machine.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -193,15 +181,18 @@ read back from its DEF, ECO and finish of commit f7e3d41). Between commit
 1d4b7b9 and v1.0 the flow before the ECO changed only in the route stage's
 handling of leftover markers (a warning in place of an error) and in the
 Makefile's export of FLOW_HOME, so `make signoff` from v1.0 is expected to
-rebuild the same database; that has not been run in one piece (see Open).
-Later commits change the RTL, the grid and the route stage (runs 09 and 10),
-so `make signoff` from them builds a different block, not yet routed.
+rebuild the same database; that has not been run in one piece.
+Later commits change the RTL, the grid and the route stage, so `make
+signoff` from them builds a different block: run 10, whose figures stand at
+the top of this file and in the targets table; it has had no run with the
+release bars.
 
 **Nothing of the block is signed off.** `signoff run signoff/l1d.toml
 --release` on the release database ends in SIGNOFF FAIL: 25 checks pass
 (the record check among them, which holds the figures of runs/signoff.csv),
 and routing, lvs, slack and electrical fail, being open items, which the
-release bars do not allow (runs/08-release.txt). The open items are:
+release bars do not allow (runs/08-release.txt). The open items of the
+pending list at v1.0 were:
 
 | Pending row | Figure (run 08) | Cause |
 |---|---|---|
@@ -240,7 +231,7 @@ folder.
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
-| `make signoff` | The flow to GDS, then the full `signoff` run and the own checks |
+| `make signoff` | The flow to GDS, then the full `signoff` run and the own checks; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
 
 `make route` runs the router on 12 threads and ends it at pass 30
 (`L1D_ROUTE_END_ITER`; the router's own default is 64), so that a route that
