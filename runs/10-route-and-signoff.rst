@@ -196,8 +196,3 @@ check, floorplan check and the scan-shift simulation (16 chains) pass.
   (``u_pipe.field_half`` into a lane-5 data macro's write data), and every
   other group of ``make reports`` has positive slack (runs/10/).
 - Routing. The three markers are the abutted tag stack (section 2).
-
-Run 11 (commits 74149fa and 59c1924) answers the routing and IR causes in
-the floorplan and grid: a 0.288 um gap between the tags, and spines added
-where a rail end lies more than half a spine pitch from a spine of its own
-net (runs/11-tag-gap-and-rail-ends.rst).
