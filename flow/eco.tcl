@@ -116,20 +116,25 @@ proc master_shape {master} {
 }
 
 # Any instance whose new master differs from the old one in outline or pins
-# goes back to its old master, so that the routed wires still fit.
+# goes back to its old master, so that the routed wires still fit. A resize
+# to another outline can also move the cell (run 11: one cell moved, and
+# the session stopped at FLW-0065), so an instance whose master now has the
+# old outline and pins goes back to its old origin too.
 proc revert_resizes {before} {
   set db [ord::get_db]
   set reverted 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set old [lindex [dict get $before [$inst getName]] 0]
+    set old_state [dict get $before [$inst getName]]
+    set old [lindex $old_state 0]
     set master [$inst getMaster]
-    if {$old eq [$master getName]} {
-      continue
-    }
     set old_master [$db findMaster $old]
-    if {[master_shape $old_master] ne [master_shape $master]} {
+    if {$old ne [$master getName] && [master_shape $old_master] ne [master_shape $master]} {
       $inst swapMaster $old_master
       incr reverted
+    }
+    if {[lrange $old_state 1 end] ne [$inst getOrigin]
+        && [master_shape $old_master] eq [master_shape [$inst getMaster]]} {
+      $inst setOrigin {*}[lrange $old_state 1 end]
     }
   }
   return $reverted
