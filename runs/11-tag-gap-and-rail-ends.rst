@@ -1,0 +1,113 @@
+==============================================
+Run 11: tag gap, rail-end spines, ECO revert
+==============================================
+
+Run 11 is the RTL of commit f2616df with two changes that answer causes
+found on run 10 (runs/10-route-and-signoff.rst, section 6), built from an
+empty ``build/`` in its own worktree (``make eco``, then the finish stage,
+the views and ``signoff run signoff/l1d.toml -j 8 --record``):
+
+- Commit 74149fa, floorplan: the four tag macros stand 0.288 um (six M4
+  tracks) apart instead of abutting, so that each tag's ``rd_out[0]`` pin,
+  an M4 shape 48 nm above its lower edge, can be reached without breaking
+  M4 spacing to the tag below (run 10: three M4 Metal Spacing markers, one
+  at each inner edge).
+- Commit 59c1924, grid: rail-end spines. Rows stop at the macros' halos, so
+  a rail beside a macro is fed from one end only; run 10's worst VDD node
+  was a BUFx24 leaf clock buffer 8.7 um from its channel's only VDD spine.
+  The grid stage now adds an M7 spine of a rail's own net wherever a rail
+  end lies more than half a spine pitch (5.4 um) from one, 1 um inside the
+  end and at least 1 um from every other spine, reads the spines back after
+  pdngen and stops (FLW-0073) on a rail end still out of reach. On this
+  floorplan it adds 16 spines (9 VDD, 7 VSS): at the core's west and east
+  edges, beside the tags, in the three lane channels and east of the buffer
+  macro. ``make grid-selftest`` runs the stage without them and must see
+  FLW-0073 (16 rail segments out of reach); it does, and CI runs it.
+
+A third change came from the run itself: commit c241484 (ECO) puts a
+reverted resize back at its old origin; see section 4.
+
+1 Tree and global route
+=======================
+
+=============================================  ==================  ==================
+Figure                                         Run 10              Run 11
+=============================================  ==================  ==================
+Setup after the tree repair, WNS / TNS         -3.1 ps / -4.8 ps   -0.3 ps / -0.3 ps
+Hold after the tree repair                     +7.6 ps             +9.2 ps
+Tree summary: clock buffers, slew misses       336, 335            330, 275
+Global route: wire                             1,192,868 um        1,229,116 um
+Global route: M3 / M5 / M7 resources           944,473 / 852,828   931,888 / 840,690
+                                               / 710,507           / 682,993
+Global route: overflow                         0                   0
+Setup after 100 repair iterations              -21.4 ps / 14       -37.1 ps / 28
+Hold buffers                                   578                 255
+End of stage: setup WNS / TNS                  -33.1 ps / -0.42 ns -81.1 ps / -0.36 ns
+End of stage: hold, slew misses (estimate)     +10.0 ps, 442       +10.0 ps, 321
+=============================================  ==================  ==================
+
+The extra spines cost 3.9% of the M7 resources and 1.3 to 1.4% of M3 and
+M5, with no overflow. The last repairs (hold, then slew at the limits) cost
+44 ps of setup on one path, against 11.7 ps in run 10.
+
+2 Detailed route
+================
+
+31 passes were allowed; the router reached 0 markers after pass 7 and
+stopped there, in 49 min on 12 threads (peak 37.1 GB):
+
+=====  =======  =====
+Pass   Markers  Time
+=====  =======  =====
+0      24,118   11.8
+1      5,725    16.0
+2      4,821    11.7
+3      265      6.0
+4      17       0.9
+5      6        0.3
+6      6        0.3
+7      0        1.9
+=====  =======  =====
+
+Wire 1,066,489 um (M2 174,302, M3 288,929, M4 203,496, M5 151,220, M6
+204,303, M7 44,236), 1,073,808 vias. The tag gap removed the three M4
+markers of runs 08 and 10. Stage summary: 0 markers, 672 slew misses on the
+routed parasitics (run 10: 815), setup -103.8 ps (TNS -1.25 ns, 51
+endpoints), hold +4.5 ps.
+
+3 Setup: the request clock gate of the miss queue
+=================================================
+
+The worst endpoint after the route is ``u_miss_queue.u_cg_request.u_icg/ENA``,
+the enable of the miss queue's request clock gate, from the L2 input
+``l2_req_ready``, the same path family as run 10's worst (-42.9 ps at
+sign-off, ``u_icg_region1``, a copy of the same gate). The port is on the
+east edge and the miss queue is placed in the west band beside the tags and
+the LSU port: its register ``u_miss_queue.l2_req_valid`` stands at x 45.5 um
+in run 10 and at x 36.2 um in run 11, so the input crosses about 200 um of
+the die inside its 590 ps budget, and the gate copy is clocked early.
+Global placement moved the miss queue 9 um further west in run 11, and the
+path lost about 40 ps.
+
+4 ECO
+=====
+
+The first ECO session stopped at FLW-0065: "Vt swap changed the layout: 0
+cells added, 1 moved". The resizer's swaps included five size-ups, which
+the session reverts because they change a cell's outline; one of them had
+also moved its cell, and the revert restored the master but not the
+position. Commit c241484 restores the old origin of every instance whose
+master has its old outline and pins again; the checks after it are
+unchanged. With it (``build/l1d/eco/summary.txt``):
+
+===========================  ========  ========  =====  ========  ======  =======  ======
+Step                         WNS ps    TNS ns    Setup  Hold ps   Slew    Swapped  SLVT %
+===========================  ========  ========  =====  ========  ======  =======  ======
+Routed database, func        -103.8    -1.25     51     +4.5      672     0        3.4
+Vt swap, wires kept, func    -99.0     -0.29     3      +4.5      672     92       3.5
+Check session, shift         +1,094.6  0         0      +4.5      672     0        3.5
+===========================  ========  ========  =====  ========  ======  =======  ======
+
+Threshold swaps took 48 of the 51 endpoints; the request gate's enable
+stays at -99.0 ps (the resizer reached -63.4 ps only with the five
+size-ups that the wires do not allow).
