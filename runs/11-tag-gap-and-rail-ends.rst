@@ -111,3 +111,68 @@ Check session, shift         +1,094.6  0         0      +4.5      672     0     
 Threshold swaps took 48 of the 51 endpoints; the request gate's enable
 stays at -99.0 ps (the resizer reached -63.4 ps only with the five
 size-ups that the wires do not allow).
+
+5 Sign-off run
+==============
+
+``signoff run signoff/l1d.toml -j 8 --record`` on the final database of
+commit a51e203, in the run's worktree (no lock folder lies beside it, so
+``lock`` reads N/A there; it passes in the main checkout), with run 10's
+pending list less its routing and ir rows: SIGNOFF FAIL, 24 checks passed;
+``clocks`` failed only because the pending row of run 10's port skew had
+nothing left under it (the row is removed), and slack and electrical are
+open. Excerpt in runs/11/signoff.txt.
+
+============  ======  ==========================================================
+Check         Result  Figures (run 10 in brackets)
+============  ======  ==========================================================
+size, design, pass    design 14/14, bench 16/16, coverage 3/3, mutants 2/2,
+bench, ...            equiv 6/6, gatesim 24/24, rtl 7/7, structure, placement,
+                      macros, crossings, grid, power, corners, parasitics, sdc,
+                      constrained, exceptions, goals
+routing       pass    no marker, no short, no open (3 M4 spacing markers)
+lvs           pass    (pass)
+drc           pass    (pass)
+ir            pass    VDD 1.42%, 9.9 mV at ``wire101098`` (198.6, 58.1 um);
+                      VSS 2.44%, 17.1 mV at ``clkbuf_group_clk_83`` (95.9, 2.2
+                      um) (VDD 3.10%, VSS 2.50%)
+clocks        pass*   port-register skew 43.3 ps at SS, 42.8 TT, 43.0 FF
+                      against 58.8 ps (71.7 ps); clock slew 32.4 ps at TT
+                      (limit 45); failed only on the stale pending row
+slack         open    setup func SS -106.9 ps, ``l2_req_ready`` to
+                      ``u_miss_queue.u_cg_request.u_icg/ENA``, 8 of 22,501
+                      endpoints, TNS -0.320 ns; TT +76.2 ps, FF +152.9 ps
+                      (-42.9 ps, 20 endpoints, TNS -0.354 ns); hold +21.6 ps
+                      SS, +6.8 ps FF in both modes (+16.2, +2.0)
+electrical    open    slew over 70 ps at 672 pins SS, 188 TT, 161 FF; worst
+                      183.2 ps at ``u_pipe.u_cg_p3.u_icg_region28/CLK`` (812,
+                      worst 265.8 ps)
+power         pass    126.0 mW at TT on the workload test (125.9 mW)
+============  ======  ==========================================================
+
+A second run with the clocks row removed (``--out build/signoff/confirm``)
+is recorded in section 7.
+
+6 Own records
+=============
+
+``make own-checks``, ``make report-excerpts EXCERPT_DIR=runs/11`` and
+``make timing-record RUN=11`` (runs/11/, doc/timing_record.rst):
+
+=====================  ============  ============  ==========
+Figure                 Run 11, SS    Run 10, SS    Limit
+=====================  ============  ============  ==========
+Data transition        143.4 ps      148.7 ps      70 ps
+Pins over (data)       641           785           0
+Clock transition       183.2 ps      265.8 ps      45 ps
+Pins over (clock)      141           214           0
+clk skew               124.1 ps      137.9 ps      80 ps
+clk insertion          424.6 ps      431.2 ps      350 ps
+Trunk on M6 and M7     83.8%         83.5%         90%
+=====================  ============  ============  ==========
+
+At FF: data 135.1 ps, clock 173.7 ps, skew 95.4 ps, insertion 289.7 ps
+(met). SLVT share 3.7%; texture stages, four-state reset check, floorplan
+check and the scan-shift simulation (16 chains) pass. Of the setup groups
+of ``make reports`` only the clock-gate enable and L2-in groups miss
+(-106.9 ps); register to macro is +22.4 ps (run 10: -26.4 ps).

@@ -238,3 +238,12 @@ netlist was synthesized from.
      - 0
      - 3 (sign-off: 3 spacing, no short)
      - 26,859
+   * - 11 final
+     - f2616df
+     - tag gap (74149fa), rail-end spines (59c1924), ECO revert to old origin (c241484); from an empty ``build/``; detailed route 0 markers after pass 7 (49 min); full ``signoff`` run: 24 checks pass, clocks failed only on a stale pending row, slack and electrical open; IR VDD 1.42% (runs/11-tag-gap-and-rail-ends.rst)
+     - -106.9
+     - -0.320
+     - +6.8
+     - 0
+     - 0
+     - 26,905

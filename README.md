@@ -8,25 +8,28 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**The block is not signed off.** The best routed database is run 10 (RTL
-of commit f2616df, flow of commit e70a2f5), built from an empty `build/`
-at commit 68abe5b by `make eco`, `make finish` and `make signoff
-SIGNOFF_ARGS=--record` in 2 h 20 min. Its `signoff` run ends in SIGNOFF
-FAIL with 22 checks passed: setup at SS misses by 42.9 ps on 20 of 22,524
-endpoints (TNS -0.354 ns), 812 pins break the 70 ps transition limit at SS,
-the router left 3 M4 spacing markers at the stacked tag macros (no short,
-no open; `lvs` is clean), the static drop on VDD is 3.10% against 3%, and
-36 port registers of the north texture stage are clocked 71.7 ps from the
-mean against 58.8 ps. Hold is met in both modes at every corner (worst
-+2.0 ps at FF). Clock skew (137.9 ps at SS against 80), insertion (431.2 ps
-against 350), clock transition (265.8 ps against 45) and the trunk share on
-M6 and M7 (83.5% against 90%) are missed. The figures are recorded in
-runs/10-route-and-signoff.rst, runs/10/ and runs/signoff.csv. Release 1.0
-(tag v1.0) is still run 08's database; see the release section.
+**The block is not signed off.** The best routed database is run 11 (RTL
+of commit f2616df; floorplan, grid and ECO of commits 74149fa, 59c1924 and
+c241484), built from an empty `build/`. Its `signoff` run ends in SIGNOFF
+FAIL with 24 checks passed; the one failed check, clocks, failed only on a
+pending row that its met figures left empty (the row is removed), and two
+remain open: setup at SS misses by 106.9 ps on 8 of 22,501 endpoints (TNS
+-0.320 ns), all from the L2 input `l2_req_ready` into the miss queue's
+request clock gate, and 672 pins break the 70 ps transition limit at SS.
+Routing has no marker, short or open, `lvs` and `drc` pass, the static
+drop is 1.42% on VDD and 2.44% on VSS against 3%, the port registers are
+clocked within 43.3 ps of the mean (58.8 allowed), and hold is met in both
+modes at every corner (worst +6.8 ps at FF). Clock skew (124.1 ps at SS
+against 80), insertion (424.6 ps against 350), clock transition (183.2 ps
+against 45) and the trunk share on M6 and M7 (83.8% against 90%) are
+missed. The figures are recorded in runs/11-tag-gap-and-rail-ends.rst,
+runs/11/ and runs/signoff.csv; run 10, the same RTL without those three
+commits, is recorded in runs/10-route-and-signoff.rst. Release 1.0 (tag
+v1.0) is still run 08's database; see the release section.
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows the final database of run 10 with its M6 wires (blue) and
+The picture shows the final database of run 11 with its M6 wires (blue) and
 M7 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -48,38 +51,39 @@ and run 09 is the first on this RTL.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-best routed database, run 10, measured by the full `signoff` run and the own
-records on its routed and extracted database (runs/10-route-and-signoff.rst,
-runs/10/, doc/timing_record.rst), with run 08 (release 1.0) beside it. Bench
-figures come from the RTL of this commit. The fakeram views are typical
-only, so timing through the macros is an estimate.
+best routed database, run 11, measured by the full `signoff` run and the own
+records on its routed and extracted database (runs/11-tag-gap-and-rail-ends.rst,
+runs/11/, doc/timing_record.rst), with run 10 beside it (release 1.0, run
+08, is in the release section). Bench figures come from the RTL of this
+commit. The fakeram views are typical only, so timing through the macros is
+an estimate.
 
-| Target | Limit | Run 10 | Run 08 (release 1.0) | Verdict (run 10) | Source |
+| Target | Limit | Run 11 | Run 10 | Verdict (run 11) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -42.9 ps WNS on 20 of 22,524 endpoints, TNS -0.354 ns at SS; TT +122.6 ps, FF +190.5 ps | -64.9 ps, 15 endpoints, TNS -0.219 ns | missed at SS | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +16.2 ps at SS, +2.0 ps at FF; output hold +21.5 ps at FF | +6.9 ps SS, +5.5 ps FF | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -106.9 ps WNS on 8 of 22,501 endpoints, TNS -0.320 ns at SS; TT +76.2 ps, FF +152.9 ps | -42.9 ps on 20 endpoints, TNS -0.354 ns | missed at SS | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +21.6 ps at SS, +6.8 ps at FF; output hold +27.6 ps at FF | +16.2 ps SS, +2.0 ps FF | met | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Partial stores per 1,000 cycles | 500 | 500 | 500 | met | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | 12 | met | run 01 |
-| Instances | about 47,000 | 47,396 cells after synthesis, buffers and ties aside (52,431 in all) | 47,366 (52,067) | met | `signoff` size |
-| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | 249.696 x 166.320 um, 52.2% | met | `scripts/check_floorplan.py`, `signoff` goals |
+| Instances | about 47,000 | 47,396 cells after synthesis, buffers and ties aside (52,431 in all) | same netlist | met | `signoff` size |
+| Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | same | met | `scripts/check_floorplan.py`, `signoff` goals |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 3.5% | 3.1% | met | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | data 148.7 ps at SS (785 pins over), 131.1 ps at FF (120 over); clock 265.8 ps at SS (214 pins over), 255.0 ps at FF; sign-off counts 812 pins at SS | data 248.8 ps (2,835 pins), clock 178.6 ps | missed | `signoff` electrical, `make timing-record` |
-| Clock skew | 80 ps | 137.9 ps at SS, 112.1 ps at FF; port-register skew 71.7 ps against sign-off's 58.8 | 88.7 ps SS, 72.1 ps FF; port 46.7 ps | missed | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 431.2 ps at SS, 298.6 ps at FF | 380.7 ps SS, 267.9 ps FF | missed at SS | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 83.5% | 87.2% | missed | `make timing-record` |
-| Static IR drop | 3% per rail | VDD 3.10%, VSS 2.50% | VDD 1.81%, VSS 2.66% | missed (VDD) | `signoff` ir |
+| SLVT share | at most 35% of instances | 3.7% | 3.5% | met | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | data 143.4 ps at SS (641 pins over), 135.1 ps at FF (99 over); clock 183.2 ps at SS (141 pins over), 173.7 ps at FF; sign-off counts 672 pins at SS | data 148.7 ps (785), clock 265.8 ps (214); sign-off 812 | missed | `signoff` electrical, `make timing-record` |
+| Clock skew | 80 ps | 124.1 ps at SS, 95.4 ps at FF; port-register skew 43.3 ps against sign-off's 58.8 | 137.9 / 112.1 ps; port 71.7 ps | missed | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 424.6 ps at SS, 289.7 ps at FF | 431.2 / 298.6 ps | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 83.8% | 83.5% | missed | `make timing-record` |
+| Static IR drop | 3% per rail | VDD 1.42%, VSS 2.44% | VDD 3.10%, VSS 2.50% | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
-| Routing and layout | no DRC marker, no short or open | 3 M4 spacing markers at the tag stack; no short, no open; `lvs` and `drc` pass | 19 M3 shorts, 3 M4 markers; `lvs` 2 shorts | missed | `signoff` routing, lvs, drc |
+| Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | 3 M4 spacing markers | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit 026cf00) | same | met | `signoff` mutants |
 | Coverage | 90% of lines and branches | 651 of 652 lines, 331 of 332 branches (commit 026cf00) | same | met | `signoff` coverage |
-| Power (reported) | none stated | 125.9 mW at TT on the workload test | 126.6 mW | n/a | `signoff` power |
+| Power (reported) | none stated | 126.0 mW at TT on the workload test | 125.9 mW | n/a | `signoff` power |
 
 ## Status
 
@@ -90,29 +94,41 @@ Closed at this commit:
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
-  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 10.
+  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 11.
 - Constraints for `func` and `shift`, with the tightened kit applied by
-  script; sign-off's sdc, constrained, exceptions and crossings checks pass
-  on run 10 (clocks passed on run 08 and fails on run 10, see Open).
+  script; sign-off's sdc, constrained, exceptions, crossings and clocks
+  checks pass on run 11 (port-register skew 43.3 ps against 58.8; run 10
+  missed it at 71.7 ps).
 - The whole flow from synthesis to GDS, each stage saving its database:
   synthesis, floorplan, power grid, global and detailed placement, scan
   stitching (16 chains), clock tree, global and detailed routing, the ECO
-  stage, fill, GDS streamed by KLayout and SPEF. Run 10 took it from an
-  empty `build/` to the GDS in 1 h 45 min and through the sign-off run and
-  own checks in about 2 h 20 min on this machine (15 cores; the detailed
-  route 49 min on 12 threads, 36.1 GB at its peak). Every stage up to the
-  detailed route gave the figures of the first build of the same commits.
-- Routing without shorts or opens: the two-cut rail-to-spine stacks of
-  commit f2616df took run 08's 19 M3 shorts to none; `lvs` passes on run 10.
+  stage, fill, GDS streamed by KLayout and SPEF. From an empty `build/` it
+  reaches the GDS in about 1 h 45 min and ends the sign-off run and own
+  checks in about 2 h 20 min on this machine (15 cores; the detailed route
+  about 49 min on 12 threads, 37 GB at its peak; runs 10 and 11). Every stage
+  up to the detailed route of run 10 gave the figures of the first build of
+  the same commits.
+- Routing: no marker, short or open on run 11; `lvs` and `drc` pass. The
+  two-cut rail-to-spine stacks (commit f2616df) took run 08's 19 M3 shorts
+  to none (run 10), and a 0.288 um gap between the tag macros (commit
+  74149fa) removed the last three M4 spacing markers (run 11).
+- Static IR drop: VDD 1.42% and VSS 2.44% on run 11 against 3%. Run 10 had
+  3.10% on VDD at a leaf clock buffer at the far end of rails 8.7 um from
+  their only VDD spine; the grid stage now adds a spine wherever a rail end
+  lies more than 5.4 um from one of its own net (commit 59c1924), checks it
+  after pdngen (FLW-0073) and `make grid-selftest` shows that check failing
+  on the stage without those spines.
 - The ECO stage swaps threshold flavours on the routed database without
-  touching a wire (run 10: 44 swaps, setup -63.1 to -30.8 ps in the flow's
-  session, 58 to 17 endpoints); the routed repair stays available as
-  `ECO_KIND=route`.
+  touching a wire (run 11: 92 swaps, setup -103.8 to -99.0 ps in the flow's
+  session, 51 to 3 endpoints); a resize that the session reverts now also
+  goes back to its old origin (commit c241484, after run 11's first ECO
+  session stopped at FLW-0065 on one moved cell). The routed repair stays
+  available as `ECO_KIND=route`.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
   back in the same target. Aged-corner timing reports (`make reports`,
-  excerpts in runs/10/) and the one-page transition and clock record
-  (`make timing-record`, doc/timing_record.rst), all from run 10.
+  excerpts in runs/11/) and the one-page transition and clock record
+  (`make timing-record`, doc/timing_record.rst), all from run 11.
 - The RTL proof: every register, output and macro input of the final netlist
   equal to the RTL but 12 age-table bits, which rest on random runs (run 05
   left 4,374 registers and 1,484 macro inputs unproved).
@@ -120,42 +136,38 @@ Closed at this commit:
 - DRC on the deck's windows, placement, grid and macro checks.
 - Own checks with bad inputs that they must reject: four-state reset check,
   floorplan and scan targets, SLVT share, texture stages, scan-shift
-  simulation, transition record. `make signoff` runs them after the sign-off run.
+  simulation, transition record, grid rail ends. `make signoff` runs the
+  checks after the sign-off run.
 - The buffer's late `l2_wr_ready` select (commit f2616df), proven equivalent
   to the buffer before it (`make equiv-wcb`, with its bad-input test). Run
-  08's worst path (`l2_wr_ready`, -64.9 ps) is gone from run 10.
+  08's worst path (`l2_wr_ready`, -64.9 ps) is gone from runs 10 and 11.
 - CI runs the function checks and the flow side by side and reuses a netlist
   and a globally placed database whose inputs are unchanged; a rehearsal in
   a fresh clone at commit 68abe5b with both caches filled passed in 140 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -42.9 ps on 20 endpoints (TNS -0.354 ns) on run 10. The worst
-  starts at the L2 input `l2_req_ready` (590 ps budget) and ends at the
-  enable of a copy of the miss queue's request clock gate, which is clocked
-  early; register to macro follows at -26.4 ps, and every other path group
-  has positive slack (runs/10/timing_func_ss.txt).
-- Transition: 812 pins over 70 ps at SS on run 10 (run 08: 2,835), the worst
-  at leaf clock-buffer inputs. The route stage repairs slew to 85% of the
-  limit before the detailed route (runs/09-global-route.rst); a routed
-  repair costs a full detailed route (run 08's routed ECO: 155 min, 382
-  markers after 20 passes).
-- Routing: 3 M4 spacing markers, one at each inner edge of the abutted tag
-  stack, where each tag's `rd_out[0]` pin lies 48 nm above its lower edge.
-- IR drop: VDD 3.10% against 3% on run 10 (VSS 2.50%), at a BUFx24 leaf
-  clock buffer at the end of rails in the lane-6 channel that reach their
-  only VDD spine 8.7 um away. The two-cut stacks had raised the drop by
-  0.15 to 0.18 points on run 08's cells (runs/08-eco-and-signoff.rst).
-- Port-register skew: 36 registers of the north texture stage (bits 312 to
-  347) are clocked 71.7 ps after the mean at SS against 58.8 ps; they hang
-  on the leaf buffer whose input has the worst clock transition.
-- Clock tree: skew 137.9 ps (80) and insertion 431.2 ps (350) at SS, skew
-  112.1 ps at FF; clock transition 265.8 ps at SS and 269.0 ps at FF at
-  leaf-buffer inputs on the nets of the last H-tree level (45); trunk 83.5%
-  on M6 and M7 (90%), run 10, all worse than run 08. Each buffer of the last
-  H-tree level drives up to 14 cluster buffers over its sixteenth of the die
-  (the one behind the worst pins spans 47 by 66 um), and the tree is sized
-  on placement parasitics. Four trials (a second clustering level, a smaller
+- Setup at SS: -106.9 ps on 8 endpoints (TNS -0.320 ns) on run 11 (run 10:
+  -42.9 ps on 20, TNS -0.354 ns). Every miss starts at the L2 input
+  `l2_req_ready` (590 ps budget) and ends at the enable of the miss queue's
+  request clock gate or a copy of it. The port is on the east edge and the
+  miss queue sits in the west band beside the tags and the LSU port (its
+  `l2_req_valid` register at x 36.2 um in run 11, 45.5 um in run 10), so the
+  input crosses about 200 um to a gate copy that is clocked early; threshold
+  swaps do not reach it. The answer lies in the floorplan or the RTL (the
+  miss queue's L2 side placed by the east edge, or `l2_req_ready` taken
+  into a register before the gate's enable), not in the ECO.
+- Transition: 672 pins over 70 ps at SS on run 11 (run 10: 812, run 08:
+  2,835), the worst at clock-gate copies' clock pins and on the L2 outputs.
+  The route stage repairs slew to 85% of the limit before the detailed route
+  (runs/09-global-route.rst); a routed repair costs a full detailed route
+  (run 08's routed ECO: 155 min, 382 markers after 20 passes).
+- Clock tree: skew 124.1 ps (80) and insertion 424.6 ps (350) at SS, skew
+  95.4 ps at FF; clock transition 183.2 ps at SS (45); trunk 83.8% on M6
+  and M7 (90%), run 11. Each buffer of the last H-tree level drives up to 14
+  cluster buffers over its sixteenth of the die, and the tree is sized on
+  placement parasitics; four of the sixteen last-level nets of run 10 ran
+  17 to 133 um below M6. Four trials (a second clustering level, a smaller
   cluster diameter, cloning overloaded BUFx24) did not improve on it without
   adding skew or insertion (runs/09-global-route.rst).
 - Mutant survivors 98 and 99 of the control draw (18 of 20 caught, against
@@ -183,9 +195,9 @@ handling of leftover markers (a warning in place of an error) and in the
 Makefile's export of FLOW_HOME, so `make signoff` from v1.0 is expected to
 rebuild the same database; that has not been run in one piece.
 Later commits change the RTL, the grid and the route stage, so `make
-signoff` from them builds a different block: run 10, whose figures stand at
-the top of this file and in the targets table; it has had no run with the
-release bars.
+signoff` from them builds a different block: run 11 at this commit, whose
+figures stand at the top of this file and in the targets table; it has had
+no run with the release bars.
 
 **Nothing of the block is signed off.** `signoff run signoff/l1d.toml
 --release` on the release database ends in SIGNOFF FAIL: 25 checks pass
@@ -222,7 +234,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check and the four-state reset check |
+| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check and the bad-input tests of the floorplan, reset and grid checks |
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
