@@ -150,8 +150,7 @@ electrical    open    slew over 70 ps at 672 pins SS, 188 TT, 161 FF; worst
 power         pass    126.0 mW at TT on the workload test (125.9 mW)
 ============  ======  ==========================================================
 
-A second run with the clocks row removed (``--out build/signoff/confirm``)
-is recorded in section 7.
+A second run with the clocks row removed is recorded in section 7.
 
 6 Own records
 =============
@@ -176,3 +175,25 @@ At FF: data 135.1 ps, clock 173.7 ps, skew 95.4 ps, insertion 289.7 ps
 check and the scan-shift simulation (16 chains) pass. Of the setup groups
 of ``make reports`` only the clock-gate enable and L2-in groups miss
 (-106.9 ps); register to macro is +22.4 ps (run 10: -26.4 ps).
+
+7 Second sign-off run
+=====================
+
+``signoff run signoff/l1d.toml -j 8 --out build/signoff/confirm`` on the
+same database, at commit 00d93fb (clocks row removed, runs/signoff.csv from
+the first run), took 28 minutes: SIGNOFF OPEN, 26 checks passed, slack and
+electrical open with the figures of section 5, and the record check passed
+(21 of 21 figures within 2% of runs/signoff.csv). ``lock`` reads N/A in the
+worktree (section 5). Excerpt in runs/11/signoff_confirm.txt.
+
+8 What is left
+==============
+
+- Setup: every miss is ``l2_req_ready`` into the miss queue's request clock
+  gate (section 3). The answer lies in the floorplan (the miss queue's L2
+  side by the east edge) or in the RTL (``l2_req_ready`` taken into a
+  register before the gate's enable, a change under the freeze that needs
+  this report line); threshold swaps do not reach it.
+- Transition: 672 pins at SS, the worst at clock-gate copies' clock pins.
+- Clock tree: skew, insertion, clock transition and trunk share, as in
+  section 6.

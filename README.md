@@ -12,8 +12,9 @@ a full-width store hit is accepted every cycle.
 of commit f2616df; floorplan, grid and ECO of commits 74149fa, 59c1924 and
 c241484), built from an empty `build/`. Its `signoff` run ends in SIGNOFF
 FAIL with 24 checks passed; the one failed check, clocks, failed only on a
-pending row that its met figures left empty (the row is removed), and two
-remain open: setup at SS misses by 106.9 ps on 8 of 22,501 endpoints (TNS
+pending row that its met figures left empty. A second run with that row
+removed ended in SIGNOFF OPEN: 26 checks passed (the record check among
+them), none failed, and two remain open: setup at SS misses by 106.9 ps on 8 of 22,501 endpoints (TNS
 -0.320 ns), all from the L2 input `l2_req_ready` into the miss queue's
 request clock gate, and 672 pins break the 70 ps transition limit at SS.
 Routing has no marker, short or open, `lvs` and `drc` pass, the static
@@ -143,7 +144,8 @@ Closed at this commit:
   08's worst path (`l2_wr_ready`, -64.9 ps) is gone from runs 10 and 11.
 - CI runs the function checks and the flow side by side and reuses a netlist
   and a globally placed database whose inputs are unchanged; a rehearsal in
-  a fresh clone at commit 68abe5b with both caches filled passed in 140 s.
+  a fresh clone at commit e846c0d with a bare environment and both caches
+  filled passed in 241 s (grid self-test included).
 
 Open (each stands in `signoff/pending` with its figure):
 
