@@ -209,16 +209,22 @@ module l1d_miss_queue (
 
   assign request_load = ~l2_req_valid | l2_req_ready;
 
+  // l2_req_ready stays off the gate: the gate opens with any request
+  // waiting, and l2_req_ready selects at the flops' inputs, which are
+  // clocked a gate delay later than the gate. The
+  // registers load on the same edges as with request_load at the gate.
   l1d_clock_gate u_cg_request (
     .clk     (clk),
-    .enable  (request_load & (|request_vector)),
+    .enable  (|request_vector),
     .scan_en (scan_en),
     .gclk    (gclk_request)
   );
 
   always_ff @(posedge gclk_request) begin
-    l2_req_addr <= half_line[request_index];
-    l2_req_id   <= request_index;
+    if (request_load) begin
+      l2_req_addr <= half_line[request_index];
+      l2_req_id   <= request_index;
+    end
   end
 
   always_ff @(posedge clk) begin
