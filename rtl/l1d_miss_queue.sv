@@ -206,13 +206,20 @@ module l1d_miss_queue (
   // ==========================================================================
 
   logic gclk_request;
+  logic request_valid_copy;
+  logic request_load_copy;
 
   assign request_load = ~l2_req_valid | l2_req_ready;
 
   // l2_req_ready stays off the gate: the gate opens with any request
   // waiting, and l2_req_ready selects at the flops' inputs, which are
-  // clocked a gate delay later than the gate. The
-  // registers load on the same edges as with request_load at the gate.
+  // clocked a gate delay later than the gate. The registers load on the
+  // same edges as with request_load at the gate. Their select comes from a
+  // copy of l2_req_valid that follows the same rule from the same reset,
+  // so that it can be placed with them and l2_req_ready meets the select
+  // there instead of crossing to l2_req_valid among the entries and back.
+  assign request_load_copy = ~request_valid_copy | l2_req_ready;
+
   l1d_clock_gate u_cg_request (
     .clk     (clk),
     .enable  (|request_vector),
@@ -221,7 +228,7 @@ module l1d_miss_queue (
   );
 
   always_ff @(posedge gclk_request) begin
-    if (request_load) begin
+    if (request_load_copy) begin
       l2_req_addr <= half_line[request_index];
       l2_req_id   <= request_index;
     end
@@ -232,6 +239,13 @@ module l1d_miss_queue (
       l2_req_valid <= 1'b0;
     else if (request_load)
       l2_req_valid <= |request_vector;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid_copy <= 1'b0;
+    else if (request_load_copy)
+      request_valid_copy <= |request_vector;
   end
 
   // ==========================================================================
