@@ -452,8 +452,15 @@ set shift_repairs {
 # Setup repair sizes and swaps only. A buffer that it inserts starts without
 # wire parasitics (EST-0027), so it looks better than it routes: on run 05
 # the estimate was -86.9 ps and the routed result -404.9 ps.
+# The func SDC holds scan_en at 0, and repair leaves a constant net alone, so
+# the scan-enable tree would keep the slew that the moves after placement,
+# the hold buffers and the routed wires gave it (run 11: 212 SE pins at 75 to
+# 91 ps at SS). The case is lifted for the slew and load repair and set
+# again, as the func SDC has it, before timing repair.
 set func_repairs {
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -max_iterations $::setup_iterations \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_hold

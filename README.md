@@ -172,11 +172,12 @@ Open (each stands in `signoff/pending` with its figure):
   17 to 133 um below M6. Four trials (a second clustering level, a smaller
   cluster diameter, cloning overloaded BUFx24) did not improve on it without
   adding skew or insertion (runs/09-global-route.rst).
-- Mutant survivors 98 and 99 of the control draw (18 of 20 caught, against
-  14 required; 30 of 30 over all modules). 98 clears the eviction
+- Mutant survivors 97 and 98 of the control draw (numbered on commit
+  f70c672; 98 and 99 before the miss-queue change) (18 of 20 caught, against
+  14 required; 30 of 30 over all modules). 97 clears the eviction
   sequencer's step count in the lookup and final states instead of the idle
   state; the count is read only in the migrate state, which is entered only
-  from lookup, so no output changes in any cycle. 99 lets a STATUS or
+  from lookup, so no output changes in any cycle. 98 lets a STATUS or
   counter read start its handshake on the stale acknowledge of a read cut
   off by a core reset; the bench reaches that case (`test=reset_core`), and
   the read then completes with fewer wait states and the same data, since
