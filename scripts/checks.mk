@@ -120,3 +120,22 @@ equiv-wcb-selftest:
 	$(call expect_failure,equiv-wcb-selftest,\
 	  scripts/equiv_wcb $(EQUIV_BASE) tests/cases/wcb_equiv/bad_select.sv $(CHECKS_DIR)/equiv_wcb_selftest,\
 	  not proven equivalent)
+
+# ----------------------------------------------------------------------------
+# Request-valid copy of the miss queue
+# ----------------------------------------------------------------------------
+# The bad input is the RTL with the copy's reset value inverted, written by
+# tests/cases/miss_queue_copy/bad_reset.sed.
+.PHONY: prove-miss-queue prove-miss-queue-selftest
+
+prove-miss-queue:
+	scripts/prove_miss_queue_copy rtl/l1d_miss_queue.sv $(CHECKS_DIR)/prove_miss_queue
+
+prove-miss-queue-selftest:
+	@mkdir -p $(CHECKS_DIR)/prove_miss_queue_selftest
+	sed -f tests/cases/miss_queue_copy/bad_reset.sed rtl/l1d_miss_queue.sv > $(CHECKS_DIR)/prove_miss_queue_selftest/bad_reset.sv
+	@! cmp -s rtl/l1d_miss_queue.sv $(CHECKS_DIR)/prove_miss_queue_selftest/bad_reset.sv || { \
+	  echo "prove-miss-queue-selftest: the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,prove-miss-queue-selftest,\
+	  scripts/prove_miss_queue_copy $(CHECKS_DIR)/prove_miss_queue_selftest/bad_reset.sv $(CHECKS_DIR)/prove_miss_queue_selftest,\
+	  invariant not proven)
