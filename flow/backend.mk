@@ -80,7 +80,8 @@ $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 # ECO_KIND vt (the default) swaps threshold flavours on the routed database
 # and keeps every wire: one func session chooses the swaps, a second applies
 # them to the routed database by plain master swaps; ECO_KIND route repairs with new
-# cells and routes again, in a shift hold session and a func session. A
+# cells and routes again, in a shift hold session and a func session, and
+# threshold swaps then start from its routed result. A
 # shift check session then writes the stage database, since an SDC cannot be
 # dropped once read. Every session runs at the same pinned thread count, so
 # that repair and router results repeat.
@@ -91,9 +92,11 @@ eco_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=constraints/l1d_$(2).sdc L1D_CONSTRAINT
 
 $(ECO_DIR)/l1d.odb: $(L1D_BUILD)/route/l1d.odb flow/eco.tcl
 	@mkdir -p $(@D)
-	@rm -f $@ $(ECO_DIR)/shift.odb $(ECO_DIR)/func.odb
+	@rm -f $@ $(ECO_DIR)/shift.odb $(ECO_DIR)/func.odb $(ECO_DIR)/func_routed.odb
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,shift,shift),$(call eco_run,vt,func))
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,func,func),$(call eco_run,vt_apply,func))
+	$(if $(filter route,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt,func))
+	$(if $(filter route,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt_apply,func))
 	$(call eco_run,check,shift)
 	@test -f $@
 

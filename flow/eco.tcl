@@ -408,10 +408,19 @@ switch $eco_mode {
     set start_step "func repaired, routed"
   }
   vt - vt_apply {
-    set source_db  [stage_db route]
-    set spef       $build_dir/route/$design.spef
-    set drc_report $build_dir/route/drc.rpt
-    set start_step "routed database"
+    # After a routed func round (the route kind) the swaps start from its
+    # database, so that they recover the setup that new repair cells cost.
+    if {[info exists ::env(L1D_ECO_AFTER_ROUTE)]} {
+      set source_db  $stage_dir/func_routed.odb
+      set spef       $stage_dir/func_routed.spef
+      set drc_report $stage_dir/drc_func_routed.rpt
+      set start_step "func repaired, routed"
+    } else {
+      set source_db  [stage_db route]
+      set spef       $build_dir/route/$design.spef
+      set drc_report $build_dir/route/drc.rpt
+      set start_step "routed database"
+    }
   }
   default {
     utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, check, vt or vt_apply)"
@@ -441,7 +450,8 @@ figures $start_step 0 0 $markers
 # ----------------------------------------------------------------------------
 # SLVT is barred from repair once the share comes within two points of the
 # specification's limit.
-if {[slvt_share] > $slvt_limit_pct - 2.0} {
+set slvt_barred [expr {[slvt_share] > $slvt_limit_pct - 2.0}]
+if {$slvt_barred} {
   set_dont_use *_ASAP7_75t_SL
   utl::warn FLW 60 [format "SLVT at %.1f%% of cells, barred from repair" [slvt_share]]
 }
@@ -457,10 +467,23 @@ set shift_repairs {
 # the hold buffers and the routed wires gave it (run 11: 212 SE pins at 75 to
 # 91 ps at SS). The case is lifted for the slew and load repair and set
 # again, as the func SDC has it, before timing repair.
+#
+# A repeater that slew repair puts on a routed wire is sized without the
+# wires it will drive (EST-0027). On run 12 (commit 3ab3e7d) BUFx2 and BUFx3
+# repeaters then drove 12 to 25 fF at 62 to 86 ps once routed, and setup
+# went from -81.4 to -119.7 ps. The two smallest buffers are barred from this
+# repair, and slew and load are repaired to 85% and 90% of their limits, the
+# margins of the route stage, since the new wires are routed afterwards.
 set func_repairs {
+  set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+  set_dont_use $small_buffers
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
+  unset_dont_use $small_buffers
+  if {$::slvt_barred} {
+    set_dont_use *_ASAP7_75t_SL
+  }
   repair_timing -setup -repair_tns 100 -max_iterations $::setup_iterations \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_hold
@@ -485,6 +508,7 @@ switch $eco_mode {
       set carried {}
     }
     write_db $stage_dir/func.odb
+    file copy -force $stage_dir/func.odb $stage_dir/func_routed.odb
     if {$spef ne "$stage_dir/func.spef"} {
       if {$shift_nets > 0} {
         utl::error FLW 62 "the func session routed nothing, so $shift_nets shift nets stay unrouted"
@@ -492,6 +516,8 @@ switch $eco_mode {
       file copy -force $spef $stage_dir/func.spef
       file copy -force $drc_report $stage_dir/drc_func.rpt
     }
+    file copy -force $stage_dir/func.spef $stage_dir/func_routed.spef
+    file copy -force $stage_dir/drc_func.rpt $stage_dir/drc_func_routed.rpt
   }
   vt {
     # The resizer chooses the swaps. Its cell replacement drops the wires of
