@@ -237,6 +237,7 @@ total, filler cells excluded              98,141
 ========================================  ========
 
 Of the 6,495 hold buffers, 5,995 come from the tree stage (5,977 in func,
-18 in shift) and 500 from the route stage: the tree still clocks gated and
-ungated registers of one leaf apart by more than the short paths between
-them allow (section 6 of runs/06-tree-and-hold.rst).
+18 in shift) and 500 from the route stage. Their endpoints were not
+classified on this run; on run 06's tree, 79% of the hold endpoints were
+registers fed straight from input ports, whose minimum input delay counts
+from the mean clock arrival (section 1 of runs/06-tree-and-hold.rst).

@@ -48,6 +48,20 @@ from registers and `l2_wr_ready` selects at the flops. `scripts/equiv_wcb`
 proves the buffer equivalent to the one before the change (yosys,
 equiv_simple and equiv_induct; it fails on `tests/cases/wcb_equiv/bad_select.sv`),
 and run 09 is the first on this RTL.
+Commits d6fe7a0 and f70c672 answer run 11's worst setup path (`l2_req_ready`
+into the miss queue's request clock gate, -106.9 ps, the gate clocked 109 ps
+before its flops): the gate now opens whenever a request waits, and
+`l2_req_ready` selects at the request registers' inputs, through a copy of
+`l2_req_valid` (`request_valid_copy`) that placement puts beside them.
+`make prove-miss-queue` proves by temporal induction (yosys `sat
+-tempinduct`) that the copy equals `l2_req_valid` and the new select equals
+the old gate's load term from the cycle after a reset, whatever the inputs;
+it fails on `tests/cases/miss_queue_copy/bad_reset.sed` (the copy's reset
+inverted). That the registers therefore load on the same edges as before
+follows from the gate's enable, which is the old one without that term; no
+sequential equivalence of the whole miss queue against the revision before
+was run. Bench (16 of 16), coverage and mutants pass on f70c672, and run 12
+is the first on this RTL.
 
 ## Targets and results
 
