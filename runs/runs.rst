@@ -247,3 +247,21 @@ netlist was synthesized from.
      - 0
      - 0
      - 26,905
+   * - 12 final
+     - f70c672
+     - miss-queue request select (d6fe7a0, f70c672) with the flow of run 11, from an empty ``build/`` on this machine; detailed route 0 markers after pass 7 (48.6 min); threshold-swap ECO (126 cells); full ``signoff`` run: 25 checks pass, record failed on run 11's figures, slack and electrical open (runs/12-miss-queue-and-route-eco.rst)
+     - -45.2
+     - -0.313
+     - +4.0
+     - 0
+     - 0
+     - 27,004
+   * - 12 route ECO
+     - f70c672
+     - routed repair (``ECO_KIND=route``, commit 3ab3e7d) on run 12's routed database, scan enable free for slew repair: 249 cells added, 502 nets rewired, 23 min of routing, 0 markers; slew misses 911 to 357, setup worse; not finished to GDS (runs/12-miss-queue-and-route-eco.rst, section 4.2)
+     - -119.7
+     - -1.46
+     - +9.0
+     - 0
+     - 0
+     - n/a

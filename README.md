@@ -8,29 +8,29 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**The block is not signed off.** The best routed database is run 11 (RTL
-of commit f2616df; floorplan, grid and ECO of commits 74149fa, 59c1924 and
-c241484), built from an empty `build/`. Its `signoff` run ends in SIGNOFF
-FAIL with 24 checks passed; the one failed check, clocks, failed only on a
-pending row that its met figures left empty. A second run with that row
-removed ended in SIGNOFF OPEN: 26 checks passed (the record check among
-them), none failed, and two remain open: setup at SS misses by 106.9 ps on 8 of 22,501 endpoints (TNS
--0.320 ns), all from the L2 input `l2_req_ready` into the miss queue's
-request clock gate, and 672 pins break the 70 ps transition limit at SS.
-Routing has no marker, short or open, `lvs` and `drc` pass, the static
-drop is 1.42% on VDD and 2.44% on VSS against 3%, the port registers are
-clocked within 43.3 ps of the mean (58.8 allowed), and hold is met in both
-modes at every corner (worst +6.8 ps at FF). Clock skew (124.1 ps at SS
-against 80), insertion (424.6 ps against 350), clock transition (183.2 ps
-against 45) and the trunk share on M6 and M7 (83.8% against 90%) are
-missed. The figures are recorded in runs/11-tag-gap-and-rail-ends.rst,
-runs/11/ and runs/signoff.csv; run 10, the same RTL without those three
-commits, is recorded in runs/10-route-and-signoff.rst. Release 1.0 (tag
-v1.0) is still run 08's database; see the release section.
+**The block is not signed off.** The best routed database is run 12 (RTL
+of commit f70c672, flow of run 11, threshold-swap ECO), built from an empty
+`build/` on this machine. Its `signoff` run ends in SIGNOFF FAIL with 25
+checks passed: the one failed check, record, compared it with run 11's
+figures in runs/signoff.csv, and two remain open: setup at SS misses by
+45.2 ps on 24 of 22,554 endpoints (TNS -0.313 ns), on long crossings
+between the miss queue, the buffer, the tags and the lanes, and 911 pins
+break the 70 ps transition limit at SS, the worst at the L2 outputs.
+Run 11's miss (`l2_req_ready` into the miss queue's request clock gate,
+-106.9 ps) is gone. Routing has no marker, short or open, `lvs` and `drc`
+pass, the static drop is 1.43% on VDD and 2.46% on VSS against 3%, the port
+registers are clocked within 38.8 ps of the mean (58.8 allowed), and hold
+is met in both modes at every corner (worst +4.0 ps at FF). Clock skew
+(91.7 ps at SS against 80), insertion (392.5 ps against 350), clock
+transition (154.9 ps against 45) and the trunk share on M6 and M7 (81.0%
+against 90%) are missed. The figures are recorded in
+runs/12-miss-queue-and-route-eco.rst and runs/12/; run 11 is recorded in
+runs/11-tag-gap-and-rail-ends.rst. Release 1.0 (tag v1.0) is still run
+08's database; see the release section.
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows the final database of run 11 with its M6 wires (blue) and
+The picture shows the final database of run 12 with its M6 wires (blue) and
 M7 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -66,39 +66,39 @@ is the first on this RTL.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-best routed database, run 11, measured by the full `signoff` run and the own
-records on its routed and extracted database (runs/11-tag-gap-and-rail-ends.rst,
-runs/11/, doc/timing_record.rst), with run 10 beside it (release 1.0, run
+best routed database, run 12, measured by the full `signoff` run and the own
+records on its routed and extracted database (runs/12-miss-queue-and-route-eco.rst,
+runs/12/, doc/timing_record.rst), with run 11 beside it (release 1.0, run
 08, is in the release section). Bench figures come from the RTL of this
 commit. The fakeram views are typical only, so timing through the macros is
 an estimate.
 
-| Target | Limit | Run 11 | Run 10 | Verdict (run 11) | Source |
+| Target | Limit | Run 12 | Run 11 | Verdict (run 12) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -106.9 ps WNS on 8 of 22,501 endpoints, TNS -0.320 ns at SS; TT +76.2 ps, FF +152.9 ps | -42.9 ps on 20 endpoints, TNS -0.354 ns | missed at SS | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +21.6 ps at SS, +6.8 ps at FF; output hold +27.6 ps at FF | +16.2 ps SS, +2.0 ps FF | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -45.2 ps WNS on 24 of 22,554 endpoints, TNS -0.313 ns at SS; TT +164.4 ps, FF +236.9 ps | -106.9 ps on 8 endpoints, TNS -0.320 ns | missed at SS | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +19.2 ps at SS, +14.2 ps at TT, +4.0 ps at FF | +21.6 ps SS, +6.8 ps FF | met | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Partial stores per 1,000 cycles | 500 | 500 | 500 | met | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | 12 | met | run 01 |
-| Instances | about 47,000 | 47,396 cells after synthesis, buffers and ties aside (52,431 in all) | same netlist | met | `signoff` size |
+| Instances | about 47,000 | 47,349 cells after synthesis, buffers and ties aside (52,122 in all) | 47,396 (52,431) | met | `signoff` size |
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | same | met | `scripts/check_floorplan.py`, `signoff` goals |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 3.7% | 3.5% | met | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | data 143.4 ps at SS (641 pins over), 135.1 ps at FF (99 over); clock 183.2 ps at SS (141 pins over), 173.7 ps at FF; sign-off counts 672 pins at SS | data 148.7 ps (785), clock 265.8 ps (214); sign-off 812 | missed | `signoff` electrical, `make timing-record` |
-| Clock skew | 80 ps | 124.1 ps at SS, 95.4 ps at FF; port-register skew 43.3 ps against sign-off's 58.8 | 137.9 / 112.1 ps; port 71.7 ps | missed | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 424.6 ps at SS, 289.7 ps at FF | 431.2 / 298.6 ps | missed at SS | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 83.8% | 83.5% | missed | `make timing-record` |
-| Static IR drop | 3% per rail | VDD 1.42%, VSS 2.44% | VDD 3.10%, VSS 2.50% | met | `signoff` ir |
+| SLVT share | at most 35% of instances | 4.2% | 3.7% | met | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | data 179.0 ps at SS (881 pins over), 170.7 ps at FF (217 over); clock 154.9 ps at SS (238 pins over), 148.0 ps at FF; sign-off counts 911 pins at SS | data 143.4 ps (641), clock 183.2 ps (141); sign-off 672 | missed | `signoff` electrical, `make timing-record` |
+| Clock skew | 80 ps | 91.7 ps at SS, 76.4 ps at FF; port-register skew 38.8 ps against sign-off's 58.8 | 124.1 / 95.4 ps; port 43.3 ps | missed at SS | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 392.5 ps at SS, 270.9 ps at FF | 424.6 / 289.7 ps | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 81.0% | 83.8% | missed | `make timing-record` |
+| Static IR drop | 3% per rail | VDD 1.43%, VSS 2.46% | VDD 1.42%, VSS 2.44% | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
-| Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | 3 M4 spacing markers | met | `signoff` routing, lvs, drc |
+| Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | same | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit 026cf00) | same | met | `signoff` mutants |
-| Coverage | 90% of lines and branches | 651 of 652 lines, 331 of 332 branches (commit 026cf00) | same | met | `signoff` coverage |
-| Power (reported) | none stated | 126.0 mW at TT on the workload test | 125.9 mW | n/a | `signoff` power |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit f70c672) | 30 of 30, 18 of 20 (026cf00) | met | `signoff` mutants |
+| Coverage | 90% of lines and branches | 657 of 658 lines, 336 of 337 branches (commit f70c672) | 651 of 652, 331 of 332 | met | `signoff` coverage |
+| Power (reported) | none stated | 126.5 mW at TT on the workload test | 126.0 mW | n/a | `signoff` power |
 
 ## Status
 
@@ -109,41 +109,48 @@ Closed at this commit:
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
-  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 11.
+  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 12.
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions, crossings and clocks
-  checks pass on run 11 (port-register skew 43.3 ps against 58.8; run 10
-  missed it at 71.7 ps).
+  checks pass on run 12 (port-register skew 38.8 ps against 58.8; run 11:
+  43.3 ps, run 10 missed it at 71.7 ps).
 - The whole flow from synthesis to GDS, each stage saving its database:
   synthesis, floorplan, power grid, global and detailed placement, scan
   stitching (16 chains), clock tree, global and detailed routing, the ECO
   stage, fill, GDS streamed by KLayout and SPEF. From an empty `build/` it
   reaches the GDS in about 1 h 45 min and ends the sign-off run and own
   checks in about 2 h 20 min on this machine (15 cores; the detailed route
-  about 49 min on 12 threads, 37 GB at its peak; runs 10 and 11). Every stage
+  about 49 min on 12 threads, 38 GB at its peak; runs 10 to 12). Every stage
   up to the detailed route of run 10 gave the figures of the first build of
   the same commits.
-- Routing: no marker, short or open on run 11; `lvs` and `drc` pass. The
+- Routing: no marker, short or open on runs 11 and 12; `lvs` and `drc` pass. The
   two-cut rail-to-spine stacks (commit f2616df) took run 08's 19 M3 shorts
   to none (run 10), and a 0.288 um gap between the tag macros (commit
   74149fa) removed the last three M4 spacing markers (run 11).
-- Static IR drop: VDD 1.42% and VSS 2.44% on run 11 against 3%. Run 10 had
+- Static IR drop: VDD 1.43% and VSS 2.46% on run 12 against 3%. Run 10 had
   3.10% on VDD at a leaf clock buffer at the far end of rails 8.7 um from
   their only VDD spine; the grid stage now adds a spine wherever a rail end
   lies more than 5.4 um from one of its own net (commit 59c1924), checks it
   after pdngen (FLW-0073) and `make grid-selftest` shows that check failing
   on the stage without those spines.
 - The ECO stage swaps threshold flavours on the routed database without
-  touching a wire (run 11: 92 swaps, setup -103.8 to -99.0 ps in the flow's
-  session, 51 to 3 endpoints); a resize that the session reverts now also
-  goes back to its old origin (commit c241484, after run 11's first ECO
-  session stopped at FLW-0065 on one moved cell). The routed repair stays
-  available as `ECO_KIND=route`.
+  touching a wire (run 12: 126 swaps, setup -81.4 to -45.2 ps in the flow's
+  session, 83 to 20 endpoints); a resize that the session reverts also goes
+  back to its old origin (commit c241484). The routed repair
+  (`ECO_KIND=route`) ran to its end on the full block for the first time on
+  run 12: with the route database's guides kept the router works
+  incrementally (502 nets rewired, 23 min on 10 threads, 0 markers), and
+  slew misses fell from 911 to 357 at SS, but setup lost 38 ps to small
+  repeaters sized without their wires; commit 6ca8eb4 bars BUFx2 and BUFx3
+  from that repair, repairs to the route stage's margins and adds threshold
+  swaps after the routed round (runs/12-miss-queue-and-route-eco.rst,
+  section 4).
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
-  back in the same target. Aged-corner timing reports (`make reports`,
-  excerpts in runs/11/) and the one-page transition and clock record
-  (`make timing-record`, doc/timing_record.rst), all from run 11.
+  back in the same target, built for run 12 by its finish stage.
+  Aged-corner timing reports (`make reports`, excerpts in runs/11/ from run
+  11) and the one-page transition and clock record (`make timing-record`,
+  doc/timing_record.rst, from run 12).
 - The RTL proof: every register, output and macro input of the final netlist
   equal to the RTL but 12 age-table bits, which rest on random runs (run 05
   left 4,374 registers and 1,484 macro inputs unproved).
@@ -155,37 +162,48 @@ Closed at this commit:
   checks after the sign-off run.
 - The buffer's late `l2_wr_ready` select (commit f2616df), proven equivalent
   to the buffer before it (`make equiv-wcb`, with its bad-input test). Run
-  08's worst path (`l2_wr_ready`, -64.9 ps) is gone from runs 10 and 11.
+  08's worst path (`l2_wr_ready`, -64.9 ps) is gone from runs 10 to 12.
+- The miss queue's request select (commits d6fe7a0 and f70c672), with its
+  copy of `l2_req_valid` proven equal to it after reset (`make
+  prove-miss-queue`, with its bad-input test, both in `make ci`). Run 11's
+  worst path (`l2_req_ready`, -106.9 ps) is gone from run 12.
 - CI runs the function checks and the flow side by side and reuses a netlist
   and a globally placed database whose inputs are unchanged; a rehearsal in
   a fresh clone at commit e846c0d with a bare environment and both caches
-  filled passed in 241 s (grid self-test included).
+  filled passed in 241 s (grid self-test included), and one at commit
+  8120344 on this machine with both caches empty, beside the detailed route
+  of run 12, passed in 1,271 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -106.9 ps on 8 endpoints (TNS -0.320 ns) on run 11 (run 10:
-  -42.9 ps on 20, TNS -0.354 ns). Every miss starts at the L2 input
-  `l2_req_ready` (590 ps budget) and ends at the enable of the miss queue's
-  request clock gate or a copy of it. The port is on the east edge and the
-  miss queue sits in the west band beside the tags and the LSU port (its
-  `l2_req_valid` register at x 36.2 um in run 11, 45.5 um in run 10), so the
-  input crosses about 200 um to a gate copy that is clocked early; threshold
-  swaps do not reach it. The answer lies in the floorplan or the RTL (the
-  miss queue's L2 side placed by the east edge, or `l2_req_ready` taken
-  into a register before the gate's enable), not in the ECO.
-- Transition: 672 pins over 70 ps at SS on run 11 (run 10: 812, run 08:
-  2,835), the worst at clock-gate copies' clock pins and on the L2 outputs.
-  The route stage repairs slew to 85% of the limit before the detailed route
-  (runs/09-global-route.rst); a routed repair costs a full detailed route
-  (run 08's routed ECO: 155 min, 382 markers after 20 passes).
-- Clock tree: skew 124.1 ps (80) and insertion 424.6 ps (350) at SS, skew
-  95.4 ps at FF; clock transition 183.2 ps at SS (45); trunk 83.8% on M6
-  and M7 (90%), run 11. Each buffer of the last H-tree level drives up to 14
-  cluster buffers over its sixteenth of the die, and the tree is sized on
-  placement parasitics; four of the sixteen last-level nets of run 10 ran
-  17 to 133 um below M6. Four trials (a second clustering level, a smaller
-  cluster diameter, cloning overloaded BUFx24) did not improve on it without
-  adding skew or insertion (runs/09-global-route.rst).
+- Setup at SS: -45.2 ps on 24 of 22,554 endpoints (TNS -0.313 ns) on run 12
+  (run 11: -106.9 ps on 8, all from `l2_req_ready`). The RTL change moved
+  the miss queue's request side to the east edge, and the misses are now
+  long crossings: `u_miss_queue.fill_row_buffered[0]` (194.8, 128.0 um) to
+  the mask registers of buffer entries in the north-west, `fill_state[2]`
+  to lane 7's field registers, tag 2's `rd_out[4]` to lane 4's data macro
+  `we_in`, and `u_wcb.read_entry[0]` to `u_wcb.land_mask`, each through 15 to
+  25 repair buffers. Before timing repair at global route 562 endpoints
+  missed (-273.4 ps); threshold swaps after the route took 83 to 20
+  endpoints in the flow's session.
+- Transition: 911 pins over 70 ps at SS on run 12 (run 11: 672, run 08:
+  2,835), the worst at the L2 outputs (`l2_wr_addr[21]`, 179.0 ps: 44 fF
+  from a driver that setup repair left away from its pin), then leaf clock
+  nets and clock-gate copies' clock pins (154.9 ps). The routed repair cut
+  the count to 357 at the cost of setup (above); its second form (commit
+  6ca8eb4) had not finished a run when these figures were taken.
+- Clock tree: skew 91.7 ps (80) and insertion 392.5 ps (350) at SS, both
+  met at FF (76.4 and 270.9 ps); clock transition 154.9 ps at SS (45);
+  trunk 81.0% on M6 and M7 (90%), run 12. Each buffer of the last H-tree
+  level drives up to 16 cluster buffers over its sixteenth of the die
+  (spans of 26 to 74 um, no non-default rule), and the tree is sized on
+  placement parasitics, which the builder's estimate of 40 to 79 ps of slew
+  on those nets already shows; four trials (a second clustering level, a
+  smaller cluster diameter, cloning overloaded BUFx24) did not improve on it
+  without adding skew or insertion (runs/09-global-route.rst).
+- Hold buffers: 6,495 on run 12 for 9,846 flops, 5,995 of them from the tree
+  stage; run 06 traced most to registers fed straight from input ports, but
+  the class has not been closed.
 - Mutant survivors 97 and 98 of the control draw (numbered on commit
   f70c672; 98 and 99 before the miss-queue change) (18 of 20 caught, against
   14 required; 30 of 30 over all modules). 97 clears the eviction
@@ -199,7 +217,7 @@ Open (each stands in `signoff/pending` with its figure):
   on wait states would tell it apart, and the interface sets none.
 - CI against its 20-minute aim: a change to the RTL or to the scripts up to
   global placement misses both caches, and such a run took 1,715 s at
-  commit cd1bf9a on the earlier machine.
+  commit cd1bf9a on the earlier machine and 1,271 s at 8120344 on this one.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -212,7 +230,7 @@ handling of leftover markers (a warning in place of an error) and in the
 Makefile's export of FLOW_HOME, so `make signoff` from v1.0 is expected to
 rebuild the same database; that has not been run in one piece.
 Later commits change the RTL, the grid and the route stage, so `make
-signoff` from them builds a different block: run 11 at this commit, whose
+signoff` from them builds a different block: run 12 at this commit, whose
 figures stand at the top of this file and in the targets table; it has had
 no run with the release bars.
 
