@@ -281,23 +281,42 @@ proc route_changed {report} {
     lappend args -droute_end_iter $::route_end_iter
   }
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$args} message]} {
+    # The error that the router raises carries only its code; the pins are
+    # named in the log lines before it ("Pin <inst>/<pin> does not have
+    # access point", run 12), which the session tees into a string.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
+    set pins [concat \
+      [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output] \
+      [regexp -all -inline {No access point for (\S+)/(\S+) } $output]]
     if {$attempt > 3 || [llength $pins] == 0} {
       write_db $::stage_dir/${::design}_${::eco_mode}_failed.odb
       utl::error FLW 51 "detailed route stopped: $message"
     }
+    set rebuilt 0
     foreach {match inst_name pin_name} $pins {
       set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
       if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        utl::warn FLW 74 "DRT-1231 names $inst_name/$pin_name, which the database does not hold"
         continue
       }
       set net [[$inst findITerm $pin_name] getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr rebuilt
       }
+    }
+    # Another attempt with the same wires would stop the same way.
+    if {$rebuilt == 0} {
+      write_db $::stage_dir/${::design}_${::eco_mode}_failed.odb
+      utl::error FLW 51 "detailed route stopped: $message, and no named pin had a wire to rebuild"
     }
     utl::warn FLW 52 "DRT-1231 on [expr {[llength $pins] / 3}] pin(s), their wires rebuilt, attempt [expr {$attempt + 1}]"
   }
