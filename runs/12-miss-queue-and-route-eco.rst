@@ -214,7 +214,12 @@ At FF: data 170.7 ps (217 pins over), clock 148.0 ps (64 over), skew 76.4
 ps and insertion 270.9 ps (both met). SLVT share 4.2%; texture stages,
 four-state reset check, floorplan check and the scan-shift simulation (16
 chains) pass; the clock report and the transition record fail on the
-figures above, as they must.
+figures above, as they must. ``make report-excerpts EXCERPT_DIR=...``
+(runs/12/timing_*.txt): of the setup groups at SS, register to register
+(-45.2 ps), register to macro (-4.2 ps, ``fill_row_buffered[0]`` to the
+buffer macro's ``wd_in[239]``) and L2 in (-5.2 ps, ``l2_fill_data[184]``
+to ``u_miss_queue.fill_data[184]``) miss; every other group, the
+clock-gate enables among them (+31.3 ps), meets.
 
 Cells of the final database (``scripts/cell_breakdown.tcl``):
 

@@ -148,9 +148,9 @@ Closed at this commit:
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
   back in the same target, built for run 12 by its finish stage.
-  Aged-corner timing reports (`make reports`, excerpts in runs/11/ from run
-  11) and the one-page transition and clock record (`make timing-record`,
-  doc/timing_record.rst, from run 12).
+  Aged-corner timing reports (`make reports`, excerpts in runs/12/) and the
+  one-page transition and clock record (`make timing-record`,
+  doc/timing_record.rst), both from run 12.
 - The RTL proof: every register, output and macro input of the final netlist
   equal to the RTL but 12 age-table bits, which rest on random runs (run 05
   left 4,374 registers and 1,484 macro inputs unproved).
