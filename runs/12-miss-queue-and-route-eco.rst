@@ -246,3 +246,28 @@ Of the 6,495 hold buffers, 5,995 come from the tree stage (5,977 in func,
 classified on this run; on run 06's tree, 79% of the hold endpoints were
 registers fed straight from input ports, whose minimum input delay counts
 from the mean clock arrival (section 1 of runs/06-tree-and-hold.rst).
+
+4.3 Repair after routing, second form (commits 6ca8eb4 and 77da1e6)
+--------------------------------------------------------------------
+
+Commit 6ca8eb4 bars BUFx2 and BUFx3 from the slew repair on the routed
+database, repairs slew and load to 85% and 90% of their limits (the route
+stage's margins, since the new wires are routed afterwards) and adds the
+two threshold-swap sessions after the routed round. From the same routed
+database, the func session found 1,750 nets over the margins and inserted
+1,620 buffers (568 cells resized), setup repair resized 131 cells (27 up,
+104 threshold swaps) and hold repair added 3 buffers: 1,623 cells added,
+4,502 nets changed, the wires of 2,371 destroyed. The router left 24,019
+markers after its first pass (11.5 min) and 1,294 after the second (10.9
+min), and stopped in the third on DRT-1231 (``Pin
+u_replace.g_set[56].pending_bits[3]$_SDFFE_PN0P_/D does not have access
+point``), a register whose net still had its wires.
+
+The stage's retry for DRT-1231 had never run: it searched the error message
+for the pins, but the message carries only the code, and the pins are named
+in the router's log lines before it. Commit 77da1e6 tees the router's output
+into a string and reads them there (``utl::teeStringBegin``), and stops
+when no named pin has a wire to rebuild, since a retry would then stop the
+same way. A first session of this form was also stopped earlier, by the
+kernel's out-of-memory killer, while the sign-off run of section 5 ran
+beside its router (38 GB).
