@@ -269,7 +269,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check and the bad-input tests of the floorplan, reset and grid checks |
+| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof and the bad-input tests of the floorplan, reset, grid and proof checks |
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
@@ -293,11 +293,15 @@ route and its repair; `L1D_ROUTE_GLOBAL_ONLY=1` stops there, and
 swaps threshold flavours on the routed database in two func sessions (the
 resizer chooses, plain master swaps apply) and keeps every wire; it stops if
 a cell moves or is added, a net changes or a wire is lost. `ECO_KIND=route`
-repairs transitions, setup and hold with new cells and routes again, one
-round by default (`L1D_ECO_ROUNDS`), with the router ended at pass 20 unless
-`L1D_ECO_ROUTE_ITER` says otherwise; on this block that is a full detailed
-route (2.5 h on run 08). `build/l1d/eco/summary.txt` holds the figures of
-each session.
+repairs hold in `shift`, then transitions (scan enable free, BUFx2 and BUFx3
+barred, 15% and 10% margins), setup and hold in `func` with new and resized
+cells and routes the changed nets again, one round by default
+(`L1D_ECO_ROUNDS`), with the router ended at pass 20 unless
+`L1D_ECO_ROUTE_ITER` says otherwise, and then swaps threshold flavours on
+the routed result. With the route database's guides kept the router works
+incrementally (run 12: 502 nets rewired in 23 min on 10 threads, peak 38
+GB, so it runs with nothing large beside it). `build/l1d/eco/summary.txt`
+holds the figures of each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
 a new checkout.
