@@ -191,6 +191,12 @@ power         pass    126.5 mW at TT on the workload test (126.0 mW)
 record        fail    runs/signoff.csv held run 11
 ============  ======  ==========================================================
 
+A second run on the same database, ``signoff run signoff/l1d.toml -j 8
+--record --out build/signoff/record12`` from the main checkout with run 12's
+pending rows (started at commit 4666091), took 26 minutes and wrote
+runs/signoff.csv: SIGNOFF OPEN, 26 checks passed (``lock`` among them), none
+failed, slack and electrical open with the figures above (runs/12/signoff.txt).
+
 6 Own records of the threshold-swap database
 ============================================
 

@@ -10,9 +10,9 @@ a full-width store hit is accepted every cycle.
 
 **The block is not signed off.** The best routed database is run 12 (RTL
 of commit f70c672, flow of run 11, threshold-swap ECO), built from an empty
-`build/` on this machine. Its `signoff` run ends in SIGNOFF FAIL with 25
-checks passed: the one failed check, record, compared it with run 11's
-figures in runs/signoff.csv, and two remain open: setup at SS misses by
+`build/` on this machine. Its `signoff` run with `--record` (which wrote
+runs/signoff.csv) ends in SIGNOFF OPEN: 26 checks passed, none failed, and
+two remain open: setup at SS misses by
 45.2 ps on 24 of 22,554 endpoints (TNS -0.313 ns), on long crossings
 between the miss queue, the buffer, the tags and the lanes, and 911 pins
 break the 70 ps transition limit at SS, the worst at the L2 outputs.
