@@ -249,7 +249,7 @@ netlist was synthesized from.
      - 26,905
    * - 12 final
      - f70c672
-     - miss-queue request select (d6fe7a0, f70c672) with the flow of run 11, from an empty ``build/`` on this machine; detailed route 0 markers after pass 7 (48.6 min); threshold-swap ECO (126 cells); full ``signoff`` run: 25 checks pass, record failed on run 11's figures, slack and electrical open (runs/12-miss-queue-and-route-eco.rst)
+     - miss-queue request select (d6fe7a0, f70c672) with the flow of run 11, from an empty ``build/`` on this machine; detailed route 0 markers after pass 7 (48.6 min); threshold-swap ECO (126 cells); full ``signoff`` run: 25 checks pass, record failed on run 11's figures, slack and electrical open; a second run with ``--record``: SIGNOFF OPEN, 26 checks pass (runs/12-miss-queue-and-route-eco.rst)
      - -45.2
      - -0.313
      - +4.0
