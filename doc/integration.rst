@@ -326,3 +326,21 @@ The block is not signed off. The release database is run 08
   trunk share on M6 and M7 (87.2%) miss at both corners. The Liberty views include each clock's insertion delay (8.3).
 - Timing through the SRAM macros rests on typical views only.
 
+
+11 Changes after release 1.0
+============================
+
+These notes describe release 1.0 (run 08). Later commits, not released,
+change the block as follows; the pin map, the port budgets, the clocks,
+the resets and the views' kinds are unchanged.
+
+- Commit f2616df: the buffer's ``l2_wr_ready`` selects at the registers'
+  inputs (proven equivalent by ``make equiv-wcb``).
+- Commits d6fe7a0 and f70c672: the miss queue's ``l2_req_ready`` selects
+  at the request registers' inputs instead of entering a clock gate's
+  enable (``make prove-miss-queue``); port behaviour is unchanged.
+- The best routed database after them, run 12
+  (runs/12-miss-queue-and-route-eco.rst), misses setup at SS by 45.2 ps and
+  breaks the 70 ps transition limit at 911 pins at SS, among them the L2
+  outputs (179.0 ps at ``l2_wr_addr[21]``); its static drop is 1.43% on VDD
+  and 2.46% on VSS with the bump feed of section 6. It is not signed off.
