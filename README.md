@@ -172,7 +172,8 @@ Closed at this commit:
   a fresh clone at commit e846c0d with a bare environment and both caches
   filled passed in 241 s (grid self-test included), and one at commit
   8120344 on this machine with both caches empty, beside the detailed route
-  of run 12, passed in 1,271 s.
+  of run 12, passed in 1,271 s, and one at 10395a9 with both caches filled
+  passed in 185 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
