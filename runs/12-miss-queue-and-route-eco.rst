@@ -277,3 +277,8 @@ when no named pin has a wire to rebuild, since a retry would then stop the
 same way. A first session of this form was also stopped earlier, by the
 kernel's out-of-memory killer, while the sign-off run of section 5 ran
 beside its router (38 GB).
+
+With commit 77da1e6 the same session, from the same routed database, came
+to the same repair and the same router figures (24,019 and 1,294 markers),
+stopped on the same pin, and this time the retry read it, rebuilt its net's
+wires (FLW-0052, attempt 2) and started the router again.
