@@ -282,3 +282,17 @@ With commit 77da1e6 the same session, from the same routed database, came
 to the same repair and the same router figures (24,019 and 1,294 markers),
 stopped on the same pin, and this time the retry read it, rebuilt its net's
 wires (FLW-0052, attempt 2) and started the router again.
+
+7 What is left
+==============
+
+- Setup: the misses after the RTL change are long crossings that the new
+  placement made (section 3). The request side of the miss queue moved east,
+  while the fill side still feeds the lanes and buffer entries in the west;
+  a floorplan region for the miss queue's fill registers, or fill-side
+  registers placed by their loads, is the next idea to judge at global route.
+- Transition: the routed repair reaches the L2 outputs and the scan enable
+  (911 to 357 pins at SS on its first form) but must not cost setup; its
+  second form has not yet finished a run. The remaining clock pins over
+  45 ps are on the last H-tree level and the leaf nets (section 6).
+- Clock tree and hold buffers: as in section 6, unchanged in their causes.
