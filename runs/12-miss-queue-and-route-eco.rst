@@ -281,7 +281,26 @@ beside its router (38 GB).
 With commit 77da1e6 the same session, from the same routed database, came
 to the same repair and the same router figures (24,019 and 1,294 markers),
 stopped on the same pin, and this time the retry read it, rebuilt its net's
-wires (FLW-0052, attempt 2) and started the router again.
+wires (FLW-0052, attempt 2) and started the router again. The second
+attempt ran all 21 of its passes (25,023 markers after the first, then
+2,275, 1,787, 1,032, and 999 from the ninth on) and left 999 markers; the
+round's routing took 62 min in all:
+
+===========================  ========  ========  =====  ========  ======  =====  =======  =======
+Step                         WNS ps    TNS ns    Setup  Hold ps   Slew    Added  Resized  Markers
+===========================  ========  ========  =====  ========  ======  =====  =======  =======
+Shift hold repaired, func    -81.4     -2.14     83     +10.0     911     254    0        0
+Round 1, routed, func        -288.0    -32.50    475    +5.9      1,057   1,623  672      999
+===========================  ========  ========  =====  ========  ======  =====  =======  =======
+
+This form is worse on every count: 1,620 repeaters on the margins of the
+route stage rewired 2,371 nets, the router could not place them cleanly,
+and setup and slew both got worse than on the routed database. The session
+was stopped before its threshold swaps. Barring the small buffers is not
+the answer on its own; a routed repair that helps must touch few nets, as
+the first form did (502), and size its repeaters for their routed wires,
+for example by a second round on the extracted result. ``ECO_KIND`` stays
+``vt`` by default.
 
 7 What is left
 ==============
@@ -293,6 +312,6 @@ wires (FLW-0052, attempt 2) and started the router again.
   registers placed by their loads, is the next idea to judge at global route.
 - Transition: the routed repair reaches the L2 outputs and the scan enable
   (911 to 357 pins at SS on its first form) but must not cost setup; its
-  second form has not yet finished a run. The remaining clock pins over
+  second form (section 4.3) made both worse. The remaining clock pins over
   45 ps are on the last H-tree level and the leaf nets (section 6).
 - Clock tree and hold buffers: as in section 6, unchanged in their causes.

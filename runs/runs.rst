@@ -265,3 +265,12 @@ netlist was synthesized from.
      - 0
      - 0
      - n/a
+   * - 12 route ECO 2
+     - f70c672
+     - routed repair, second form (commits 6ca8eb4, 77da1e6: BUFx2 and BUFx3 barred, 15% and 10% margins): 1,623 cells added, 2,371 nets rewired; DRT-1231 retry fired once; 62 min of routing left 999 markers; stopped before its threshold swaps (runs/12-miss-queue-and-route-eco.rst, section 4.3)
+     - -288.0
+     - -32.50
+     - +5.9
+     - 0
+     - 999
+     - n/a

@@ -141,10 +141,13 @@ Closed at this commit:
   run 12: with the route database's guides kept the router works
   incrementally (502 nets rewired, 23 min on 10 threads, 0 markers), and
   slew misses fell from 911 to 357 at SS, but setup lost 38 ps to small
-  repeaters sized without their wires; commit 6ca8eb4 bars BUFx2 and BUFx3
-  from that repair, repairs to the route stage's margins and adds threshold
-  swaps after the routed round (runs/12-miss-queue-and-route-eco.rst,
-  section 4).
+  repeaters sized without their wires. A second form (commit 6ca8eb4: BUFx2
+  and BUFx3 barred, the route stage's margins, threshold swaps after the
+  routed round) rewired 2,371 nets and ended worse (setup -288.0 ps, 1,057
+  slew pins, 999 markers after 62 min of routing), so `ECO_KIND` stays `vt`
+  by default (runs/12-miss-queue-and-route-eco.rst, section 4). The stage's
+  DRT-1231 retry now reads the pins from the router's output (commit
+  77da1e6) and fired once on that run.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
   back in the same target, built for run 12 by its finish stage.
@@ -192,7 +195,7 @@ Open (each stands in `signoff/pending` with its figure):
   from a driver that setup repair left away from its pin), then leaf clock
   nets and clock-gate copies' clock pins (154.9 ps). The routed repair cut
   the count to 357 at the cost of setup (above); its second form (commit
-  6ca8eb4) had not finished a run when these figures were taken.
+  6ca8eb4) made both worse.
 - Clock tree: skew 91.7 ps (80) and insertion 392.5 ps (350) at SS, both
   met at FF (76.4 and 270.9 ps); clock transition 154.9 ps at SS (45);
   trunk 81.0% on M6 and M7 (90%), run 12. Each buffer of the last H-tree
@@ -301,7 +304,8 @@ cells and routes the changed nets again, one round by default
 `L1D_ECO_ROUTE_ITER` says otherwise, and then swaps threshold flavours on
 the routed result. With the route database's guides kept the router works
 incrementally (run 12: 502 nets rewired in 23 min on 10 threads, peak 38
-GB, so it runs with nothing large beside it). `build/l1d/eco/summary.txt`
+GB, so it runs with nothing large beside it); in its present form it left
+999 markers and worse timing on run 12, so it is not the default. `build/l1d/eco/summary.txt`
 holds the figures of each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
