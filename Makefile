@@ -95,7 +95,8 @@ ci-flow:
 	$(MAKE) global
 	signoff run $(CONFIG) -j $(THREADS) --early $(GLOBAL_ODB) --out $(BUILD)/signoff/early_global
 	$(CHECK_GLOBAL)
-	$(MAKE) check-floorplan-selftest xprop xprop-selftest grid-selftest prove-miss-queue prove-miss-queue-selftest
+	$(MAKE) check-floorplan-selftest xprop xprop-selftest grid-selftest prove-miss-queue prove-miss-queue-selftest \
+	  def-stream-test def-stream-selftest
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -13,7 +13,7 @@ FINAL_DIR    = $(L1D_BUILD)/final
 REPORT_DIR   = $(L1D_BUILD)/reports
 ECO_DIR      = $(L1D_BUILD)/eco
 ECO_THREADS ?= 10
-ECO_KIND    ?= vt
+ECO_KIND    ?= size
 VIEW_CORNERS = slow fast
 MODES        = func shift
 
@@ -77,33 +77,37 @@ $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# ECO_KIND vt (the default) swaps threshold flavours on the routed database
-# and keeps every wire: one func session chooses the swaps, a second applies
-# them to the routed database by plain master swaps; ECO_KIND route repairs with new
-# cells and routes again, in a shift hold session and a func session, and
-# threshold swaps then start from its routed result. A
-# shift check session then writes the stage database, since an SDC cannot be
-# dropped once read. Every session runs at the same pinned thread count, so
-# that repair and router results repeat.
+# ECO_KIND size (the default) swaps threshold flavours on the routed database
+# and keeps every wire: one func session chooses the swaps, for setup and for
+# the drivers of nets over the transition limit, and a second applies them
+# to the routed database by plain master swaps. A size session then resizes
+# cells on the remaining setup paths and routes only their nets again, and
+# the swap sessions run once more on its extracted result. ECO_KIND vt stops
+# after the first swaps; ECO_KIND route repairs with new cells and routes
+# again, in a shift hold session and a func session, and the swaps then
+# start from its routed result. A shift check session then writes the stage
+# database, since an SDC cannot be dropped once read. Every session runs at
+# the same pinned thread count, so that repair and router results repeat.
 eco_run = L1D_BUILD=$(L1D_BUILD) L1D_SDC=constraints/l1d_$(2).sdc L1D_CONSTRAINTS=constraints \
           SIGNOFF_MODE=$(2) SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS L1D_CORNERS="slow fast" \
           L1D_ECO_MODE=$(1) L1D_ECO_THREADS=$(ECO_THREADS) \
-          $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/$(1).log flow/eco.tcl
+          $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/$(1)$(3).log flow/eco.tcl
 
 $(ECO_DIR)/l1d.odb: $(L1D_BUILD)/route/l1d.odb flow/eco.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(ECO_DIR)/shift.odb $(ECO_DIR)/func.odb $(ECO_DIR)/func_routed.odb
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,shift,shift),$(call eco_run,vt,func))
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,func,func),$(call eco_run,vt_apply,func))
-	$(if $(filter route,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt,func))
-	$(if $(filter route,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt_apply,func))
+	$(if $(filter size,$(ECO_KIND)),$(call eco_run,size,func))
+	$(if $(filter route size,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt,func,_after))
+	$(if $(filter route size,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt_apply,func,_after))
 	$(call eco_run,check,shift)
 	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Fill and hand-off views
 # ----------------------------------------------------------------------------
-$(FINAL_DIR)/l1d.gds: $(ECO_DIR)/l1d.odb flow/finish.tcl
+$(FINAL_DIR)/l1d.gds: $(ECO_DIR)/l1d.odb flow/finish.tcl flow/def_stream.py
 	@mkdir -p $(@D)
 	@rm -f $@ $(FINAL_DIR)/l1d.odb
 	$(call back_run,slow,slow fast) -log $(@D)/finish.log flow/finish.tcl

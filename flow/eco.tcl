@@ -190,7 +190,7 @@ proc figures {step added resized markers} {
 proc write_summary {} {
   set header [format "%-26s %-6s %8s %8s %6s %8s %6s %6s %5s %6s %7s %8s %6s" \
     step mode "WNS ps" "TNS ns" setup "hold ps" hold slew cap added resized markers "SLVT %"]
-  set new [expr {$::eco_mode in {shift vt}}]
+  set new [expr {$::eco_mode eq "shift" || ($::eco_mode eq "vt" && ![info exists ::env(L1D_ECO_AFTER_ROUTE)])}]
   set file [open $::stage_dir/summary.txt [expr {$new ? "w" : "a"}]]
   if {$new} {
     puts $file $header
@@ -322,6 +322,71 @@ proc route_changed {report} {
   }
 }
 
+# Transitions by threshold swap
+# On the routed database of run 12 the slew misses at SS were mostly a few
+# ps over the 70 ps limit (911 pins, median 74.9 ps at the scan-enable pins
+# and 72.7 ps at other data pins, with 923 more pins within 5 ps under it),
+# on nets driven by LVT and RVT buffers. The SLVT flavour of a driver has the
+# same outline and pins and a stronger output, so its routed wires stay. The
+# driver of each data net with a slew miss is swapped to SLVT, unless its
+# output already has less hold slack than the hold margin, or it drives a
+# clock net. Clock nets and the port nets, whose slew comes from the wire,
+# are left to the stages before routing.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc slew_swaps {} {
+  set db    [ord::get_db]
+  set done  [dict create]
+  set swaps 0
+  set held  0
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set iterm  [sta::sta_to_db_pin $driver]
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $done [$inst getName]]} {
+        continue
+      }
+      dict set done [$inst getName] 1
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
+          || [string match clkbuf* [$inst getName]] || [string match ICG* $master]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL" || [master_shape $twin] ne [master_shape [$inst getMaster]]} {
+        continue
+      }
+      if {[get_property $driver slack_min] < $::hold_margin} {
+        incr held
+        continue
+      }
+      $inst swapMaster $twin
+      incr swaps
+    }
+  }
+  utl::info FLW 75 "slew swaps: $swaps drivers to SLVT, $held held back for hold"
+  return $swaps
+}
+
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
@@ -426,6 +491,12 @@ switch $eco_mode {
     set drc_report $stage_dir/drc_func.rpt
     set start_step "func repaired, routed"
   }
+  size {
+    set source_db  $stage_dir/func.odb
+    set spef       $stage_dir/func.spef
+    set drc_report $stage_dir/drc_func.rpt
+    set start_step "Vt swaps applied"
+  }
   vt - vt_apply {
     # After a routed func round (the route kind) the swaps start from its
     # database, so that they recover the setup that new repair cells cost.
@@ -442,7 +513,7 @@ switch $eco_mode {
     }
   }
   default {
-    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, check, vt or vt_apply)"
+    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, size, check, vt or vt_apply)"
   }
 }
 read_db $source_db
@@ -508,6 +579,22 @@ set func_repairs {
   repair_hold
 }
 
+# The size kind resizes only, after the threshold swaps. On run 12 the swap
+# session's repair reached -0.035 ps, but ten of its 143 moves were resizes
+# to another outline, which the swap kind must take back (-45.2 ps). Here
+# they stand, and only the nets of the resized cells are routed again. No
+# buffer is added and no hold repair runs: with both corners loaded the
+# session reads hold misses that sign-off, one corner at a time, does not.
+# On run 12's routed database this round resized 18 cells to +0.1 ps in the
+# session, and the 19 nets that it routed again came out at -4.7 ps on one
+# endpoint once extracted, so it repairs to a margin of its own.
+set size_margin 15
+set size_repairs {
+  repair_timing -setup -setup_margin $::size_margin -repair_tns 100 \
+    -max_iterations $::setup_iterations \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+}
+
 set carried_file $stage_dir/shift_nets.txt
 switch $eco_mode {
   shift {
@@ -538,6 +625,12 @@ switch $eco_mode {
     file copy -force $stage_dir/func.spef $stage_dir/func_routed.spef
     file copy -force $stage_dir/drc_func.rpt $stage_dir/drc_func_routed.rpt
   }
+  size {
+    eco_round 1 $size_repairs 1
+    write_db $stage_dir/func_routed.odb
+    file copy -force $spef $stage_dir/func_routed.spef
+    file copy -force $drc_report $stage_dir/drc_func_routed.rpt
+  }
   vt {
     # The resizer chooses the swaps. Its cell replacement drops the wires of
     # the nets around a swapped cell (149 nets on run 08), so this session
@@ -549,6 +642,14 @@ switch $eco_mode {
     # up first (without it the swap stops OpenROAD in addDirtyNet). Pin
     # swaps change connections and are left out.
     global_route -start_incremental
+    if {!$slvt_barred} {
+      for {set pass 1} {$pass <= 2} {incr pass} {
+        if {[slew_swaps] == 0} {
+          break
+        }
+      }
+      figures "slew swaps chosen" 0 [lindex [changes $instances_before [instance_state]] 1] $markers
+    }
     repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_buffering \
       -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations $vt_iterations
     set reverted [revert_resizes $instances_before]

@@ -84,10 +84,20 @@ close $lyt
 # cells (black boxes). Any other cell without layout stops the stage.
 set ::env(GDS_ALLOW_EMPTY) [join $macro_masters |]
 set stream_log $final_dir/gds.log
+
+# The reader joins a short end segment with an explicit extension to the
+# segment before it and then loses the end of the wire (run 12 with the size
+# ECO: 9 wires and vias missing in sign-off's lvs). The stream reads a copy
+# of the DEF in which each such segment is a path of its own; see the script.
+set stream_def $final_dir/${design}_stream.def
+if {[catch {exec python3 flow/def_stream.py $final_dir/$design.def $stream_def} message]} {
+  utl::error FLW 46 "DEF copy for the stream failed: $message"
+}
+utl::info FLW 47 $message
 set status [catch {
   exec klayout -zz \
     -rd design_name=$design \
-    -rd in_def=$final_dir/$design.def \
+    -rd in_def=$stream_def \
     -rd in_files=[join $gds_files] \
     -rd seal_file= \
     -rd out_file=$final_dir/$design.gds \

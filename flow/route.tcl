@@ -27,6 +27,77 @@ if {$resume} {
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # ----------------------------------------------------------------------------
+# Electrical repair and port drivers
+# ----------------------------------------------------------------------------
+# The func SDC holds scan_en at 0, and repair leaves a constant net alone, so
+# the scan-enable tree kept the slew of its first split (each BUFx4 leaf of
+# global placement drives up to 32 SE pins): on run 12, 376 SE pins were over
+# 70 ps at SS after routing, median 74.9 ps. The case is lifted for slew and
+# load repair and set again, as the func SDC has it, before timing repair.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# On run 12 the 44 fF outputs were driven by buffers that repair had placed
+# up to 35 um from their pins (l2_wr_addr[21]: pin at (249.5, 66.5) um, its
+# BUFx24 at (244.3, 31.9) um). That routed wire is 1.5 kOhm in 19 segments
+# and vias, and the slew at the pin was 179.0 ps at SS; 176 output pins
+# missed 70 ps, all on such wires. A driver that drives an output alone and
+# lies farther than max_distance from its pin is moved to the pin's side of
+# the core and legalized there. The long wire then lies on the driver's
+# input, where it loads one buffer pin, and repair sizes or buffers its
+# source.
+proc place_port_drivers {max_distance} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set limit [expr {round($max_distance * $dbu)}]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1 || [llength [[$bterm getNet] getBTerms]] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst  [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set pin    [$bterm getBBox]
+    set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y  [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box    [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    lappend moved [list $inst $bterm]
+  }
+  detailed_placement
+  set worst 0
+  foreach entry $moved {
+    lassign $entry inst bterm
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                        + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) / double($dbu)}]
+    set worst [expr {max($worst, $distance)}]
+  }
+  utl::info FLW 36 [format "output drivers: %d moved to their pins, farthest now %.1f um" [llength $moved] $worst]
+  return [llength $moved]
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 if {$resume} {
@@ -47,7 +118,7 @@ if {$resume} {
   set slew_margin 15
   set cap_margin  10
   estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
 
   # An overflow stops the stage here, with the database and the congestion map
@@ -60,7 +131,7 @@ if {$resume} {
 
   # Repair on global-route parasitics
   estimate_parasitics -global_routing
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
@@ -78,9 +149,14 @@ if {$resume} {
   # Setup repair moves and resizes drivers without the margins above (run 08:
   # the 44 fF output l2_req_addr[1] was left on a 64 um wire from a BUFx24 that
   # setup repair had placed by its source, 242.8 ps after extraction), so slew
-  # and load are repaired once more, last, at their limits.
-  repair_design
+  # and load are repaired once more, last, at their limits, after the output
+  # drivers are put by their pins. Moved before the first global route as
+  # well (a trial on run 12's tree database: 422 drivers), they left that
+  # route with 166 overflowing edges, 158 of them on M7 in three cells of
+  # one upper clock net at (46.7, 92) um, so they move only here.
   global_route -start_incremental
+  place_port_drivers 10
+  repair_electrical
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   check_placement -verbose

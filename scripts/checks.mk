@@ -139,3 +139,26 @@ prove-miss-queue-selftest:
 	$(call expect_failure,prove-miss-queue-selftest,\
 	  scripts/prove_miss_queue_copy $(CHECKS_DIR)/prove_miss_queue_selftest/bad_reset.sv $(CHECKS_DIR)/prove_miss_queue_selftest,\
 	  invariant not proven)
+
+# ----------------------------------------------------------------------------
+# DEF copy for the GDS stream
+# ----------------------------------------------------------------------------
+# flow/def_stream.py splits short end segments off into paths of their own
+# (see the script). The test compares its output on a small case with the
+# expected copy; the self-test takes the unchanged case as the expected copy,
+# which the test must reject.
+.PHONY: def-stream-test def-stream-selftest
+
+DEF_STREAM_CASE = tests/cases/def_stream/short_end
+
+def-stream-test:
+	@mkdir -p $(CHECKS_DIR)
+	python3 flow/def_stream.py $(DEF_STREAM_CASE).def $(CHECKS_DIR)/def_stream.def
+	@diff $(DEF_STREAM_CASE).expected.def $(CHECKS_DIR)/def_stream.def > $(CHECKS_DIR)/def_stream.diff || { \
+	  echo "def-stream-test: output differs from $(DEF_STREAM_CASE).expected.def"; cat $(CHECKS_DIR)/def_stream.diff; exit 1; }
+	@echo "def-stream-test: PASS"
+
+def-stream-selftest:
+	$(call expect_failure,def-stream-selftest,\
+	  $(MAKE) --no-print-directory def-stream-test DEF_STREAM_CASE=tests/cases/def_stream/unchanged,\
+	  output differs)
