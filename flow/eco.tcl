@@ -454,8 +454,15 @@ proc eco_round {round repairs route {carried {}}} {
     utl::warn FLW 58 "$antennas antenna violations after round $round, not repaired in the ECO"
   }
 
-  # The router's patches go with extraction, so it reads the database as
-  # the router left it.
+  # Extraction reads the wires as the router left them, and it drops the
+  # router's patches from the database. The routed database is therefore
+  # written first, and the session does not write its database again: the
+  # size round of run 12 wrote it after extraction, and sign-off's routing
+  # check then found 15,192 corner-spacing, end-of-line and spacing markers
+  # on M2 to M7, and its drc 22,878 via enclosures (V1.M2.EN.2), all where
+  # patches had been.
+  set ::routed_db $::stage_dir/${::eco_mode}_routed.odb
+  write_db $::routed_db
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   set spef $::stage_dir/$::eco_mode.spef
   write_spef $spef
@@ -609,11 +616,17 @@ switch $eco_mode {
     set carried [split [string trim [read $file]] \n]
     close $file
     set shift_nets [llength $carried]
-    for {set round 1} {$round <= $eco_rounds} {incr round} {
-      eco_round $round $func_repairs 1 $carried
-      set carried {}
+    # A second routed round would route on a database whose patches the
+    # first round's extraction dropped.
+    if {$eco_rounds > 1} {
+      utl::error FLW 76 "one routed round per session, not $eco_rounds"
     }
-    write_db $stage_dir/func.odb
+    eco_round 1 $func_repairs 1 $carried
+    if {[info exists routed_db]} {
+      file copy -force $routed_db $stage_dir/func.odb
+    } else {
+      write_db $stage_dir/func.odb
+    }
     file copy -force $stage_dir/func.odb $stage_dir/func_routed.odb
     if {$spef ne "$stage_dir/func.spef"} {
       if {$shift_nets > 0} {
@@ -627,7 +640,11 @@ switch $eco_mode {
   }
   size {
     eco_round 1 $size_repairs 1
-    write_db $stage_dir/func_routed.odb
+    if {[info exists routed_db]} {
+      file copy -force $routed_db $stage_dir/func_routed.odb
+    } else {
+      write_db $stage_dir/func_routed.odb
+    }
     file copy -force $spef $stage_dir/func_routed.spef
     file copy -force $drc_report $stage_dir/drc_func_routed.rpt
   }
