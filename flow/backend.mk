@@ -225,6 +225,17 @@ $(FINAL_DIR)/transition_record.txt: $(FINAL_DIR)/l1d.gds $(FINAL_DIR)/clock_repo
 	  grep -q "ERROR FLW-0067" $(FINAL_DIR)/transition_record.log
 	@test -f $@
 
+# Pins over the transition limit by class, at SS, from the final database
+.PHONY: slew-classes
+slew-classes: $(REPORT_DIR)/slew_classes_ss.txt
+
+$(REPORT_DIR)/slew_classes_ss.txt: $(FINAL_DIR)/l1d.gds scripts/slew_classes.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	L1D_ODB=$(FINAL_DIR)/l1d.odb L1D_SPEF=$(FINAL_DIR)/l1d.spef L1D_SLEW_OUT=$@ \
+	  $(call mode_run,slow,slow,func) -log $(REPORT_DIR)/slew_classes_ss.log scripts/slew_classes.tcl
+	@test -f $@
+
 timing-record: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/clock_report_$(corner).txt) \
                $(FINAL_DIR)/transition_record.txt
 	@test -n "$(RUN)" || { echo "timing-record: set RUN to the run of the final database"; exit 1; }
