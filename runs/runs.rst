@@ -274,3 +274,48 @@ netlist was synthesized from.
      - 0
      - 999
      - n/a
+   * - 13 ECO trial
+     - f70c672
+     - ECO of commit 35b462d on run 12's routed database: 236 slew swaps and 122 setup swaps to SLVT, then a size round (10 cells to another outline, 19 nets routed again in 21 min, 0 markers); slew at SS 911 to 430 (runs/13-slew-and-size-eco.rst, section 2)
+     - -4.7
+     - -0.00
+     - -5.5
+     - 0
+     - 0
+     - n/a
+   * - 13 sign-off trial
+     - f70c672
+     - finish and sign-off of the ECO trial: setup -5.1 ps on 5 endpoints, slew 430 / 280 / 264 pins at SS / TT / FF; SIGNOFF FAIL on 15,192 routing markers and 22,878 via enclosures from patches that extraction dropped before the database was written, and 9 wires lost by the GDS reader (section 3)
+     - -5.1
+     - -0.02
+     - +3.8
+     - 0
+     - 15,192
+     - n/a
+   * - 13 T1
+     - f70c672
+     - route stage trial from run 12's tree: scan enable repaired with its case lifted, 422 output drivers moved to their pins before the first global route and after timing repair; the first global route overflowed on M7 (section 4)
+     - n/a
+     - n/a
+     - n/a
+     - 166
+     - n/a
+     - n/a
+   * - 13 A
+     - f70c672
+     - route stage trial from run 12's tree, to the end of global routing: scan enable repaired only; 236 slew pins on the estimate (run 12: 618) (section 4)
+     - -104.3
+     - -0.18
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+   * - 13 B
+     - f70c672
+     - route stage trial from run 12's tree, to the end of global routing: scan enable repaired, output drivers moved after timing repair; 236 slew pins on the estimate; taken into the flow (commit 35b462d) (section 4)
+     - -25.0
+     - -0.10
+     - +10.0
+     - 0
+     - n/a
+     - n/a

@@ -273,13 +273,15 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof and the bad-input tests of the floorplan, reset, grid and proof checks |
+| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof, the test of the DEF copy for the GDS stream, and the bad-input tests of the floorplan, reset, grid, proof and DEF-copy checks |
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
 | `make scan cts route eco finish` | Scan stitching, clock tree, routing, the ECO on the routed database, GDS and hand-off views |
 | `make views`, `make reports`, `make timing-record RUN=NN` | Hand-off views read back, aged-corner timing reports, the one-page record in `doc/timing_record.rst` |
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
+| `make slew-classes` | Pins over the transition limit at SS on the final database, by class (scan enable, output ports, other data, clock), with net span and driver |
+| `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
 | `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `l2_req_valid` and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
@@ -293,19 +295,26 @@ it runs with nothing else beside it. The stage writes
 `build/l1d/route/l1d_global.odb` and `summary_global.txt` after the global
 route and its repair; `L1D_ROUTE_GLOBAL_ONLY=1` stops there, and
 `L1D_ROUTE_RESUME=1 make route` starts the detailed route from that database.
-`make eco` runs on 10 threads (`ECO_THREADS`). By default (`ECO_KIND=vt`) it
-swaps threshold flavours on the routed database in two func sessions (the
-resizer chooses, plain master swaps apply) and keeps every wire; it stops if
-a cell moves or is added, a net changes or a wire is lost. `ECO_KIND=route`
+`make eco` runs on 10 threads (`ECO_THREADS`). By default (`ECO_KIND=size`)
+it first swaps threshold flavours on the routed database in two func
+sessions (the resizer chooses, plain master swaps apply) and keeps every
+wire: the drivers of data nets over the transition limit go to SLVT unless
+their output has under 10 ps of hold slack, then setup repair swaps. It
+stops if a cell moves or is added, a net changes or a wire is lost. A size
+session then lets setup repair resize cells to another outline, to a margin
+of 15 ps, adds no buffer, and routes only the nets of the resized cells
+again; the routed database is written before extraction, which drops the
+router's patches, and the swap sessions run once more on the extracted
+result. `ECO_KIND=vt` stops after the first swaps. `ECO_KIND=route`
 repairs hold in `shift`, then transitions (scan enable free, BUFx2 and BUFx3
 barred, 15% and 10% margins), setup and hold in `func` with new and resized
-cells and routes the changed nets again, one round by default
-(`L1D_ECO_ROUNDS`), with the router ended at pass 20 unless
-`L1D_ECO_ROUTE_ITER` says otherwise, and then swaps threshold flavours on
-the routed result. With the route database's guides kept the router works
-incrementally (run 12: 502 nets rewired in 23 min on 10 threads, peak 38
-GB, so it runs with nothing large beside it); in its present form it left
-999 markers and worse timing on run 12, so it is not the default. `build/l1d/eco/summary.txt`
+cells and routes the changed nets again, with the router ended at pass 20
+unless `L1D_ECO_ROUTE_ITER` says otherwise, and then swaps threshold
+flavours on the routed result; in its present form it left 999 markers and
+worse timing on run 12, so it is not the default. Each routed round's
+router takes about 21 min on 10 threads whatever the number of nets (run
+13's trial: 19 nets; run 12: 502), at 36 to 38 GB, so it runs with nothing
+large beside it. `build/l1d/eco/summary.txt`
 holds the figures of each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
