@@ -156,6 +156,15 @@ if {$resume} {
   # one upper clock net at (46.7, 92) um, so they move only here.
   global_route -start_incremental
   place_port_drivers 10
+  # Until the incremental route ends, the moved drivers' nets keep their old
+  # routes, on which repair judges the long input wire short: on run 13 the
+  # inputs of 71 moved drivers, each driven by an INVx1 over 19 to 102 um,
+  # reached up to 237.7 ps at SS once routed (142 of its 269 slew pins after
+  # the threshold swaps). So the moves are routed first and their parasitics
+  # estimated again.
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   repair_electrical
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
