@@ -173,10 +173,10 @@ Closed at this commit:
 - CI runs the function checks and the flow side by side and reuses a netlist
   and a globally placed database whose inputs are unchanged; a rehearsal in
   a fresh clone at commit e846c0d with a bare environment and both caches
-  filled passed in 241 s (grid self-test included), and one at commit
-  8120344 on this machine with both caches empty, beside the detailed route
-  of run 12, passed in 1,271 s, and one at 10395a9 with both caches filled
-  passed in 185 s.
+  filled passed in 241 s (grid self-test included), one at f693f88 with
+  both caches filled in 195 s (the DEF-copy tests included), and one at
+  4a43607 on a replaced machine with both caches empty, beside the first
+  stages of run 14, in 1,870 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -221,7 +221,8 @@ Open (each stands in `signoff/pending` with its figure):
   on wait states would tell it apart, and the interface sets none.
 - CI against its 20-minute aim: a change to the RTL or to the scripts up to
   global placement misses both caches, and such a run took 1,715 s at
-  commit cd1bf9a on the earlier machine and 1,271 s at 8120344 on this one.
+  commit cd1bf9a on an earlier machine, 1,271 s at 8120344 and 1,870 s at
+  4a43607 (beside run 14, on the machine of run 14).
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
