@@ -79,3 +79,62 @@ same net. Half the wire resistance therefore leaves the last H-tree level
 over the limit; its spans of up to 134 um need more drivers at that level
 (shorter nets), with or without the wider rule. This is an estimate on
 changed parasitics, not a routed trial.
+
+5 ECO
+=====
+
+``build/l1d/eco/summary.txt`` (10 threads; setup and hold in ps, both
+corners loaded in each session):
+
+===================================  =======  =======  =====  =====  ====  =======  =======
+Step                                 WNS      TNS ns   Setup  Hold   Slew  Changed  Markers
+===================================  =======  =======  =====  =====  ====  =======  =======
+Routed database                      -46.5    -1.79    111    +0.6   316   0        0
+Slew swaps (166 drivers to SLVT)     (-986.8) -15.09   111    +0.6   98    166      0
+Setup swaps, chosen and applied      -13.4    -0.04    9      +0.6   98    213      0
+Size round, routed                   +2.3     0.00     0      +0.2   97    47       257
+Swaps again after the round          +2.3     0.00     0      +0.2   97    1        257
+===================================  =======  =======  =====  =====  ====  =======  =======
+
+The row of the slew swaps reads -986.8 ps, where the setup repair that
+follows in the same session starts from -46.5 ps; the figure is not
+understood and is not used. The size round resized 47 cells (no cell
+added) and routed 130 nets again; one pin without an access point
+(DRT-1231) had its net's wires rebuilt and the route run again. The
+router took 59 min and stopped at its pass 20 with 257 markers in its own
+report (147 shorts, 68 end-of-line keep-outs, 22 metal spacings, 8 cut
+spacings, 7 end-of-line spacings, 5 cut shorts; 79 on M2, 66 on M3, 55 on
+M4, 26 on M6).
+
+6 Sign-off
+==========
+
+``make signoff SIGNOFF_ARGS=--record`` ran the sign-off (44 min, 8
+threads) and the own checks; excerpt in runs/14/signoff.txt, figures in
+runs/signoff.csv. SIGNOFF FAIL, 25 checks passed:
+
+- ``slack`` failed on one item only: nothing failed under the pending row
+  ``l1d:slack`` any more, which is removed. Setup +2.3 ps at SS (+181.5 ps
+  TT, +250.1 ps FF), hold +20.4 / +15.7 / +8.3 ps at SS / TT / FF, the same
+  in ``shift``.
+- ``electrical`` open: 97 pins over 70 ps at SS, 30 at TT and FF, the worst
+  ``clkbuf_leaf_55_clk_port93049/A`` (117.8 ps at SS), on the last H-tree
+  level of section 4.
+- ``routing`` (no marker), ``lvs`` and ``drc`` pass, although the ECO's
+  router reported 257 markers (section 5); the difference has not been
+  traced. ``ir`` passes at 2.47% (17.3 mV), ``clocks`` with a port-register
+  skew of 35.3 ps.
+
+Own checks: SLVT share 4.6%, texture stages, floorplan check, four-state
+reset check and the scan-shift simulation (16 chains) pass. The clock
+report misses at SS (runs/14/clock_report_ss.txt: skew 81.3 ps against 80,
+insertion 357.9 ps against 350, clock slew 117.8 ps against 45, trunk on M6
+and M7 83.6% against 90%; at FF skew 60.4 ps and insertion 234.6 ps are
+met), and so does the transition record (runs/14/transition_record.txt,
+doc/timing_record.rst: data 89.5 ps at SS with 71 pins over 70 ps, clock
+117.8 ps with 216 pins over 45 ps).
+
+Against run 12, setup went from -45.2 to +2.3 ps and the sign-off's slew
+count at SS from 911 to 97; clock skew from 91.7 to 81.3 ps and insertion
+from 392.5 to 357.9 ps came with the same tree stage (its summary is equal
+to run 12's), from the routed wires and the swaps of the later stages.

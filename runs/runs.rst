@@ -319,3 +319,21 @@ netlist was synthesized from.
      - 0
      - n/a
      - n/a
+   * - 14 global route
+     - f70c672
+     - full rebuild at commit 4a43607 from an empty build, estimate at the end of global routing: output drivers moved and their moves routed before the last slew repair; 40 slew pins (trial B: 236) (runs/14-full-rebuild.rst, section 2)
+     - -13.9
+     - -0.08
+     - +5.3
+     - 0
+     - n/a
+     - n/a
+   * - 14
+     - f70c672
+     - detailed route (0 markers, setup -46.5 ps, 316 slew pins), size ECO (-13.4 ps after swaps, +2.3 ps after 47 resizes; router report 257 markers), finish and sign-off: SIGNOFF FAIL on the removable pending row of setup, electrical open at 97 slew pins at SS; routing, lvs and drc pass (sections 3 to 6)
+     - +2.3
+     - 0.00
+     - +8.3
+     - 0
+     - 0
+     - 12,326.6

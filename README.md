@@ -8,29 +8,30 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**The block is not signed off.** The best routed database is run 12 (RTL
-of commit f70c672, flow of run 11, threshold-swap ECO), built from an empty
-`build/` on this machine. Its `signoff` run with `--record` (which wrote
-runs/signoff.csv) ends in SIGNOFF OPEN: 26 checks passed, none failed, and
-two remain open: setup at SS misses by
-45.2 ps on 24 of 22,554 endpoints (TNS -0.313 ns), on long crossings
-between the miss queue, the buffer, the tags and the lanes, and 911 pins
-break the 70 ps transition limit at SS, the worst at the L2 outputs.
-Run 11's miss (`l2_req_ready` into the miss queue's request clock gate,
--106.9 ps) is gone. Routing has no marker, short or open, `lvs` and `drc`
-pass, the static drop is 1.43% on VDD and 2.46% on VSS against 3%, the port
-registers are clocked within 38.8 ps of the mean (58.8 allowed), and hold
-is met in both modes at every corner (worst +4.0 ps at FF). Clock skew
-(91.7 ps at SS against 80), insertion (392.5 ps against 350), clock
-transition (154.9 ps against 45) and the trunk share on M6 and M7 (81.0%
-against 90%) are missed. The figures are recorded in
-runs/12-miss-queue-and-route-eco.rst and runs/12/; run 11 is recorded in
-runs/11-tag-gap-and-rail-ends.rst. Release 1.0 (tag v1.0) is still run
-08's database; see the release section.
+**The block is not signed off.** The best routed database is run 14 (RTL
+of commit f70c672, flow of commit 4a43607 with the size ECO), built from an
+empty `build/` on this machine by `make signoff SIGNOFF_ARGS=--record`,
+which wrote runs/signoff.csv. Setup is met for the first time: +2.3 ps at
+SS on 22,554 endpoints (+181.5 ps TT, +250.1 ps FF), and hold in both
+modes at every corner (worst +8.3 ps at FF). Its `signoff` run ended in
+SIGNOFF FAIL with 25 checks passed: `slack` failed only because the
+pending row for setup had nothing left under it, and that row is removed
+at this commit; `electrical` stays open, with 97 pins over the 70 ps
+transition limit at SS (30 at TT and FF), the worst the inputs of leaf
+clock buffers on the last level of the H-tree (117.8 ps). Routing has no
+marker, short or open, `lvs` and `drc` pass, and the static drop is
+2.47% at worst against 3%. Of the own checks, the clock report and the
+transition record miss: clock skew 81.3 ps at SS against 80, insertion
+357.9 ps against 350 (both met at FF), clock transition 117.8 ps against
+45, and the trunk share on M6 and M7 83.6% against 90%. The figures are
+recorded in runs/14-full-rebuild.rst and runs/14/; runs 12 and 13 are
+recorded in runs/12-miss-queue-and-route-eco.rst and
+runs/13-slew-and-size-eco.rst. Release 1.0 (tag v1.0) is still run 08's
+database; see the release section.
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows the final database of run 12 with its M6 wires (blue) and
+The picture shows the final database of run 14 with its M6 wires (blue) and
 M7 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -66,39 +67,39 @@ is the first on this RTL.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-best routed database, run 12, measured by the full `signoff` run and the own
-records on its routed and extracted database (runs/12-miss-queue-and-route-eco.rst,
-runs/12/, doc/timing_record.rst), with run 11 beside it (release 1.0, run
+best routed database, run 14, measured by the full `signoff` run and the own
+records on its routed and extracted database (runs/14-full-rebuild.rst,
+runs/14/, doc/timing_record.rst), with run 12 beside it (release 1.0, run
 08, is in the release section). Bench figures come from the RTL of this
 commit. The fakeram views are typical only, so timing through the macros is
 an estimate.
 
-| Target | Limit | Run 12 | Run 11 | Verdict (run 12) | Source |
+| Target | Limit | Run 14 | Run 12 | Verdict (run 14) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -45.2 ps WNS on 24 of 22,554 endpoints, TNS -0.313 ns at SS; TT +164.4 ps, FF +236.9 ps | -106.9 ps on 8 endpoints, TNS -0.320 ns | missed at SS | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +19.2 ps at SS, +14.2 ps at TT, +4.0 ps at FF | +21.6 ps SS, +6.8 ps FF | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +2.3 ps WNS at SS on 22,554 endpoints; TT +181.5 ps, FF +250.1 ps | -45.2 ps on 24 endpoints, TNS -0.313 ns | met | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +20.4 ps at SS, +15.7 ps at TT, +8.3 ps at FF | +19.2 ps SS, +4.0 ps FF | met | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Partial stores per 1,000 cycles | 500 | 500 | 500 | met | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | 12 | met | run 01 |
-| Instances | about 47,000 | 47,349 cells after synthesis, buffers and ties aside (52,122 in all) | 47,396 (52,431) | met | `signoff` size |
+| Instances | about 47,000 | 47,349 cells after synthesis, buffers and ties aside (52,122 in all) | same | met | `signoff` size |
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | same | met | `scripts/check_floorplan.py`, `signoff` goals |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 4.2% | 3.7% | met | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | data 179.0 ps at SS (881 pins over), 170.7 ps at FF (217 over); clock 154.9 ps at SS (238 pins over), 148.0 ps at FF; sign-off counts 911 pins at SS | data 143.4 ps (641), clock 183.2 ps (141); sign-off 672 | missed | `signoff` electrical, `make timing-record` |
-| Clock skew | 80 ps | 91.7 ps at SS, 76.4 ps at FF; port-register skew 38.8 ps against sign-off's 58.8 | 124.1 / 95.4 ps; port 43.3 ps | missed at SS | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 392.5 ps at SS, 270.9 ps at FF | 424.6 / 289.7 ps | missed at SS | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 81.0% | 83.8% | missed | `make timing-record` |
-| Static IR drop | 3% per rail | VDD 1.43%, VSS 2.46% | VDD 1.42%, VSS 2.44% | met | `signoff` ir |
+| SLVT share | at most 35% of instances | 4.6% | 4.2% | met | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | data 89.5 ps at SS (71 pins over), 3 pins over at FF; clock 117.8 ps at SS (216 pins over 45 ps), 108.9 ps at FF (67 over), by the transition record (`make checks` and doc/timing_record.rst); sign-off counts 97 pins over 70 ps at SS and 30 at TT and FF, the worst at leaf clock buffers' inputs | data 179.0 ps (881 over), clock 154.9 ps (238 over); sign-off 911 | missed | `signoff` electrical, `make checks` |
+| Clock skew | 80 ps | 81.3 ps at SS, 60.4 ps at FF; port-register skew 35.3 ps against sign-off's limit | 91.7 / 76.4 ps; port 38.8 ps | missed at SS | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 357.9 ps at SS, 234.6 ps at FF | 392.5 / 270.9 ps | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 83.6% | 81.0% | missed | `make clock-report`, `make timing-record` |
+| Static IR drop | 3% per rail | 2.47% (17.3 mV) on the worse rail | VDD 1.43%, VSS 2.46% | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
 | Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | same | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit f70c672) | 30 of 30, 18 of 20 (026cf00) | met | `signoff` mutants |
-| Coverage | 90% of lines and branches | 657 of 658 lines, 336 of 337 branches (commit f70c672) | 651 of 652, 331 of 332 | met | `signoff` coverage |
-| Power (reported) | none stated | 126.5 mW at TT on the workload test | 126.0 mW | n/a | `signoff` power |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit f70c672) | same | met | `signoff` mutants |
+| Coverage | 90% of lines and branches | 657 of 658 lines, 336 of 337 branches (commit f70c672) | same | met | `signoff` coverage |
+| Power (reported) | none stated | 126.5 mW at TT on the workload test | 126.5 mW | n/a | `signoff` power |
 
 ## Status
 
@@ -109,30 +110,45 @@ Closed at this commit:
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
-  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 12.
+  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 14.
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions, crossings and clocks
-  checks pass on run 12 (port-register skew 38.8 ps against 58.8; run 11:
-  43.3 ps, run 10 missed it at 71.7 ps).
+  checks pass on run 14 (port-register skew 35.3 ps; run 12: 38.8 ps
+  against 58.8, run 10 missed it at 71.7 ps).
 - The whole flow from synthesis to GDS, each stage saving its database:
   synthesis, floorplan, power grid, global and detailed placement, scan
   stitching (16 chains), clock tree, global and detailed routing, the ECO
   stage, fill, GDS streamed by KLayout and SPEF. From an empty `build/` it
-  reaches the GDS in about 1 h 45 min and ends the sign-off run and own
-  checks in about 2 h 20 min on this machine (15 cores; the detailed route
-  about 49 min on 12 threads, 38 GB at its peak; runs 10 to 12). Every stage
+  reached the GDS in about 1 h 45 min and ended the sign-off run and own
+  checks in about 2 h 20 min on the machine of runs 10 to 12 (15 cores; the
+  detailed route about 49 min on 12 threads, 38 GB at its peak). Run 14,
+  with the size ECO, took about 6 h on a replaced machine of the same size:
+  45 min to the clock tree, 2 h 50 min for the route stage (the detailed
+  route 79 min on 12 threads, 37.5 GB at its peak), 1 h 20 min for the ECO
+  (its router 59 min on 10 threads) and 44 min for the sign-off run. Every stage
   up to the detailed route of run 10 gave the figures of the first build of
   the same commits.
-- Routing: no marker, short or open on runs 11 and 12; `lvs` and `drc` pass. The
+- Routing: no marker, short or open on runs 11, 12 and 14 at sign-off; `lvs` and `drc` pass. The
   two-cut rail-to-spine stacks (commit f2616df) took run 08's 19 M3 shorts
   to none (run 10), and a 0.288 um gap between the tag macros (commit
   74149fa) removed the last three M4 spacing markers (run 11).
-- Static IR drop: VDD 1.43% and VSS 2.46% on run 12 against 3%. Run 10 had
+- Static IR drop: 2.47% on the worse rail on run 14 (run 12: VDD 1.43%,
+  VSS 2.46%) against 3%. Run 10 had
   3.10% on VDD at a leaf clock buffer at the far end of rails 8.7 um from
   their only VDD spine; the grid stage now adds a spine wherever a rail end
   lies more than 5.4 um from one of its own net (commit 59c1924), checks it
   after pdngen (FLW-0073) and `make grid-selftest` shows that check failing
   on the stage without those spines.
+- Setup at SS: met on run 14, +2.3 ps on 22,554 endpoints (run 12: -45.2
+  ps on 24). The route stage's changes took the estimate at the end of
+  global routing from -48.1 to -13.9 ps and the routed database from -81.4
+  to -46.5 ps; the ECO's threshold swaps took it to -13.4 ps on 9
+  endpoints with every wire kept, and its size round (47 cells resized, 130
+  nets routed again in 59 min) to +2.3 ps (runs/14-full-rebuild.rst). The
+  router of that round stopped at its pass 20 with 257 markers in its own
+  report (147 shorts among them); sign-off's routing, lvs and drc checks
+  pass on the database, and the difference between the router's report
+  and sign-off's checks has not been traced.
 - The ECO stage swaps threshold flavours on the routed database without
   touching a wire (run 12: 126 swaps, setup -81.4 to -45.2 ps in the flow's
   session, 83 to 20 endpoints); a resize that the session reverts also goes
@@ -144,16 +160,18 @@ Closed at this commit:
   repeaters sized without their wires. A second form (commit 6ca8eb4: BUFx2
   and BUFx3 barred, the route stage's margins, threshold swaps after the
   routed round) rewired 2,371 nets and ended worse (setup -288.0 ps, 1,057
-  slew pins, 999 markers after 62 min of routing), so `ECO_KIND` stays `vt`
-  by default (runs/12-miss-queue-and-route-eco.rst, section 4). The stage's
-  DRT-1231 retry now reads the pins from the router's output (commit
-  77da1e6) and fired once on that run.
+  slew pins, 999 markers after 62 min of routing), so that form is not the
+  default (runs/12-miss-queue-and-route-eco.rst, section 4). The default
+  is now `ECO_KIND=size` (section Building below; run 14). The stage's
+  DRT-1231 retry reads the pins from the router's output (commit 77da1e6)
+  and fired once on run 12 and once in run 14's size round.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
-  back in the same target, built for run 12 by its finish stage.
-  Aged-corner timing reports (`make reports`, excerpts in runs/12/) and the
-  one-page transition and clock record (`make timing-record`,
-  doc/timing_record.rst), both from run 12.
+  back in the same target, built for run 14 by its finish stage.
+  The one-page transition and clock record (`make timing-record`,
+  doc/timing_record.rst) is from run 14, with its clock reports in
+  runs/14/. The aged-corner timing reports (`make reports`, excerpts in
+  runs/12/) are from run 12; they were not made again for run 14.
 - The RTL proof: every register, output and macro input of the final netlist
   equal to the RTL but 12 age-table bits, which rest on random runs (run 05
   left 4,374 registers and 1,484 macro inputs unproved).
@@ -180,33 +198,29 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -45.2 ps on 24 of 22,554 endpoints (TNS -0.313 ns) on run 12
-  (run 11: -106.9 ps on 8, all from `l2_req_ready`). The RTL change moved
-  the miss queue's request side to the east edge, and the misses are now
-  long crossings: `u_miss_queue.fill_row_buffered[0]` (194.8, 128.0 um) to
-  the mask registers of buffer entries in the north-west, `fill_state[2]`
-  to lane 7's field registers, tag 2's `rd_out[4]` to lane 4's data macro
-  `we_in`, and `u_wcb.read_entry[0]` to `u_wcb.land_mask`, each through 15 to
-  25 repair buffers. Before timing repair at global route 562 endpoints
-  missed (-273.4 ps); threshold swaps after the route took 83 to 20
-  endpoints in the flow's session.
-- Transition: 911 pins over 70 ps at SS on run 12 (run 11: 672, run 08:
-  2,835), the worst at the L2 outputs (`l2_wr_addr[21]`, 179.0 ps: 44 fF
-  from a driver that setup repair left away from its pin), then leaf clock
-  nets and clock-gate copies' clock pins (154.9 ps). The routed repair cut
-  the count to 357 at the cost of setup (above); its second form (commit
-  6ca8eb4) made both worse.
-- Clock tree: skew 91.7 ps (80) and insertion 392.5 ps (350) at SS, both
-  met at FF (76.4 and 270.9 ps); clock transition 154.9 ps at SS (45);
-  trunk 81.0% on M6 and M7 (90%), run 12. Each buffer of the last H-tree
-  level drives up to 16 cluster buffers over its sixteenth of the die
-  (spans of 26 to 74 um, no non-default rule), and the tree is sized on
-  placement parasitics, which the builder's estimate of 40 to 79 ps of slew
-  on those nets already shows; four trials (a second clustering level, a
-  smaller cluster diameter, cloning overloaded BUFx24) did not improve on it
-  without adding skew or insertion (runs/09-global-route.rst).
-- Hold buffers: 6,495 on run 12 for 9,846 flops, 5,995 of them from the tree
-  stage; run 06 traced most to registers fed straight from input ports, but
+- Transition: 97 pins over 70 ps at SS on run 14 (run 12: 911), 30 at TT
+  and FF; the worst are the inputs of leaf clock buffers on the last H-tree
+  level (117.8 ps at SS). The data misses of run 12 were cut in the route
+  stage (scan enable repaired with its case lifted, output drivers moved to
+  their pins and the moves routed before the last slew repair) and in the
+  ECO (drivers of slow data nets swapped to SLVT, 316 to 98 pins); the
+  transition record of `make checks` reads 71 data pins over at SS, worst
+  89.5 ps.
+- Clock tree: skew 81.3 ps (80) and insertion 357.9 ps (350) at SS, both
+  met at FF (60.4 and 234.6 ps); clock transition 117.8 ps at SS (45);
+  trunk 83.6% on M6 and M7 (90%), run 14. Each BUFx24 of the last H-tree
+  level drives 6 to 16 leaf buffers over a pin span of 65 to 134 um, and
+  15 of the 16 such nets are over 45 ps on the routed database. Halving
+  their wire resistance on a copy of the SPEF (the effect of a
+  double-width rule, judged before routing one) still left the worst at
+  79.7 ps, so the level needs more drivers over shorter nets
+  (runs/14-full-rebuild.rst, section 4). Four earlier trials (a second
+  clustering level, a smaller cluster diameter, cloning overloaded
+  BUFx24) did not improve on it without adding skew or insertion
+  (runs/09-global-route.rst).
+- Hold buffers: the tree stage of run 14 added 5,977 in func and 18 in
+  shift for 9,846 flops, as on run 12 (6,495 in all on run 12's final
+  database); run 06 traced most to registers fed straight from input ports, but
   the class has not been closed.
 - Mutant survivors 97 and 98 of the control draw (numbered on commit
   f70c672; 98 and 99 before the miss-queue change) (18 of 20 caught, against
@@ -223,6 +237,18 @@ Open (each stands in `signoff/pending` with its figure):
   global placement misses both caches, and such a run took 1,715 s at
   commit cd1bf9a on an earlier machine, 1,271 s at 8120344 and 1,870 s at
   4a43607 (beside run 14, on the machine of run 14).
+- The ECO's size round on run 14 left 257 markers in the router's own
+  report after its pass 20 (147 shorts, 68 end-of-line keep-outs, 22 metal
+  spacings, on M2 to M6), while sign-off's routing, lvs and drc checks pass
+  on the same database; which of the two is right for those spots has not
+  been traced, and `make signoff` does not stop on the router's count.
+- The ECO summary's row after the slew swaps reads a setup figure of
+  -986.8 ps where the repair that follows starts from -46.5 ps (run 14, and
+  the same pattern on run 13), and the repair's own last line reads +0.6
+  ps where the figures row after it and the applying session, which reads
+  the SPEF afresh, read -13.4 ps; the recorded figure is the latter. The
+  cause, most likely parasitics dropped for the swapped cells' nets inside
+  the session, has not been traced.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -235,9 +261,10 @@ handling of leftover markers (a warning in place of an error) and in the
 Makefile's export of FLOW_HOME, so `make signoff` from v1.0 is expected to
 rebuild the same database; that has not been run in one piece.
 Later commits change the RTL, the grid and the route stage, so `make
-signoff` from them builds a different block: run 12 at this commit, whose
-figures stand at the top of this file and in the targets table; it has had
-no run with the release bars.
+signoff` from them builds a different block: run 14 is `make signoff`
+from an empty `build/` at commit 4a43607, whose figures stand at the top of
+this file and in the targets table; it has had no run with the release
+bars.
 
 **Nothing of the block is signed off.** `signoff run signoff/l1d.toml
 --release` on the release database ends in SIGNOFF FAIL: 25 checks pass
@@ -283,6 +310,7 @@ folder.
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make slew-classes` | Pins over the transition limit at SS on the final database, by class (scan enable, output ports, other data, clock), with net span and driver |
 | `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
+| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF, and a SPEF copy with chosen nets' resistance and capacitance scaled (usage in their headers; run 14, section 4) |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
 | `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `l2_req_valid` and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
