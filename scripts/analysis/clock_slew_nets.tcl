@@ -8,11 +8,23 @@
 # which scripts/analysis/spef_scale.py reads. Not a flow stage or a check.
 #
 #   L1D_ODB, L1D_SPEF  database and SPEF;  L1D_OUT  list to write
+#   With L1D_SPEF empty, placement parasitics with the tree stage's clock
+#   wire figures stand in (a placed database before routing); with
+#   L1D_SPEF=global, the global-route estimate of a database that carries
+#   its guides.
 set ::clock_tree_built 1
 source flow/common.tcl
 read_db $::env(L1D_ODB)
 setup_design
-read_spef $::env(L1D_SPEF)
+if {$::env(L1D_SPEF) eq "global"} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  estimate_parasitics -global_routing
+} elseif {$::env(L1D_SPEF) ne ""} {
+  read_spef $::env(L1D_SPEF)
+} else {
+  set_wire_rc -clock -resistance 1.76E-02 -capacitance 1.55E-01
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
