@@ -357,6 +357,92 @@ foreach entry $macro_stand_ins {
 }
 global_connect
 
+# ----------------------------------------------------------------------------
+# Last tree level
+# ----------------------------------------------------------------------------
+# The builder matches the leaf clusters to the leaves of its H-tree, and the
+# nets of the last level came out with pin spans of 65 to 134 um between a
+# BUFx24 and its 6 to 16 leaf buffers (run 14), which the M6 and M7 wire
+# could not carry within the clock slew limit (117.8 ps at SS, routed); the
+# stage then added 5,977 hold buffers. Each such
+# net is cut by halves along its longer side until no part spans more than
+# split_span, and every part gets a copy of the driver at its middle, on the
+# same input net, so that the level keeps its depth. On run 14's scan
+# database (trial B of run 15) this split 16 nets into 60 and took the hold
+# buffers of this stage from 5,977 to 492; the wire moves up to the level
+# above (spans of 90 to 144 um), which the route stage widens.
+set split_span [expr {40 * $dbu}]
+proc span_of {iterms} {
+  set xs {}; set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]; lappend ys [$box yMin]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_loads {iterms} {
+  lassign [span_of $iterms] dx dy
+  if {$dx + $dy <= $::split_span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed [lmap iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    list $iterm [expr {$axis == 0 ? [$box xMin] : [$box yMin]}]
+  }]
+  set keyed [lsort -integer -index 1 $keyed]
+  set half  [expr {[llength $keyed] / 2}]
+  set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set upper [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
+  return [concat [split_loads $lower] [split_loads $upper]]
+}
+set split_nets    0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set loads  {}
+  set leaf_level 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        set leaf_level 1
+      }
+    }
+  }
+  if {!$leaf_level || $driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+  set parts [split_loads $loads]
+  if {[llength $parts] < 2} continue
+  set input_net [[$driver findITerm A] getNet]
+  set part 0
+  foreach iterms $parts {
+    if {$part == 0} {
+      set buffer $driver
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$part]
+      set part_net [odb::dbNet_create $block [$net getName]_split$part]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $part_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr split_buffers
+    }
+    $buffer setLocation {*}[group_centre $iterms]
+    $buffer setPlacementStatus PLACED
+    incr part
+  }
+  incr split_nets
+}
+utl::report "Clock tree: $split_nets last-level nets split, $split_buffers driver copies"
+global_connect
+
 # Clock buffer sizes
 # The builder sizes its levels from its own wire model, and the last tree
 # level and the leaves come out at up to 49 ps of slew against the 45 ps
