@@ -337,3 +337,21 @@ netlist was synthesized from.
      - 0
      - 0
      - 12,326.6
+   * - 15 tree A
+     - f70c672
+     - tree stage trial on run 14's scan database: sink clusters of 5, a fifth H-tree level; last-level spans still up to 112 um, worst clock pin 92.1 ps on placement parasitics, 1,878 hold buffers (runs/15-split-and-wide-trunks.rst, section 2)
+     - +2.2
+     - 0.00
+     - +9.0
+     - n/a
+     - n/a
+     - 26,466
+   * - 15 tree B
+     - f70c672
+     - tree stage trial on run 14's scan database: last-level nets split to spans of 40 um at most (16 into 60), worst clock pin 74.0 ps on placement parasitics (level 3), 492 hold buffers (run 14: 5,977); taken into the flow (commit 403e728) (section 2)
+     - +1.1
+     - 0.00
+     - +8.1
+     - n/a
+     - n/a
+     - 26,402
