@@ -26,46 +26,6 @@ if {$resume} {
 # M8 and M9 carry the grid only. Non-leaf clock nets stay on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Wide clock trunks
-# On run 14 the nets of the last H-tree level, each a BUFx24 with 6 to 16
-# leaf buffers over 65 to 134 um, reached 117.8 ps of slew at SS once routed
-# and extracted: at minimum width the M6 and M7 wire came out at 17.6 ohm/um
-# with its vias, and the resistance of the wire into the far loads makes most
-# of the slew. The tree nets above the leaf buffers (the port trunk and the
-# H-tree levels, driven by clkbuf_port_* and clkbuf_<level>_*) take a rule of
-# 0.16 um width and 0.064 um spacing on M6 and M7. M6 and M7 allow only the
-# widths of their width table (0.032, 0.16, 0.288 um and up), so a double-
-# width rule would break the layer rules; 0.16 um cuts the wire resistance
-# by about five. The leaf buffers' nets and the nets below them stay at
-# minimum width.
-proc wide_clock_trunks {} {
-  set block [ord::get_db_block]
-  if {[$block findNonDefaultRule CLK_WIDE] eq "NULL"} {
-    create_ndr -name CLK_WIDE -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
-  }
-  set rule  [$block findNonDefaultRule CLK_WIDE]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    if {![regexp {^clkbuf_(port_|[0-9])} $driver]} {
-      continue
-    }
-    $net setNonDefaultRule $rule
-    incr count
-  }
-  utl::info FLW 37 "wide clock trunks: CLK_WIDE on $count tree nets"
-  return $count
-}
-wide_clock_trunks
-
 # ----------------------------------------------------------------------------
 # Electrical repair and port drivers
 # ----------------------------------------------------------------------------
