@@ -10,7 +10,10 @@ diagnosis, the trials that chose the change, and run 15, which is ``make
 -o build/l1d/scan/l1d.odb signoff SIGNOFF_ARGS=--record`` in a worktree of
 commit 403e728 whose build folder held run 14's stages up to scan stitching
 (the RTL, synthesis, floorplan, grid, placement and scan stages are those of
-run 14, commit 4a43607, byte for byte).
+run 14, commit 4a43607, byte for byte). Run 15 came out worse than run 14
+in clock transition, skew, insertion, setup and hold after the detailed
+route (section 5), so the flow went back to run 14's at commit a974dbf and
+run 14 stays the best routed database.
 
 1 Diagnosis on run 14
 =====================
@@ -124,3 +127,89 @@ lane 4 at 250.7 ps, so the capture clock is 46.5 ps early on a path of
 only through the sizing loop; no skew between a launching and a capturing
 macro is steered. Next are ``u_pipe.p3_tag_pending`` (-40.3 ps) and the
 request select ``l2_req_ready`` (-40.2 ps).
+
+5 Run 15: detailed route
+========================
+
+The router ended at 0 markers after 8 passes (32,767; 6,437; 4,770; 225;
+22; 1; 1; 0), in 2 h 2 min on 12 threads (run 14: 79 min for the same
+number of passes), with a peak of 37.6 GB. The stage's summary on its
+extracted parasitics, both corners loaded, and one-corner sessions on the
+same database and SPEF:
+
+===========================================  =========  ========  =======  =========
+Routed database                              WNS ps     TNS ns    Slew     Hold ps
+===========================================  =========  ========  =======  =========
+Run 14, stage summary (both corners)         -46.5      -1.84     316      +7.5
+Run 15, stage summary (both corners)         -105.5     -4.02     312      -29.2
+Run 15, SS only                              -84.2      -2.92     n/a      -12.4 (2)
+Run 15, FF only                              +221.6     0.00      n/a      -46.2 (333)
+===========================================  =========  ========  =======  =========
+
+The hold column gives the count of failing endpoints in brackets. The
+clock report (``scripts/clock_report.tcl`` at SS on the route stage's
+database and SPEF; the ECO does not touch clock nets) and the clock-slew
+list of section 1 on the same files:
+
+=====================================  ===========  ===========  ========
+Clock at SS, routed                    Run 14       Run 15       Target
+=====================================  ===========  ===========  ========
+Skew (ps)                              81.3         106.1        80
+Insertion (ps)                         357.9        402.7        350
+Worst clock pin (ps)                   117.8        167.5        45
+Clock pins over 45 ps                  207          183          0
+Trunk on M6 and M7 (%)                 83.6         80.9         90
+=====================================  ===========  ===========  ========
+
+Run 14's figures are of its final database, the pin count of its route
+database. The worst clock pins of run 15
+are on the level-3 nets that now reach the split copies:
+``clknet_3_3_0`` (9 BUFx24 loads, 143.9 um span) at 167.5 ps, and four
+more level-3 nets at 96.8 to 122.3 ps; the split last level has none over
+45 ps. The worst hold path at FF (-46.2 ps) is an LSU input whose capture
+flop hangs below ``clknet_3_3_0``: the copy it drives takes 79.5 ps at FF
+for the slow input edge, so the capture clock is late.
+
+The wide rule did not lower the extracted resistance. The DEF carries
+``CLK_WIDE`` on the 76 nets and their M6 and M7 segments are 0.16 um wide,
+but the extracted resistance of the port trunk, whose route is the same in
+both runs (124.6 um), summed to 2.37 kOhm against run 14's 1.72 kOhm, and
+the level-3 nets to 3.03 to 5.47 kOhm. The router also reached the wide
+wire through M4 and M5 jogs (M4 trunk wire 415 um against 231 um in run
+14). Whether the extraction rules of the platform model a 0.16 um wire
+correctly was not checked; sign-off extracts with the same kind of rules,
+so the what-if of section 1 (a fifth of the resistance) did not describe
+what the flow measures.
+
+6 What run 15 leaves
+====================
+
+- The split of the last level moves its wire to the level above, as trial
+  B showed on placement parasitics; without a lower resistance there it
+  makes the worst clock pin worse. It did cut the tree stage's hold buffers
+  from 5,977 to 492, and a tree that keeps that while holding every tree
+  net under about 60 um of span (a buffer on each long level-3 branch, or
+  copies placed along the branch rather than at the group's middle) is the
+  next trial. Judge it with the clock-slew list on the global-route
+  estimate before a detailed route.
+- A wide rule needs a check of the extracted resistance of a wide wire on
+  a small routed case before it goes into a run.
+- The ECO of run 15 was left running from the route database above, with
+  the slew sizes of commit 270a98c; it had not ended when this record was
+  written, and no sign-off run was made on run 15.
+- Three attempts on the last tree level are now recorded: the clustering
+  trials of run 09 (runs/09-global-route.rst), the SPEF what-ifs of run 14
+  (runs/14-full-rebuild.rst, section 4) and run 15 (this record).
+
+Other findings of the session:
+
+- The ECO summary's slew-swap row (-986.8 ps in run 14) was not reproduced
+  by one threshold swap in a session on run 14's route database and SPEF,
+  with or without an incremental global route started: the worst slack
+  went from -46.5 to -44.5 ps and back to -46.5 ps. Its cause stays open.
+- In run 14's size round the router's count stood at 257 from pass 4 to
+  pass 20, and passes 5 to 20 each took under a second (passes 0 and 1
+  took 19 min each): the router did not work on those markers at all.
+  Sign-off's routing check, and its lvs check, which traces the GDS metal
+  of the whole die for shorts, found none. Which view is right for those
+  spots has still not been traced.

@@ -355,3 +355,12 @@ netlist was synthesized from.
      - n/a
      - n/a
      - 26,402
+   * - 15
+     - f70c672
+     - from run 14's scan database at commit 403e728: last tree level split (492 hold buffers at the tree stage), tree nets 0.16 um wide on M6 and M7; global route -47.8 ps, detailed route 0 markers in 2 h 2 min, then setup -105.5 ps, hold -29.2 ps (FF alone -46.2 ps on 333 endpoints), worst clock pin 167.5 ps, skew 106.1 ps, insertion 402.7 ps at SS; flow reverted (commit a974dbf), no sign-off run (runs/15-split-and-wide-trunks.rst)
+     - -105.5
+     - -4.02
+     - -29.2
+     - 0
+     - 0
+     - 27,112

@@ -26,8 +26,14 @@ transition record miss: clock skew 81.3 ps at SS against 80, insertion
 45, and the trunk share on M6 and M7 83.6% against 90%. The figures are
 recorded in runs/14-full-rebuild.rst and runs/14/; runs 12 and 13 are
 recorded in runs/12-miss-queue-and-route-eco.rst and
-runs/13-slew-and-size-eco.rst. Release 1.0 (tag v1.0) is still run 08's
-database; see the release section.
+runs/13-slew-and-size-eco.rst. Run 15 (runs/15-split-and-wide-trunks.rst)
+split the last H-tree level and widened the tree nets on M6 and M7; it cut
+the tree stage's hold buffers from 5,977 to 492 but, routed, made the
+worst clock pin 167.5 ps, skew 106.1 ps, insertion 402.7 ps, setup -105.5
+ps and hold -29.2 ps, so the flow at this commit is run 14's again (the
+files under `flow/` equal those of commit 4a43607) and run 14 stays the
+best database. Release 1.0 (tag v1.0) is still run 08's database; see the
+release section.
 
 ![Routed l1d](runs/l1d_final.png)
 
@@ -218,11 +224,21 @@ Open (each stands in `signoff/pending` with its figure):
   (runs/14-full-rebuild.rst, section 4). Four earlier trials (a second
   clustering level, a smaller cluster diameter, cloning overloaded
   BUFx24) did not improve on it without adding skew or insertion
-  (runs/09-global-route.rst).
+  (runs/09-global-route.rst). Run 15 split each last-level net to spans
+  of 40 um at most and gave the tree nets a 0.16 um rule on M6 and M7:
+  the long wire moved to the level-3 nets (worst 167.5 ps, skew 106.1 ps,
+  insertion 402.7 ps at SS, routed), and the extracted resistance of the
+  wide port trunk rose from 1.72 to 2.37 kOhm on the same route, so the
+  wide rule did not do what the SPEF what-if assumed
+  (runs/15-split-and-wide-trunks.rst). A tree that keeps every tree net
+  under about 60 um of span, judged on the global-route estimate, is the
+  next step.
 - Hold buffers: the tree stage of run 14 added 5,977 in func and 18 in
-  shift for 9,846 flops, as on run 12 (6,495 in all on run 12's final
-  database); run 06 traced most to registers fed straight from input ports, but
-  the class has not been closed.
+  shift for 9,846 flops, as on run 12 (6,474 in all on run 14's final
+  database by `scripts/cell_breakdown.tcl`); run 06 traced most to registers
+  fed straight from input ports, but the class has not been closed. Splitting
+  the last tree level (run 15) cut the stage's count to 492, with the clock
+  misses above; hold then failed at FF by up to 46.2 ps after routing.
 - Mutant survivors 97 and 98 of the control draw (numbered on commit
   f70c672; 98 and 99 before the miss-queue change) (18 of 20 caught, against
   14 required; 30 of 30 over all modules). 97 clears the eviction
@@ -243,13 +259,18 @@ Open (each stands in `signoff/pending` with its figure):
   spacings, on M2 to M6), while sign-off's routing, lvs and drc checks pass
   on the same database; which of the two is right for those spots has not
   been traced, and `make signoff` does not stop on the router's count.
+  The router's passes 5 to 20 each took under a second (passes 0 and 1
+  took 19 min each), so it did not work on those markers.
 - The ECO summary's row after the slew swaps reads a setup figure of
   -986.8 ps where the repair that follows starts from -46.5 ps (run 14, and
   the same pattern on run 13), and the repair's own last line reads +0.6
   ps where the figures row after it and the applying session, which reads
   the SPEF afresh, read -13.4 ps; the recorded figure is the latter. The
-  cause, most likely parasitics dropped for the swapped cells' nets inside
-  the session, has not been traced.
+  cause has not been traced; one threshold swap in a session on run 14's
+  route database and SPEF, with and without an incremental global route
+  started, moved the worst slack normally (-46.5 to -44.5 ps and back), so
+  the guess of parasitics dropped for the swapped cells' nets is not
+  confirmed.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -311,7 +332,7 @@ folder.
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make slew-classes` | Pins over the transition limit at SS on the final database, by class (scan enable, output ports, other data, clock), with net span and driver |
 | `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
-| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF, and a SPEF copy with chosen nets' resistance and capacitance scaled (usage in their headers; run 14, section 4) |
+| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), and a SPEF copy with chosen nets' resistance and capacitance scaled (usage in their headers; run 14, section 4) |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
 | `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `l2_req_valid` and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
