@@ -200,8 +200,9 @@ Closed at this commit:
   filled passed in 241 s (grid self-test included), one at f693f88 with
   both caches filled in 195 s (the DEF-copy tests included), and one at
   4a43607 on a replaced machine with both caches empty, beside the first
-  stages of run 14, in 1,870 s, and one at f0c8eb6 on that machine with
-  both caches filled in 269 s.
+  stages of run 14, in 1,870 s, one at f0c8eb6 on that machine with
+  both caches filled in 269 s, and one at 0bb800f, beside run 15's ECO,
+  in 280 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
