@@ -194,9 +194,15 @@ what the flow measures.
   estimate before a detailed route.
 - A wide rule needs a check of the extracted resistance of a wide wire on
   a small routed case before it goes into a run.
-- The ECO of run 15 was left running from the route database above, with
-  the slew sizes of commit 270a98c; it had not ended when this record was
-  written, and no sign-off run was made on run 15.
+- The ECO of run 15 ran from the route database above, with the slew
+  sizes of commit 270a98c. Its threshold swaps (185 slew swaps, 383 cells
+  in all, every wire kept) took TNS from -4.02 to -0.49 ns and the failing
+  setup endpoints from 151 to 9, with the worst still -105.5 ps, and the
+  slew count of the session (both corners) from 312 to 70. The size round
+  stepped up 27 drivers for slew and resized 140 cells in all (298 nets);
+  its router had finished only its first pass (3,332 markers) when this
+  record was written, so neither its result nor a sign-off run on run 15
+  exists.
 - Three attempts on the last tree level are now recorded: the clustering
   trials of run 09 (runs/09-global-route.rst), the SPEF what-ifs of run 14
   (runs/14-full-rebuild.rst, section 4) and run 15 (this record).
