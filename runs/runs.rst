@@ -364,3 +364,30 @@ netlist was synthesized from.
      - 0
      - 0
      - 27,112
+   * - 16 C1
+     - f70c672
+     - tree stage trial on run 16's scan database: leaf buffers matched again to the 16 last-level drivers, drivers moved to the middle of their loads; plain global route: worst clock pin 289.5 ps, skew 126.0 ps, insertion 455.6 ps (run 16: 143.9, 79.1, 396.2); not taken (runs/16-release-rebuild.rst, section 2)
+     - -11.1
+     - -0.03
+     - +9.6
+     - n/a
+     - n/a
+     - 26,364
+   * - 16 C2
+     - f70c672
+     - as C1 and the level above; plain global route: worst clock pin 130.6 ps on a level-1 net, skew 74.9 ps, insertion 400.2 ps; not taken (section 2)
+     - -6.3
+     - -0.01
+     - +9.7
+     - n/a
+     - n/a
+     - 26,353
+   * - 16 C4
+     - f70c672
+     - as C1, a level of BUFx16f below the last level (parts of 40 um at most) and a trunk repeater; plain global route: worst clock pin 98.5 ps, 128 pins over 45 ps (run 16: 233), skew 157.7 ps, insertion 453.7 ps; not taken (section 2)
+     - -9.7
+     - -0.02
+     - +9.6
+     - n/a
+     - n/a
+     - 26,364

@@ -231,15 +231,27 @@ Open (each stands in `signoff/pending` with its figure):
   insertion 402.7 ps at SS, routed), and the extracted resistance of the
   wide port trunk rose from 1.72 to 2.37 kOhm on the same route, so the
   wide rule did not do what the SPEF what-if assumed
-  (runs/15-split-and-wide-trunks.rst). A tree that keeps every tree net
-  under about 60 um of span, judged on the global-route estimate, is the
-  next step.
+  (runs/15-split-and-wide-trunks.rst). Run 16's tree-stage trials
+  (runs/16-release-rebuild.rst, section 2) matched the leaf buffers again
+  to the nearest last-level driver and moved each driver to the middle of
+  its loads, and in the best of them added a level of buffers below the
+  last one: on a plain global route the worst clock pin fell from 143.9
+  to 98.5 ps and the pins over 45 ps from 233 to 128, but skew rose from
+  79.1 to 157.7 ps and insertion from 396.2 to 453.7 ps, because moving
+  drivers after the build undoes the builder's balance. A tree that meets
+  transition, skew and insertion together needs its levels balanced again
+  after the last level is rebuilt; none of the four recorded attempts
+  did that.
 - Hold buffers: the tree stage of run 14 added 5,977 in func and 18 in
   shift for 9,846 flops, as on run 12 (6,474 in all on run 14's final
   database by `scripts/cell_breakdown.tcl`); run 06 traced most to registers
   fed straight from input ports, but the class has not been closed. Splitting
   the last tree level (run 15) cut the stage's count to 492, with the clock
   misses above; hold then failed at FF by up to 46.2 ps after routing.
+  Run 16's trials show that the count is not a figure of the tree: from
+  5,045 to 5,252 endpoints at about -100 ps (LSU inputs) the stage's
+  repair met hold with 16 to 5,977 buffers and about 1,000 resized cells,
+  for the same 2.3% of area each time.
 - Mutant survivors 97 and 98 of the control draw (numbered on commit
   f70c672; 98 and 99 before the miss-queue change) (18 of 20 caught, against
   14 required; 30 of 30 over all modules). 97 clears the eviction
@@ -333,7 +345,7 @@ folder.
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make slew-classes` | Pins over the transition limit at SS on the final database, by class (scan enable, output ports, other data, clock), with net span and driver |
 | `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
-| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), and a SPEF copy with chosen nets' resistance and capacitance scaled (usage in their headers; run 14, section 4) |
+| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py`, `scripts/analysis/tree_trial.sh` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), a SPEF copy with chosen nets' resistance and capacitance scaled, and a tree-stage trial on a copy of a scan database with the last tree level matched again (`tree_rematch.tcl`), judged on placement parasitics and a plain global route (`tree_global.tcl`) (usage in their headers; run 14, section 4; run 16, section 2) |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
 | `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `l2_req_valid` and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
