@@ -82,11 +82,12 @@ The static IR analysis assumes that each rail is fed from bumps at a 50 um
 pitch on the M9 mesh, and it takes each macro as active in each cycle at its
 stated power (34.2 mW for all 23 macros).
 
-On the release database (run 08) sign-off's static analysis, with each
-rail fed at the bump points of ``signoff/l1d.power.toml`` and 126.6 mW of
-activity from the workload test at TT, measured 1.81% on VDD (12.7 mV, at a
-dirty-macro clock buffer) and 2.66% on VSS (18.6 mV, at a leaf clock buffer).
-The block is flat, so these figures are the whole block's share.
+On the release database (run 16) sign-off's static analysis, with each
+rail fed at the bump points of ``signoff/l1d.power.toml`` and 126.5 mW of
+activity from the workload test at TT, measured 1.44% on VDD (10.1 mV, at
+a repair buffer at (98.3, 12.7) um) and 2.47% on VSS (17.3 mV, at a repair
+buffer at (138.7, 2.2) um, by the south edge). The block is flat, so these
+figures are the whole block's share.
 
 The specification's limit of 3% per rail is the drop from the bumps to the
 cells, which is the block's share. The drops of the levels add, so any drop
@@ -307,40 +308,50 @@ so every timing figure that rests on them is an estimate.
 10 Open items at release 1.0
 ============================
 
-The block is not signed off. The release database is run 08
-(runs/08-eco-and-signoff.rst); each item stands in ``signoff/pending``.
+The block is not signed off. The release database is run 16
+(runs/16-release-rebuild.rst), built by ``make signoff`` from an empty
+build folder; its sign-off run ends in SIGNOFF OPEN with one open check,
+and each item below stands in ``signoff/pending``. Setup and hold are met
+at every corner in both modes (setup +5.7 ps at SS; hold +0.8 ps at FF, on
+a scan path inside the buffer).
 
-- Setup at SS misses by 64.9 ps on 15 of 22,520 endpoints (TNS -0.219 ns).
-  The worst paths start at the input ``l2_wr_ready``: a chip that gives the
-  L2 agent's ready less than the 590 ps input budget of section 2 gains the
-  difference here. TT and FF meet setup (+109.3 and +182.4 ps).
-- 2,835 pins exceed the 70 ps transition limit at SS, among them the L2
-  outputs at the 44 fF port load (worst 242.8 ps at ``l2_req_addr[1]``).
-  The output timing at the ports assumes that load; the integrator should
-  read the L2 output slews from the SS Liberty view, not from the limit.
-- 19 M3 shorts between signal nets and VDD or VSS, at the grid's via stacks,
-  and 3 M4 spacing markers at the tag macros remain in the layout; the GDS
-  of release 1.0 is not for tape-out.
-- The clock tree misses insertion (380.7 ps) and skew (88.7 ps) at SS and
-  meets them at FF; its transition (178.6 ps at SS, 183.1 ps at FF) and its
-  trunk share on M6 and M7 (87.2%) miss at both corners. The Liberty views include each clock's insertion delay (8.3).
-- Timing through the SRAM macros rests on typical views only.
+- 89 pins exceed the 70 ps transition limit at SS, 32 at TT and 27 at FF.
+  26 of those at SS are inputs of leaf clock buffers on the last level of
+  the H-tree (up to 118.4 ps), 61 are data pins inside the block (up to
+  86.3 ps) and two are L2 output ports (``l2_wr_data[94]`` 71.5 ps and
+  ``l2_req_addr[24]`` 70.8 ps at the 44 fF port load). The integrator
+  should read the L2 output slews from the SS Liberty view, not from the
+  limit.
+- The clock tree misses insertion at SS (356.9 ps against 350) and meets
+  it at FF (233.3 ps); skew is 80.0 ps at SS, at the limit, and 58.6 ps at
+  FF. Its transition (118.4 ps at SS, 109.5 ps at FF) and its trunk share
+  on M6 and M7 (82.6%) miss at both corners. The Liberty views include
+  each clock's insertion delay (8.3).
+- The SRAM macros have typical views only, so every timing figure through
+  them is an estimate, and the kit has no layout for them: the GDS holds
+  empty cells in their place (8.1) and is not for tape-out as it stands.
 
 
-11 Changes after release 1.0
-============================
+11 Changes from the earlier release
+===================================
 
-These notes describe release 1.0 (run 08). Later commits, not released,
-change the block as follows; the pin map, the port budgets, the clocks,
-the resets and the views' kinds are unchanged.
+An earlier release of the block was run 08's database (commit 663a9a4).
+Against it, the pin map, the port budgets, the clocks, the resets and the
+views' kinds are unchanged; the block changed as follows.
 
 - Commit f2616df: the buffer's ``l2_wr_ready`` selects at the registers'
-  inputs (proven equivalent by ``make equiv-wcb``).
+  inputs (proven equivalent by ``make equiv-wcb``). Run 08's worst setup
+  path, from ``l2_wr_ready``, is gone, so the 590 ps L2 input budget of
+  section 2 is met as stated.
 - Commits d6fe7a0 and f70c672: the miss queue's ``l2_req_ready`` selects
   at the request registers' inputs instead of entering a clock gate's
   enable (``make prove-miss-queue``); port behaviour is unchanged.
-- The best routed database after them, run 12
-  (runs/12-miss-queue-and-route-eco.rst), misses setup at SS by 45.2 ps and
-  breaks the 70 ps transition limit at 911 pins at SS, among them the L2
-  outputs (179.0 ps at ``l2_wr_addr[21]``); its static drop is 1.43% on VDD
-  and 2.46% on VSS with the bump feed of section 6. It is not signed off.
+- The grid adds a spine wherever a rail end lies far from one of its own
+  net (commit 59c1924), and a 0.288 um gap separates the tag macros
+  (commit 74149fa): the M3 shorts and M4 spacing markers of run 08 are
+  gone, and sign-off's routing, lvs and drc checks pass.
+- The route stage repairs the scan enable with its case lifted and moves
+  the output drivers to their pins, and the ECO stage swaps threshold
+  flavours and resizes cells on the routed database: the pins over 70 ps
+  at SS fell from 2,835 (run 08) to 89, and setup at SS went from -64.9
+  to +5.7 ps.

@@ -1,12 +1,12 @@
-.. Written by scripts/timing_record.tcl (make timing-record) from run 14.
+.. Written by scripts/timing_record.tcl (make timing-record) from run 16.
    Edits are lost when the record is written again.
 
 ========================================
 Kerkrade-L1D transition and clock record
 ========================================
 
-The figures on this page come from run 14, whose final database was built
-at commit 4a43607. They were measured on the routed database with the
+The figures on this page come from run 16, whose final database was built
+at commit bfd2537. They were measured on the routed database with the
 parasitics that the finish stage extracted, by scripts/transition_record.tcl
 and scripts/clock_report.tcl, at SS with OCV and the aging derate and at FF
 with the capture-clock derate. Timing through the SRAM macros rests on their
@@ -22,10 +22,10 @@ within 5 ps under it.
 ======  =====  ==========  ==========  ====  ===========  =======  ==================================
 Corner  Net    Limit (ps)  Worst (ps)  Over  Within 5 ps  Verdict  Pin
 ======  =====  ==========  ==========  ====  ===========  =======  ==================================
-SS      data   70          89.5        71    603          missed   ``u_pipe.p3_word[25]$_DFF_P_/D``
-SS      clock  45          117.8       216   620          missed   ``clkbuf_leaf_55_clk_port93049/A``
-FF      data   70          89.5        3     10           missed   ``u_pipe.p3_word[25]$_DFF_P_/D``
-FF      clock  45          108.9       67    11           missed   ``clkbuf_leaf_55_clk_port93049/A``
+SS      data   70          86.3        63    597          missed   ``place71902/A``
+SS      clock  45          118.4       220   561          missed   ``clkbuf_leaf_55_clk_port93049/A``
+FF      data   70          75.5        6     6            missed   ``u_pipe.p3_word[25]$_DFF_P_/D``
+FF      clock  45          109.5       65    15           missed   ``clkbuf_leaf_55_clk_port93049/A``
 ======  =====  ==========  ==========  ====  ===========  =======  ==================================
 
 2 Clock-trunk layers
@@ -37,16 +37,16 @@ each layer. A trunk net is a clock net that reaches no register clock pin.
 =====  ===========  =========
 Layer  Length (um)  Share (%)
 =====  ===========  =========
-M2     77.6         1.0
-M3     306.5        4.0
-M4     231.4        3.0
-M5     632.2        8.3
-M6     3628.4       47.7
-M7     2736.2       35.9
-Total  7612.3       100.0
+M2     80.4         1.1
+M3     307.0        4.0
+M4     293.7        3.9
+M5     642.5        8.4
+M6     3563.7       46.8
+M7     2724.8       35.8
+Total  7612.1       100.0
 =====  ===========  =========
 
-The share on M6 and M7 is 83.6%, against at least 90%,
+The share on M6 and M7 is 82.6%, against at least 90%,
 so the target is missed.
 
 3 Clock skew and insertion
@@ -59,8 +59,8 @@ The table gives the insertion delay (latest arrival at a sink) and the skew
 ========  ======  =====  ==============  =======  =========  =======
 Clock     Corner  Sinks  Insertion (ps)  Verdict  Skew (ps)  Verdict
 ========  ======  =====  ==============  =======  =========  =======
-``clk``   SS      9814   357.9           missed   81.3       missed
-``pclk``  SS      57     129.1           met      13.5       met
-``clk``   FF      9814   234.6           met      60.4       met
-``pclk``  FF      57     76.7            met      7.7        met
+``clk``   SS      9814   356.9           missed   80.0       met
+``pclk``  SS      57     129.8           met      13.4       met
+``clk``   FF      9814   233.3           met      58.6       met
+``pclk``  FF      57     77.1            met      7.5        met
 ========  ======  =====  ==============  =======  =========  =======

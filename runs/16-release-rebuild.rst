@@ -16,8 +16,8 @@ level.
 1 Stages up to the clock tree
 =============================
 
-Synthesis to scan stitching took 23 min (18:27 to 18:50, 8 threads), and
-the tree stage ended at 19:00. The tree stage's summary equals run 14's
+Synthesis to scan stitching took 18 min (18:32 to 18:50, 8 threads), and
+the tree stage ended at 18:56. The tree stage's summary equals run 14's
 line for line: 340 clock buffers, 397 slew violations on placement
 parasitics, setup +1.6 ps and hold +9.7 ps after the stage's repair,
 setup skew 201.8 ps, 5,977 hold buffers in func and 18 in shift.
@@ -96,3 +96,123 @@ the last level is rebuilt (by the builder, on sinks it is given, or by
 delay padding), which none of the four recorded attempts did. The
 route-stage run of C4 (global route with repair) was stopped once the
 plain global route had shown its skew.
+
+3 Global route
+==============
+
+The route stage's global part (18:56 to 19:57, 8 threads; run 14: 1 h 35
+min on the earlier machine) wrote ``summary_global.txt`` equal to run
+14's: no overflow, setup -13.9 ps, TNS -0.085 ns, 40 slew violations and
+hold +5.3 ps on the global-route estimate. Every stage up to here thus
+repeated run 14 on another machine.
+
+4 Detailed route
+================
+
+The router took 43 min on 12 threads (peak 37.2 GB) and ended at 0
+markers after 8 passes: 31,327; 5,984; 4,658; 232; 7; 3; 3; 0. Run 14's
+router, from the same database at the same thread count, read 31,466
+after its first pass, so the detailed route does not repeat across
+machines, and every figure from here on is run 16's own. The stage's
+summary on its extracted parasitics, both corners loaded:
+
+=====================  ========  ========  ======  ========
+Routed database        WNS ps    TNS ns    Slew    Hold ps
+=====================  ========  ========  ======  ========
+Run 14                 -46.5     -1.84     316     +7.5
+Run 16                 -46.2     -1.74     303     +7.6
+=====================  ========  ========  ======  ========
+
+5 ECO
+=====
+
+The ECO took 41 min (20:45 to 21:26, 10 threads). ``build/l1d/eco/summary.txt``
+(setup and hold in ps, both corners loaded in each session):
+
+====================================  =======  =======  =====  =====  ====  =======  =======
+Step                                  WNS      TNS ns   Setup  Hold   Slew  Changed  Markers
+====================================  =======  =======  =====  =====  ====  =======  =======
+Routed database                       -46.2    -1.68    104    +0.2   303   0        0
+Slew swaps (166 drivers to SLVT)      (-987.2) -9.95    104    +0.2   90    166      0
+Setup swaps, chosen and applied       -27.6    -0.09    16     +0.2   90    209      0
+Size round, routed                    +5.7     0.00     0      +0.2   89    74       0
+Swaps again after the round           +5.7     0.00     0      +0.2   89    0        0
+====================================  =======  =======  =====  =====  ====  =======  =======
+
+The size round resized 76 cells (18 to a larger outline, 58 threshold
+swaps; 74 kept) and routed 152 nets again. Its router took 23 min and
+ended at 0 markers after four passes (812; 65; 49; 0), where run 14's
+round had stopped at its pass 20 with 257. The slew-swap row again reads
+about -987 ps, as in runs 13 and 14; its cause stays open.
+
+6 Fill, views and sign-off
+==========================
+
+The finish stage (fill, GDS, SPEF) and the views with their read-back
+took 19 min (21:26 to 21:45). The sign-off run took 25 min on 14 threads
+(excerpt in runs/16/signoff.txt, figures in runs/signoff.csv) and ended in
+SIGNOFF OPEN, 26 checks passed and ``electrical`` open:
+
+- ``slack`` passes: setup +5.7 ps at SS (+176.4 ps TT, +247.2 ps FF),
+  hold +12.4 / +6.6 / +0.8 ps at SS / TT / FF, the same in ``shift``. The
+  worst hold path at FF is a scan path inside the buffer
+  (``u_wcb.draining[0]`` to the SI pin of ``u_wcb.valid[4]``); run 14's
+  worst was +8.3 ps.
+- ``electrical`` open: 89 pins over 70 ps at SS, 32 at TT, 27 at FF, the
+  worst ``clkbuf_leaf_55_clk_port93049/A`` (118.4 ps at SS).
+- ``routing`` (no marker), ``lvs`` and ``drc`` pass; ``ir`` passes at
+  1.44% on VDD and 2.47% on VSS; ``clocks`` passes with a port-register
+  skew of 34.4 ps against 58.8 ps.
+
+The own checks of ``make signoff`` then ran: the four-state reset check,
+SLVT share (4.6%), texture stages, the scan-shift simulation (16 chains, 0
+mismatches) and the floorplan check pass; the clock report (runs/16/
+clock_report_ss.txt and clock_report_ff.txt) and the transition record
+(runs/16/transition_record.txt) miss, so the target ended with an error:
+
+=======================  =========  =========  ==========
+Clock and transition     Run 16     Run 14     Target
+=======================  =========  =========  ==========
+clk skew at SS (ps)      80.0       81.3       80
+clk insertion at SS      356.9      357.9      350
+clk skew at FF (ps)      58.6       60.4       80
+clk insertion at FF      233.3      234.6      350
+Worst clock pin at SS    118.4      117.8      45
+Worst data pin at SS     86.3       89.5       70
+Data pins over at SS     63         71         0
+Trunk on M6 and M7 (%)   82.6       83.6       90
+=======================  =========  =========  ==========
+
+``make slew-classes`` on the final database (runs/16/slew_classes_ss.txt)
+counts 89 pins over at SS: 26 clock pins (the leaf buffers' inputs of the
+last H-tree level, as in run 14), 2 output ports (``l2_wr_data[94]`` 71.5
+ps, ``l2_req_addr[24]`` 70.8 ps) and 61 data pins. 60 of the data pins are
+driven by SLVT buffers (BUFx2 to BUFx12f) over pin spans of 23 to 86 um,
+so the ECO's threshold swaps have no step left for them. The 61st is
+``u_pipe.p3_word[25]`` (75.5 ps at SS and at FF), one of seven flop inputs
+that the block's only TIEHIx1 drives over a 123.6 um net; the only
+TIELOx1 drives 16 loads within 4.5 um. The flow places one tie cell per
+constant and has no step that gives each load its own.
+
+``scripts/cell_breakdown.tcl`` on the final database (runs/16/
+cell_breakdown.txt) gives the counts of run 14 class for class: 6,474 hold
+buffers, 33,812 repair buffers, 37,436 logic cells, 357 clock buffers and
+inverters, 1,127 clock-gate copies, 98,643 cells without fill.
+
+7 Release
+=========
+
+The aged-corner reports (``make reports``, then ``make report-excerpts
+EXCERPT_DIR=runs/16``), the one-page record (``make timing-record
+RUN=16``, doc/timing_record.rst), the slew classes and the layout picture
+(runs/l1d_final.png) were made from the final database after the finish
+stage, in the same worktree. ``signoff run signoff/l1d.toml --release -j
+10 --out build/signoff/release`` ran on the same database from the
+project folder (build/ linked to run 16's build folder), after
+runs/signoff.csv and the pending rows had been brought level with run 16;
+its excerpt is runs/16/release.txt.
+It ended in SIGNOFF FAIL with 28 checks passed: ``electrical`` failed,
+being open, which the release bars do not allow; ``lock`` passed against
+the locked limits, and ``record`` held the 21 figures of runs/signoff.csv
+(slack, area, wire length, power, drop and the rest). Nothing of the
+block is signed off.

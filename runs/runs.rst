@@ -391,3 +391,12 @@ netlist was synthesized from.
      - n/a
      - n/a
      - 26,364
+   * - 16
+     - f70c672
+     - make signoff from an empty build folder at commit bfd2537 (run 14's flow) on a replaced machine, the release database of v1.0: global route equal to run 14's, detailed route 0 markers in 43 min (setup -46.2 ps, 303 slew pins), size ECO (-27.6 ps after swaps, +5.7 ps after 74 resizes, router 0 markers), finish, views and sign-off: SIGNOFF OPEN, electrical open at 89 slew pins at SS; the release run SIGNOFF FAIL on that open item (runs/16-release-rebuild.rst)
+     - +5.7
+     - 0.00
+     - +0.8
+     - 0
+     - 0
+     - 12,326.4

@@ -8,36 +8,35 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**The block is not signed off.** The best routed database is run 14 (RTL
-of commit f70c672, flow of commit 4a43607 with the size ECO), built from an
-empty `build/` on this machine by `make signoff SIGNOFF_ARGS=--record`,
-which wrote runs/signoff.csv. Setup is met for the first time: +2.3 ps at
-SS on 22,554 endpoints (+181.5 ps TT, +250.1 ps FF), and hold in both
-modes at every corner (worst +8.3 ps at FF). Its `signoff` run ended in
-SIGNOFF FAIL with 25 checks passed: `slack` failed only because the
-pending row for setup had nothing left under it, and that row is removed
-at this commit; `electrical` stays open, with 97 pins over the 70 ps
-transition limit at SS (30 at TT and FF), the worst the inputs of leaf
-clock buffers on the last level of the H-tree (117.8 ps). Routing has no
-marker, short or open, `lvs` and `drc` pass, and the static drop is
-2.47% at worst against 3%. Of the own checks, the clock report and the
-transition record miss: clock skew 81.3 ps at SS against 80, insertion
-357.9 ps against 350 (both met at FF), clock transition 117.8 ps against
-45, and the trunk share on M6 and M7 83.6% against 90%. The figures are
-recorded in runs/14-full-rebuild.rst and runs/14/; runs 12 and 13 are
-recorded in runs/12-miss-queue-and-route-eco.rst and
-runs/13-slew-and-size-eco.rst. Run 15 (runs/15-split-and-wide-trunks.rst)
-split the last H-tree level and widened the tree nets on M6 and M7; it cut
-the tree stage's hold buffers from 5,977 to 492 but, routed, made the
-worst clock pin 167.5 ps, skew 106.1 ps, insertion 402.7 ps, setup -105.5
-ps and hold -29.2 ps, so the flow at this commit is run 14's again (the
-files under `flow/` equal those of commit 4a43607) and run 14 stays the
-best database. Release 1.0 (tag v1.0) is still run 08's database; see the
-release section.
+**The block is not signed off.** Release 1.0 (tag `v1.0`, see the release
+section) is run 16: `make signoff THREADS=14 SIGNOFF_ARGS=--record` from an
+empty `build/` in a clean worktree of commit bfd2537, on a replaced
+machine (RTL of commit f70c672; the files under `flow/` equal those of
+commit 4a43607, run 14's flow, and are unchanged up to the release
+commit). It wrote runs/signoff.csv, and its `signoff` run ended in
+SIGNOFF OPEN with 26 checks passed and one open, `electrical`: 89 pins
+over the 70 ps transition limit at SS (32 at TT, 27 at FF), the worst the
+inputs of leaf clock buffers on the last level of the H-tree (118.4 ps).
+Setup is met, +5.7 ps at SS (+176.4 ps TT, +247.2 ps FF), and hold in
+both modes at every corner (worst +0.8 ps at FF). Routing has no marker,
+short or open, `lvs` and `drc` pass, and the static drop is 2.47% at worst
+against 3%. Of the own checks, the clock report and the transition record
+miss: clock insertion 356.9 ps at SS against 350 (skew 80.0 ps, at the
+limit; both met at FF), clock transition 118.4 ps against 45, and the
+trunk share on M6 and M7 82.6% against 90%. The `signoff run --release` on
+this database ends in SIGNOFF FAIL, because the release bars allow no open
+item. The figures are recorded in runs/16-release-rebuild.rst and runs/16/.
+Run 14 (runs/14-full-rebuild.rst), the same flow built on the earlier
+machine, repeated stage for stage up to the global route; its detailed
+route, ECO and figures differ slightly (setup +2.3 ps, 97 pins over at
+SS). Run 15 (runs/15-split-and-wide-trunks.rst) and run 16's tree trials
+(runs/16-release-rebuild.rst, section 2) are the third and fourth recorded
+attempts on the last tree level; neither improved the clock transition
+without losing skew or insertion, so the flow keeps run 14's tree.
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows the final database of run 14 with its M6 wires (blue) and
+The picture shows the final database of run 16 with its M6 wires (blue) and
 M7 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -72,18 +71,18 @@ is the first on this RTL.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of the
-best routed database, run 14, measured by the full `signoff` run and the own
-records on its routed and extracted database (runs/14-full-rebuild.rst,
-runs/14/, doc/timing_record.rst), with run 12 beside it (release 1.0, run
-08, is in the release section). Bench figures come from the RTL of this
-commit. The fakeram views are typical only, so timing through the macros is
-an estimate.
+The table gives each target of the specification against the figure of
+the release database, run 16, measured by the full `signoff` run and the
+own records on its routed and extracted database
+(runs/16-release-rebuild.rst, runs/16/, doc/timing_record.rst), with run
+14, the same flow on the earlier machine, beside it. Bench figures come
+from the RTL of this commit. The fakeram views are typical only, so timing
+through the macros is an estimate.
 
-| Target | Limit | Run 14 | Run 12 | Verdict (run 14) | Source |
+| Target | Limit | Run 16 (release 1.0) | Run 14 | Verdict (run 16) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +2.3 ps WNS at SS on 22,554 endpoints; TT +181.5 ps, FF +250.1 ps | -45.2 ps on 24 endpoints, TNS -0.313 ns | met | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +20.4 ps at SS, +15.7 ps at TT, +8.3 ps at FF | +19.2 ps SS, +4.0 ps FF | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +5.7 ps WNS at SS; TT +176.4 ps, FF +247.2 ps | +2.3 ps; TT +181.5 ps, FF +250.1 ps | met | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +12.4 ps at SS, +6.6 ps at TT, +0.8 ps at FF | +20.4 / +15.7 / +8.3 ps | met | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
@@ -94,12 +93,12 @@ an estimate.
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | same | met | `scripts/check_floorplan.py`, `signoff` goals |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 4.6% | 4.2% | met | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | data 89.5 ps at SS (71 pins over), 3 pins over at FF; clock 117.8 ps at SS (216 pins over 45 ps), 108.9 ps at FF (67 over), by the transition record (`make checks` and doc/timing_record.rst); sign-off counts 97 pins over 70 ps at SS and 30 at TT and FF, the worst at leaf clock buffers' inputs | data 179.0 ps (881 over), clock 154.9 ps (238 over); sign-off 911 | missed | `signoff` electrical, `make checks` |
-| Clock skew | 80 ps | 81.3 ps at SS, 60.4 ps at FF; port-register skew 35.3 ps against sign-off's limit | 91.7 / 76.4 ps; port 38.8 ps | missed at SS | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 357.9 ps at SS, 234.6 ps at FF | 392.5 / 270.9 ps | missed at SS | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 83.6% | 81.0% | missed | `make clock-report`, `make timing-record` |
-| Static IR drop | 3% per rail | 2.47% (17.3 mV) on the worse rail | VDD 1.43%, VSS 2.46% | met | `signoff` ir |
+| SLVT share | at most 35% of instances | 4.6% | 4.6% | met | `make check-slvt` |
+| Maximum transition | 70 ps data, 45 ps clock | data 86.3 ps at SS (63 pins over), 75.5 ps at FF (6 over); clock 118.4 ps at SS (220 pins over 45 ps), 109.5 ps at FF (65 over), by the transition record (`make checks` and doc/timing_record.rst); sign-off counts 89 pins over 70 ps at SS, 32 at TT and 27 at FF, the worst at leaf clock buffers' inputs | data 89.5 ps (71 over), clock 117.8 ps (216 over); sign-off 97 at SS | missed | `signoff` electrical, `make checks` |
+| Clock skew | 80 ps | 80.0 ps at SS, 58.6 ps at FF; port-register skew 34.4 ps against sign-off's limit of 58.8 | 81.3 / 60.4 ps; port 35.3 ps | met, at the limit at SS | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 356.9 ps at SS, 233.3 ps at FF | 357.9 / 234.6 ps | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 82.6% | 83.6% | missed | `make clock-report`, `make timing-record` |
+| Static IR drop | 3% per rail | VSS 2.47% (17.3 mV), VDD 1.44% (10.1 mV) | 2.47% on the worse rail | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
 | Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | same | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
@@ -116,11 +115,11 @@ Closed at this commit:
 - The two Murphi models (`make model`), whose three counterexamples are fixed in
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
-  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 14.
+  coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 16.
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions, crossings and clocks
-  checks pass on run 14 (port-register skew 35.3 ps; run 12: 38.8 ps
-  against 58.8, run 10 missed it at 71.7 ps).
+  checks pass on run 16 (port-register skew 34.4 ps; run 14: 35.3 ps,
+  run 12: 38.8 ps against 58.8, run 10 missed it at 71.7 ps).
 - The whole flow from synthesis to GDS, each stage saving its database:
   synthesis, floorplan, power grid, global and detailed placement, scan
   stitching (16 chains), clock tree, global and detailed routing, the ECO
@@ -131,21 +130,32 @@ Closed at this commit:
   with the size ECO, took about 6 h on a replaced machine of the same size:
   45 min to the clock tree, 2 h 50 min for the route stage (the detailed
   route 79 min on 12 threads, 37.5 GB at its peak), 1 h 20 min for the ECO
-  (its router 59 min on 10 threads) and 44 min for the sign-off run. Every stage
+  (its router 59 min on 10 threads) and 44 min for the sign-off run. Run
+  16, the same flow from an empty `build/` on another replaced machine,
+  took 3 h 40 min to the end of the sign-off run: 18 min to scan
+  stitching, 6 min for the tree, 61 min for the global route and its
+  repair, 43 min for the detailed route (12 threads, 37.2 GB at its peak),
+  41 min for the ECO (its router 23 min on 10 threads), 20 min for fill,
+  GDS and views and 25 min for the sign-off run on 14 threads. Every stage
   up to the detailed route of run 10 gave the figures of the first build of
-  the same commits.
-- Routing: no marker, short or open on runs 11, 12 and 14 at sign-off; `lvs` and `drc` pass. The
+  the same commits, and every stage up to the global route of run 16 gave
+  run 14's; the detailed route does not repeat across machines (run 16's
+  first pass left 31,327 markers where run 14's left 31,466).
+- Routing: no marker, short or open on runs 11, 12, 14 and 16 at sign-off; `lvs` and `drc` pass. The
   two-cut rail-to-spine stacks (commit f2616df) took run 08's 19 M3 shorts
   to none (run 10), and a 0.288 um gap between the tag macros (commit
   74149fa) removed the last three M4 spacing markers (run 11).
-- Static IR drop: 2.47% on the worse rail on run 14 (run 12: VDD 1.43%,
-  VSS 2.46%) against 3%. Run 10 had
+- Static IR drop: VSS 2.47% and VDD 1.44% on run 16 (run 14: 2.47% on
+  the worse rail; run 12: VDD 1.43%, VSS 2.46%) against 3%. Run 10 had
   3.10% on VDD at a leaf clock buffer at the far end of rails 8.7 um from
   their only VDD spine; the grid stage now adds a spine wherever a rail end
   lies more than 5.4 um from one of its own net (commit 59c1924), checks it
   after pdngen (FLW-0073) and `make grid-selftest` shows that check failing
   on the stage without those spines.
-- Setup at SS: met on run 14, +2.3 ps on 22,554 endpoints (run 12: -45.2
+- Setup at SS: met on run 16, +5.7 ps (ECO from -46.2 ps routed: threshold
+  swaps to -27.6 ps on 16 endpoints, a size round of 74 cells and 152 nets
+  routed again in 23 min to 0 markers, runs/16-release-rebuild.rst), and
+  on run 14, +2.3 ps on 22,554 endpoints (run 12: -45.2
   ps on 24). The route stage's changes took the estimate at the end of
   global routing from -48.1 to -13.9 ps and the routed database from -81.4
   to -46.5 ps; the ECO's threshold swaps took it to -13.4 ps on 9
@@ -154,7 +164,8 @@ Closed at this commit:
   router of that round stopped at its pass 20 with 257 markers in its own
   report (147 shorts among them); sign-off's routing, lvs and drc checks
   pass on the database, and the difference between the router's report
-  and sign-off's checks has not been traced.
+  and sign-off's checks has not been traced; run 16's round ended at 0
+  markers after four passes.
 - The ECO stage swaps threshold flavours on the routed database without
   touching a wire (run 12: 126 swaps, setup -81.4 to -45.2 ps in the flow's
   session, 83 to 20 endpoints); a resize that the session reverts also goes
@@ -173,11 +184,14 @@ Closed at this commit:
   and fired once on run 12 and once in run 14's size round.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF, the
   netlist with and without physical cells, SDC per mode and corner, each read
-  back in the same target, built for run 14 by its finish stage.
+  back in the same target, built for run 16, the release database, by
+  its finish stage; each Liberty and SDC view is written in a session
+  with its corner alone loaded.
   The one-page transition and clock record (`make timing-record`,
-  doc/timing_record.rst) is from run 14, with its clock reports in
-  runs/14/. The aged-corner timing reports (`make reports`, excerpts in
-  runs/12/) are from run 12; they were not made again for run 14.
+  doc/timing_record.rst) and the aged-corner timing reports (`make
+  reports`, excerpts by `make report-excerpts` in runs/16/) are from run
+  16, with its clock reports, transition record and slew classes in
+  runs/16/.
 - The RTL proof: every register, output and macro input of the final netlist
   equal to the RTL but 12 age-table bits, which rest on random runs (run 05
   left 4,374 registers and 1,484 macro inputs unproved).
@@ -201,22 +215,30 @@ Closed at this commit:
   both caches filled in 195 s (the DEF-copy tests included), and one at
   4a43607 on a replaced machine with both caches empty, beside the first
   stages of run 14, in 1,870 s, one at f0c8eb6 on that machine with
-  both caches filled in 269 s, and one at 0bb800f, beside run 15's ECO,
-  in 280 s.
+  both caches filled in 269 s, one at 0bb800f, beside run 15's ECO,
+  in 280 s, and one at bfd2537 on the machine of run 16 with both caches
+  empty, beside run 16's global route, in 1,083 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Transition: 97 pins over 70 ps at SS on run 14 (run 12: 911), 30 at TT
-  and FF; the worst are the inputs of leaf clock buffers on the last H-tree
-  level (117.8 ps at SS). The data misses of run 12 were cut in the route
-  stage (scan enable repaired with its case lifted, output drivers moved to
-  their pins and the moves routed before the last slew repair) and in the
-  ECO (drivers of slow data nets swapped to SLVT, 316 to 98 pins); the
-  transition record of `make checks` reads 71 data pins over at SS, worst
-  89.5 ps.
-- Clock tree: skew 81.3 ps (80) and insertion 357.9 ps (350) at SS, both
-  met at FF (60.4 and 234.6 ps); clock transition 117.8 ps at SS (45);
-  trunk 83.6% on M6 and M7 (90%), run 14. Each BUFx24 of the last H-tree
+- Transition: 89 pins over 70 ps at SS on run 16 (run 14: 97, run 12:
+  911), 32 at TT and 27 at FF; the worst are the inputs of leaf clock
+  buffers on the last H-tree level (118.4 ps at SS). The data misses of
+  run 12 were cut in the route stage (scan enable repaired with its case
+  lifted, output drivers moved to their pins and the moves routed before
+  the last slew repair) and in the ECO (drivers of slow data nets swapped
+  to SLVT, 303 to 90 pins on run 16). At SS `make slew-classes` counts 26
+  clock pins, 2 output ports (71.5 ps at most) and 61 data pins (worst
+  86.3 ps), 60 of these driven by SLVT buffers from BUFx2 to BUFx12f over
+  pin spans of 23 to 86 um, which the ECO's swaps cannot reach further
+  (runs/16/slew_classes_ss.txt). The seventh is the only TIEHIx1 of the
+  block, which drives seven flop inputs over a 123.6 um net (75.5 ps at
+  SS and FF, the worst data pin at FF): the flow places one tie cell per
+  constant and has no step that gives each load its own.
+- Clock tree: insertion 356.9 ps (350) at SS, met at FF (233.3 ps); skew
+  80.0 ps at SS, at the limit (58.6 ps at FF); clock transition 118.4 ps
+  at SS (45); trunk 82.6% on M6 and M7 (90%), run 16 (run 14: skew 81.3
+  ps, insertion 357.9 ps, transition 117.8 ps, trunk 83.6%). Each BUFx24 of the last H-tree
   level drives 6 to 16 leaf buffers over a pin span of 65 to 134 um, and
   15 of the 16 such nets are over 45 ps on the routed database. Halving
   their wire resistance on a copy of the SPEF (the effect of a
@@ -242,9 +264,10 @@ Open (each stands in `signoff/pending` with its figure):
   transition, skew and insertion together needs its levels balanced again
   after the last level is rebuilt; none of the four recorded attempts
   did that.
-- Hold buffers: the tree stage of run 14 added 5,977 in func and 18 in
-  shift for 9,846 flops, as on run 12 (6,474 in all on run 14's final
-  database by `scripts/cell_breakdown.tcl`); run 06 traced most to registers
+- Hold buffers: the tree stage of runs 14 and 16 added 5,977 in func and
+  18 in shift for 9,846 flops, as on run 12 (6,474 in all on the final
+  databases of runs 14 and 16 by `scripts/cell_breakdown.tcl`,
+  runs/16/cell_breakdown.txt); run 06 traced most to registers
   fed straight from input ports, but the class has not been closed. Splitting
   the last tree level (run 15) cut the stage's count to 492, with the clock
   misses above; hold then failed at FF by up to 46.2 ps after routing.
@@ -266,17 +289,21 @@ Open (each stands in `signoff/pending` with its figure):
 - CI against its 20-minute aim: a change to the RTL or to the scripts up to
   global placement misses both caches, and such a run took 1,715 s at
   commit cd1bf9a on an earlier machine, 1,271 s at 8120344 and 1,870 s at
-  4a43607 (beside run 14, on the machine of run 14).
+  4a43607 (beside run 14, on the machine of run 14), and 1,083 s at
+  bfd2537 on the machine of run 16, beside run 16's global route, which is
+  within the aim; a run with both caches filled takes about 4 to 5 min.
 - The ECO's size round on run 14 left 257 markers in the router's own
   report after its pass 20 (147 shorts, 68 end-of-line keep-outs, 22 metal
   spacings, on M2 to M6), while sign-off's routing, lvs and drc checks pass
   on the same database; which of the two is right for those spots has not
   been traced, and `make signoff` does not stop on the router's count.
   The router's passes 5 to 20 each took under a second (passes 0 and 1
-  took 19 min each), so it did not work on those markers.
+  took 19 min each), so it did not work on those markers. Run 16's size
+  round, on its own routed database, ended at 0 markers after four
+  passes, so the release database carries no such difference.
 - The ECO summary's row after the slew swaps reads a setup figure of
   -986.8 ps where the repair that follows starts from -46.5 ps (run 14, and
-  the same pattern on run 13), and the repair's own last line reads +0.6
+  the same pattern on run 13 and on run 16, -987.2 ps), and the repair's own last line reads +0.6
   ps where the figures row after it and the applying session, which reads
   the SPEF afresh, read -13.4 ps; the recorded figure is the latter. The
   cause has not been traced; one threshold swap in a session on run 14's
@@ -288,40 +315,43 @@ Open (each stands in `signoff/pending` with its figure):
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (663a9a4). Its database is run
-08's final database (RTL of commit 7795100, route stage of commit 1d4b7b9
-read back from its DEF, ECO and finish of commit f7e3d41). Between commit
-1d4b7b9 and v1.0 the flow before the ECO changed only in the route stage's
-handling of leftover markers (a warning in place of an error) and in the
-Makefile's export of FLOW_HOME, so `make signoff` from v1.0 is expected to
-rebuild the same database; that has not been run in one piece.
-Later commits change the RTL, the grid and the route stage, so `make
-signoff` from them builds a different block: run 14 is `make signoff`
-from an empty `build/` at commit 4a43607, whose figures stand at the top of
-this file and in the targets table; it has had no run with the release
-bars.
+Release 1.0 is the commit tagged `v1.0` (annotated), the commit that
+brought this section. Its database is run 16's
+(runs/16-release-rebuild.rst): `make signoff THREADS=14
+SIGNOFF_ARGS=--record` from an empty `build/` in a clean worktree of
+commit bfd2537. Between bfd2537 and the release commit only records,
+documents, pending rows and analysis scripts outside the flow changed, so
+`make signoff` from the release commit runs the same flow; the detailed
+route does not repeat exactly across machines (section Status), so its
+figures can differ a little from run 16's. An earlier release, run 08's
+database at commit 663a9a4, carried the same tag; that tag is not in this
+repository any more, and its database and figures stand in
+runs/08-eco-and-signoff.rst and runs/08-release.txt.
 
-**Nothing of the block is signed off.** `signoff run signoff/l1d.toml
---release` on the release database ends in SIGNOFF FAIL: 25 checks pass
-(the record check among them, which holds the figures of runs/signoff.csv),
-and routing, lvs, slack and electrical fail, being open items, which the
-release bars do not allow (runs/08-release.txt). The open items of the
-pending list at v1.0 were:
+The views (`make views`, part of the finish stage: GDS, LEF abstract,
+Liberty at SS, TT and FF each written in a session with its corner alone
+loaded, the netlists, SPEF and SDC per mode and corner, each read back),
+the aged-corner reports (`make reports`, excerpts in runs/16/), the
+one-page record (doc/timing_record.rst) and the layout picture are all of
+run 16's final database; the integration notes (doc/integration.rst) give
+its figures and its open items.
 
-| Pending row | Figure (run 08) | Cause |
+**Nothing of the block is signed off.** The `signoff` run of `make
+signoff` ended in SIGNOFF OPEN (26 checks passed, `electrical` open), and
+the target itself failed because the own clock report and transition
+record miss their targets; the other own checks (four-state reset check,
+SLVT share 4.6%, texture stages, the scan-shift simulation of 16 chains
+and the floorplan check) pass. `signoff run signoff/l1d.toml --release`
+on the same database, from the project folder, ended in SIGNOFF FAIL with
+28 checks passed and `electrical` failed, since the release bars allow
+no open item; lock and the record check, which holds the figures of
+runs/signoff.csv within 2%, pass (runs/16/release.txt). The pending rows at the release commit are:
+
+| Pending row | Figure (run 16) | Cause |
 |---|---|---|
-| `l1d:slack` | setup func SS -64.9 ps, 15 of 22,520 endpoints, TNS -0.219 ns | L2 input `l2_wr_ready` into the buffer's free and open flags: 590 ps of input budget leave about 468 ps for 15 SLVT cells and a long wire |
-| `l1d:electrical` | 2,835 pins over 70 ps at SS, 520 at TT, 383 at FF; worst 248.8 ps | repair at global route under-estimates the routed wire; the L2 outputs drive 44 fF; a routed repair costs a full detailed route |
-| `l1d:routing` | 19 M3 shorts to VDD or VSS, 3 M4 spacing markers | M3 landings of the grid's M7-to-rail via stacks in the dense north band and at the south edge; tag macro `rdata[0]` pins beside the next macro |
-| `l1d:lvs` | 2 shorts (VDD and VSS, each to three signal nets) | the M3 shorts of the routing row |
-| `transition-record` (own) | SS data 248.8 ps, clock 178.6 ps; FF data 234.0 ps, clock 171.1 ps; trunk 87.2% | as electrical; leaf-buffer inputs on long trunk nets; via jogs on the trunk |
-| `clock-report` (own) | clk skew 88.7 ps and insertion 380.7 ps at SS; clock slew 178.6 ps at SS, 183.1 ps at FF; trunk 87.2% | tree depth and trunk drive at SS with the aging derate; leaf-buffer inputs on long trunk nets; via jogs on the trunk |
-
-What passes on the release database: lock, size, design, bench, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, drc, corners, parasitics, clocks, sdc, constrained, exceptions,
-goals and record; of the own checks (`make own-checks`), the clock report and the
-transition record fail on the figures above.
+| `l1d:electrical` | 89 pins over 70 ps at SS, 32 at TT, 27 at FF; worst 118.4 ps at a leaf clock buffer's input | 26 leaf clock buffers' inputs on the last H-tree level, whose nets span 65 to 134 um; 61 data pins driven by SLVT buffers over up to 86 um, past the reach of threshold swaps, and the seven loads of the block's only tie-high cell; two L2 outputs at the 44 fF port load |
+| `transition-record` (own) | SS data 86.3 ps (63 over), clock 118.4 ps (220 over 45 ps); FF data 75.5 ps (6 over), clock 109.5 ps (65 over); trunk 82.6% | as electrical; the trunks reach their buffers through M2 to M5 vias and jogs |
+| `clock-report` (own) | clk insertion 356.9 ps at SS (skew 80.0 ps, at the limit); clock slew 118.4 ps at SS, 109.5 ps at FF; trunk 82.6% | tree depth under the aging derate at SS; the last H-tree level's long nets; four recorded attempts on that level traded the transition against skew and insertion |
 
 ## Building and testing
 
