@@ -387,6 +387,131 @@ proc slew_swaps {} {
   return $swaps
 }
 
+# Transitions by size
+# After the threshold swaps of run 14, 71 data pins stayed over the 70 ps
+# limit at SS in sign-off (70.1 to 89.5 ps): their drivers were SLVT already,
+# had no SLVT twin, or had too little hold slack to be swapped. In the size
+# round the driver of each data net that still misses steps up to the next
+# stronger cell of its function and flavour (two steps when the pin is more
+# than 15% over), unless its output has less hold slack than the hold margin.
+# The round then legalizes the resized cells and routes their nets again.
+proc master_pins {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+
+proc stronger_cell {master_name steps} {
+  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> stem size strength flavour]} {
+    return {}
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set area   [expr {[$master getWidth] * [$master getHeight]}]
+  set pins   [master_pins $master]
+  set larger {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${stem}x\\d+f?_ASAP7_75t_${flavour}\$" $name]} continue
+      if {[master_pins $candidate] ne $pins} continue
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$candidate_area > $area || ($candidate_area == $area && $name ne $master_name
+          && [regexp {x(\d+)} $name -> candidate_size] && $candidate_size > $size)} {
+        lappend larger [list $name $candidate_area]
+      }
+    }
+  }
+  if {[llength $larger] == 0} {
+    return {}
+  }
+  set larger [lsort -integer -index 1 $larger]
+  return [lindex $larger [expr {min($steps, [llength $larger]) - 1}] 0]
+}
+
+proc slew_sizes {} {
+  set db      [ord::get_db]
+  set limit   70.0
+  set done    [dict create]
+  set resized 0
+  set held    0
+  set largest 0
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set steps [expr {[get_property $pin slew_max] > 1.15 * $limit ? 2 : 1}]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {[dict exists $done [$inst getName]]} {
+        continue
+      }
+      dict set done [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf* [$inst getName]] || [string match ICG* $master]} {
+        continue
+      }
+      set twin [stronger_cell $master $steps]
+      if {$twin eq ""} {
+        incr largest
+        continue
+      }
+      if {[get_property $driver slack_min] < $::hold_margin} {
+        incr held
+        continue
+      }
+      $inst swapMaster [$db findMaster $twin]
+      incr resized
+    }
+  }
+  utl::info FLW 77 "slew sizes: $resized drivers stepped up, $held held back for hold, $largest at their largest size"
+  return $resized
+}
+
+# Tie cells
+# Synthesis leaves one tie cell per constant, and placement puts it beside
+# one of its loads: on run 16 the block's only TIEHIx1 drove seven flop
+# inputs over a 123.6 um net, 75.5 ps at SS and FF. Each load of a tie net
+# but the nearest gets a tie cell of its own at its side, which the round
+# legalizes with the resized cells.
+proc split_ties {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      set box [$inst getBBox]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {abs([$load xMin] - [$box xMin]) + abs([$load yMin] - [$box yMin])}]]
+      }
+      set loads [lsort -integer -index 1 $loads]
+      foreach entry [lrange $loads 1 end] {
+        set iterm [lindex $entry 0]
+        set name  [$inst getName]_split$added
+        set tie   [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        set load [[$iterm getInst] getBBox]
+        $tie setLocation [$load xMin] [$load yMin]
+        $tie setPlacementStatus PLACED
+        incr added
+      }
+    }
+  }
+  utl::info FLW 78 "tie cells: $added added, one for each load of a shared tie net"
+  return $added
+}
+
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
@@ -597,6 +722,8 @@ set func_repairs {
 # endpoint once extracted, so it repairs to a margin of its own.
 set size_margin 15
 set size_repairs {
+  split_ties
+  slew_sizes
   repair_timing -setup -setup_margin $::size_margin -repair_tns 100 \
     -max_iterations $::setup_iterations \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap

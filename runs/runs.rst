@@ -400,3 +400,12 @@ netlist was synthesized from.
      - 0
      - 0
      - 12,326.4
+   * - 17
+     - f70c672
+     - ECO with tie cells per load and slew sizes, from run 16's route database (not from an empty build folder): SIGNOFF OPEN, 48 pins over 70 ps at SS (run 16: 89), worst data pin 103.1 ps (runs/17-slew-sizes-and-ties.rst)
+     - +1.7
+     - 0.00
+     - +1.0
+     - 0
+     - 0
+     - n/a

@@ -34,6 +34,15 @@ SS). Run 15 (runs/15-split-and-wide-trunks.rst) and run 16's tree trials
 attempts on the last tree level; neither improved the clock transition
 without losing skew or insertion, so the flow keeps run 14's tree.
 
+After the release commit, the ECO's size round also gives each load of a
+shared tie net a tie cell of its own and steps up the drivers of data nets
+still over 70 ps (`flow/eco.tcl`). Run 17 (runs/17-slew-sizes-and-ties.rst)
+ran that ECO on run 16's routed database: pins over 70 ps at SS fell from
+89 to 48 (data pins 63 to 22), setup +1.7 ps, hold +1.0 ps at FF, SIGNOFF
+OPEN; the worst data pin rose to 103.1 ps. No build from an empty
+`build/` has been run with this ECO, so the release figures above stay
+run 16's.
+
 ![Routed l1d](runs/l1d_final.png)
 
 The picture shows the final database of run 16 with its M6 wires (blue) and
