@@ -16,6 +16,8 @@
 #     THREADS thread count of every session (default 4)
 #   L1D_TREE_LEVELS, L1D_TREE_SPLIT, L1D_TREE_TRUNK as in tree_rematch.tcl;
 #   L1D_TREE_LEVELS=0 runs the stage as the flow has it.
+#   L1D_CTS_EXTRA, when set, is appended to the stage's clock_tree_synthesis
+#   command (builder options such as -branching_point_buffers_distance).
 set -euo pipefail
 build=$(realpath "$1")
 trial=$(mkdir -p "$2" && realpath "$2")
@@ -32,6 +34,10 @@ marker='^# Clock buffer sizes$'
 grep -q "$marker" flow/cts.tcl || { echo "tree_trial: no clock buffer sizes in flow/cts.tcl"; exit 1; }
 sed "/$marker/i if {![info exists ::env(L1D_TREE_LEVELS)] || \$::env(L1D_TREE_LEVELS) > 0} { source scripts/analysis/tree_rematch.tcl }" \
   flow/cts.tcl > "$trial/cts_trial.tcl"
+if [ -n "${L1D_CTS_EXTRA:-}" ]; then
+  grep -q '^  -repair_clock_nets$' "$trial/cts_trial.tcl" || { echo "tree_trial: no builder call in flow/cts.tcl"; exit 1; }
+  sed -i "s|^  -repair_clock_nets\$|  -repair_clock_nets $L1D_CTS_EXTRA|" "$trial/cts_trial.tcl"
+fi
 
 session() { # mode corners log script
   L1D_BUILD="$trial/l1d" L1D_SDC="constraints/l1d_$1.sdc" L1D_CONSTRAINTS=constraints \
