@@ -873,10 +873,17 @@ switch $eco_mode {
     set start_step "Vt swaps applied"
   }
   hold {
-    set source_db  $stage_dir/func_routed.odb
+    # The func session repairs first and leaves its nets to the shift
+    # session, whose round routes both, so that one router pass serves.
     set spef       $stage_dir/func_routed.spef
     set drc_report $stage_dir/drc_func_routed.rpt
-    set start_step "size round, routed"
+    if {$::env(SIGNOFF_MODE) eq "func"} {
+      set source_db  $stage_dir/func_routed.odb
+      set start_step "size round, routed"
+    } else {
+      set source_db  $stage_dir/hold_func.odb
+      set start_step "func hold repaired"
+    }
   }
   dry {
     # Not a stage session: the ECO's own edits on a copy of the routed
@@ -994,11 +1001,12 @@ set size_repairs {
 
 # Hold after the size round
 # The clock copies of the size round clock their loads earlier, and the
-# paths launched below them arrive earlier. A session in each mode reads
-# the round's routed result and repairs hold where it reads a miss (a
-# margin of 0, where the route stage's margin is 10 ps, since with both
-# corners loaded the session may read misses that sign-off, one corner at
-# a time, does not), and routes the nets that it changed.
+# paths launched below them arrive earlier. A session in each mode repairs
+# hold on the round's routed result where it reads a miss (a margin of 0,
+# where the route stage's margin is 10 ps, since with both corners loaded
+# the session may read misses that sign-off, one corner at a time, does
+# not); the func session hands its changed nets to the shift session, which
+# routes them with its own.
 set hold_repairs {
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
@@ -1053,11 +1061,25 @@ switch $eco_mode {
     file copy -force $drc_report $stage_dir/drc_func_routed.rpt
   }
   hold {
-    eco_round 1 $hold_repairs 1
-    if {[info exists routed_db]} {
-      file copy -force $routed_db $stage_dir/func_routed.odb
-      file copy -force $spef $stage_dir/func_routed.spef
-      file copy -force $drc_report $stage_dir/drc_func_routed.rpt
+    set hold_nets_file $stage_dir/hold_nets.txt
+    if {$::env(SIGNOFF_MODE) eq "func"} {
+      set carried [eco_round 1 $hold_repairs 0]
+      set file [open $hold_nets_file w]
+      puts $file [join $carried \n]
+      close $file
+      write_db $stage_dir/hold_func.odb
+    } else {
+      set file [open $hold_nets_file]
+      set carried [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] {}]
+      close $file
+      eco_round 1 $hold_repairs 1 $carried
+      if {[info exists routed_db]} {
+        file copy -force $routed_db $stage_dir/func_routed.odb
+        file copy -force $spef $stage_dir/func_routed.spef
+        file copy -force $drc_report $stage_dir/drc_func_routed.rpt
+      } elseif {[llength $carried] > 0} {
+        utl::error FLW 83 "the shift hold session routed nothing, so [llength $carried] func hold nets stay unrouted"
+      }
     }
   }
   vt {
