@@ -81,9 +81,8 @@ $(L1D_BUILD)/route/l1d.odb: $(L1D_BUILD)/cts/l1d.odb flow/route.tcl
 # and keeps every wire: one func session chooses the swaps, for setup and for
 # the drivers of nets over the transition limit, and a second applies them
 # to the routed database by plain master swaps. A size session then resizes
-# cells on the remaining setup paths and routes only their nets again, a
-# hold session in each mode repairs what its clock copies broke and routes
-# those nets, and the swap sessions run once more on the extracted result. ECO_KIND vt stops
+# cells on the remaining setup paths and routes only their nets again, and
+# the swap sessions run once more on its extracted result. ECO_KIND vt stops
 # after the first swaps; ECO_KIND route repairs with new cells and routes
 # again, in a shift hold session and a func session, and the swaps then
 # start from its routed result. A shift check session then writes the stage
@@ -100,8 +99,6 @@ $(ECO_DIR)/l1d.odb: $(L1D_BUILD)/route/l1d.odb flow/eco.tcl
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,shift,shift),$(call eco_run,vt,func))
 	$(if $(filter route,$(ECO_KIND)),$(call eco_run,func,func),$(call eco_run,vt_apply,func))
 	$(if $(filter size,$(ECO_KIND)),$(call eco_run,size,func))
-	$(if $(filter size,$(ECO_KIND)),$(call eco_run,hold,func,_func))
-	$(if $(filter size,$(ECO_KIND)),$(call eco_run,hold,shift,_shift))
 	$(if $(filter route size,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt,func,_after))
 	$(if $(filter route size,$(ECO_KIND)),L1D_ECO_AFTER_ROUTE=1 $(call eco_run,vt_apply,func,_after))
 	$(call eco_run,check,shift)

@@ -434,28 +434,16 @@ proc slew_sizes {} {
   set held    0
   set largest 0
   foreach name [slew_violator_pins] {
-    # An output port is named as a port, and its net's driver steps up as
-    # for a pin (run 16: l2_wr_data[94] at 71.5 ps, l2_req_addr[24] at 70.8).
     set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net   [[sta::sta_to_db_pin $pin] getNet]
-      set steps [expr {[get_property $pin slew_max] > 1.15 * $limit ? 2 : 1}]
-    } else {
-      set bterm [[ord::get_db_block] findBTerm $name]
-      if {$bterm eq "NULL"} {
-        continue
-      }
-      set net   [$bterm getNet]
-      set steps 1
+    if {$pin eq ""} {
+      continue
     }
+    set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+    set steps [expr {[get_property $pin slew_max] > 1.15 * $limit ? 2 : 1}]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [[sta::sta_to_db_pin $driver] getInst]
       if {[dict exists $done [$inst getName]]} {
         continue
@@ -480,237 +468,6 @@ proc slew_sizes {} {
   }
   utl::info FLW 77 "slew sizes: $resized drivers stepped up, $held held back for hold, $largest at their largest size"
   return $resized
-}
-
-# Clock nets split
-# The worst routed slews of run 16 and run 17 are the inputs of leaf clock
-# buffers on the last H-tree level (118.4 ps at SS against the 70 ps limit):
-# each of its BUFx24 drivers sits beside its level-3 driver and reaches 6 to
-# 16 leaf buffers over 65 to 134 um of pin span, and five recorded attempts
-# at the tree stage did not shorten those nets without losing skew or
-# insertion (runs/14 to runs/18). Here, on the routed parasitics, each tree
-# net with an input pin over the split limit has its loads cut in two along
-# the longer side of their box. The half nearer the driver stays; the other
-# half moves to a copy of the driver, placed at its middle and driven from
-# the driver's own input net, so that each part carries about half of the
-# wire and the arrival at the moved half is no later than before. Every
-# net over the limit on run 18's routed database had a path starting below
-# it with 7.5 to 12.8 ps of hold slack, so the size round repairs hold
-# after the split (below).
-set clock_split_limit 60.0
-
-# Least hold slack at the outputs of the registers and macros that the
-# given clock pins reach through buffers and gates
-proc clock_launch_slack {iterms} {
-  set slack 1e9
-  set queue $iterms
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set iterm [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set inst [$iterm getInst]
-    if {[dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    set master [$inst getMaster]
-    set tree [expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]]
-                    || [string match ICG* [$master getName]]}]
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {$tree} {
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend queue $load
-          }
-        }
-      } else {
-        set pin [get_pins -quiet [$inst getName]/[[$output getMTerm] getName]]
-        if {$pin ne ""} {
-          set value [get_property $pin slack_min]
-          if {$value ne "" && $value ne "INF"} {
-            set slack [expr {min($slack, $value)}]
-          }
-        }
-      }
-    }
-  }
-  return $slack
-}
-
-proc clock_splits {} {
-  set block [ord::get_db_block]
-  set split 0
-  set nets {}
-  # Nets are created below, so the candidates are listed first.
-  set candidates {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      lappend candidates $net
-    }
-  }
-  foreach net $candidates {
-    set driver {}
-    set loads  {}
-    set worst  0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne ""} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-      lappend loads $iterm
-    }
-    if {$driver eq "" || $worst <= $::clock_split_limit || [llength $loads] < 2} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set input_net [[$inst findITerm A] getNet]
-    if {$input_net eq "NULL"} {
-      continue
-    }
-    # Median cut along the longer side of the loads' box
-    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set order {}
-    foreach iterm $loads {
-      lappend order [list $iterm [lindex [[$iterm getInst] getLocation] $axis]]
-    }
-    set order [lsort -integer -index 1 $order]
-    set half  [expr {[llength $order] / 2}]
-    set low   [lrange $order 0 [expr {$half - 1}]]
-    set high  [lrange $order $half end]
-    set own   [lindex [$inst getLocation] $axis]
-    set cut   [lindex [lindex $high 0] 1]
-    set moved [expr {$own < $cut ? $high : $low}]
-    # Both halves are clocked earlier than before, so the paths launched
-    # below them arrive earlier. The least hold slack of those paths is
-    # logged; the round's hold repair takes what the split breaks.
-    set launch_slack [clock_launch_slack $loads]
-    set cx 0
-    set cy 0
-    foreach entry $moved {
-      lassign [[[lindex $entry 0] getInst] getLocation] x y
-      incr cx $x
-      incr cy $y
-    }
-    set name [$inst getName]_split
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
-    $copy_net setSigType CLOCK
-    foreach entry $moved {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    $copy setLocation [expr {$cx / [llength $moved]}] [expr {$cy / [llength $moved]}]
-    $copy setPlacementStatus PLACED
-    lappend nets [format "%s %.1f ps, %d of %d loads moved, launch hold slack %.1f ps before" \
-      [$net getName] $worst [llength $moved] [llength $loads] $launch_slack]
-    incr split
-  }
-  foreach line $nets {
-    utl::info FLW 80 "clock split: $line"
-  }
-  utl::info FLW 81 "clock splits: $split tree nets over [format %.0f $::clock_split_limit] ps split in two"
-  return $split
-}
-
-# Repeaters on long data nets
-# The size round of run 17 left 22 data pins over 70 ps at SS, the worst at
-# 103.1 ps, on nets whose slew comes from the wire rather than the driver:
-# SLVT buffers up to BUFx12f over pin spans of 23 to 86 um (run 16's slew
-# classes). After the size steps, each data net that still has a pin over
-# the limit gets a repeater: its loads at half the distance of the farthest
-# load from the driver or more move to a new BUFx4f, placed halfway between
-# the driver and their middle, so that each of the two nets carries about
-# half of the wire. The repeater adds delay only on the paths to the moved
-# loads, which makes hold no worse; setup is repaired by size after it.
-proc slew_repeaters {} {
-  set block  [ord::get_db_block]
-  set flavour [expr {$::slvt_barred ? "L" : "SL"}]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
-  set done   [dict create]
-  set added  0
-  foreach name [slew_violator_pins] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} {
-      continue
-    }
-    dict set done [$net getName] 1
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    set loads {}
-    set far   0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      lappend loads [list $iterm $x $y $distance]
-      set far [expr {max($far, $distance)}]
-    }
-    set moved {}
-    foreach load $loads {
-      if {[lindex $load 3] >= $far / 2} {
-        lappend moved $load
-      }
-    }
-    if {[llength $moved] == 0} {
-      continue
-    }
-    set cx 0
-    set cy 0
-    foreach load $moved {
-      incr cx [lindex $load 1]
-      incr cy [lindex $load 2]
-    }
-    set cx [expr {$cx / [llength $moved]}]
-    set cy [expr {$cy / [llength $moved]}]
-    set buffer_name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_repeater$added
-    set buffer [odb::dbInst_create $block $master $buffer_name]
-    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
-    foreach load $moved {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $buffer_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
-    $buffer setPlacementStatus PLACED
-    incr added
-  }
-  utl::info FLW 79 "slew repeaters: $added added on data nets still over the limit after the size steps"
-  return $added
 }
 
 # Tie cells
@@ -872,27 +629,6 @@ switch $eco_mode {
     set drc_report $stage_dir/drc_func.rpt
     set start_step "Vt swaps applied"
   }
-  hold {
-    # The func session repairs first and leaves its nets to the shift
-    # session, whose round routes both, so that one router pass serves.
-    set spef       $stage_dir/func_routed.spef
-    set drc_report $stage_dir/drc_func_routed.rpt
-    if {$::env(SIGNOFF_MODE) eq "func"} {
-      set source_db  $stage_dir/func_routed.odb
-      set start_step "size round, routed"
-    } else {
-      set source_db  $stage_dir/hold_func.odb
-      set start_step "func hold repaired"
-    }
-  }
-  dry {
-    # Not a stage session: the ECO's own edits on a copy of the routed
-    # database, judged on its parasitics, to try them before a stage run.
-    set source_db  [stage_db route]
-    set spef       $build_dir/route/$design.spef
-    set drc_report $build_dir/route/drc.rpt
-    set start_step "routed database"
-  }
   vt - vt_apply {
     # After a routed func round (the route kind) the swaps start from its
     # database, so that they recover the setup that new repair cells cost.
@@ -909,7 +645,7 @@ switch $eco_mode {
     }
   }
   default {
-    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, size, hold, check, vt, vt_apply or dry)"
+    utl::error FLW 59 "unknown ECO mode '$eco_mode' (shift, func, size, check, vt or vt_apply)"
   }
 }
 read_db $source_db
@@ -979,39 +715,18 @@ set func_repairs {
 # session's repair reached -0.035 ps, but ten of its 143 moves were resizes
 # to another outline, which the swap kind must take back (-45.2 ps). Here
 # they stand, and only the nets of the resized cells are routed again. No
-# buffer is added by setup repair (only the clock copies, tie cells and
-# slew repeaters above), and no hold repair runs in this round, since the
-# new clock nets have no wire until they are routed and their loads read
-# early: on run 18's routed database the session read -24.0 ps of hold
-# slack below a clock net after eight splits, where it had read +7.5 ps.
+# buffer is added and no hold repair runs: with both corners loaded the
+# session reads hold misses that sign-off, one corner at a time, does not.
 # On run 12's routed database this round resized 18 cells to +0.1 ps in the
 # session, and the 19 nets that it routed again came out at -4.7 ps on one
 # endpoint once extracted, so it repairs to a margin of its own.
 set size_margin 15
 set size_repairs {
-  clock_splits
   split_ties
   slew_sizes
-  slew_repeaters
-  global_connect
   repair_timing -setup -setup_margin $::size_margin -repair_tns 100 \
     -max_iterations $::setup_iterations \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-}
-
-# Hold after the size round
-# The clock copies of the size round clock their loads earlier, and the
-# paths launched below them arrive earlier. A session in each mode repairs
-# hold on the round's routed result where it reads a miss (a margin of 0,
-# where the route stage's margin is 10 ps, since with both corners loaded
-# the session may read misses that sign-off, one corner at a time, does
-# not); the func session hands its changed nets to the shift session, which
-# routes them with its own.
-set hold_repairs {
-  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0
-  set_dont_use $delay_cells
 }
 
 set carried_file $stage_dir/shift_nets.txt
@@ -1059,28 +774,6 @@ switch $eco_mode {
     }
     file copy -force $spef $stage_dir/func_routed.spef
     file copy -force $drc_report $stage_dir/drc_func_routed.rpt
-  }
-  hold {
-    set hold_nets_file $stage_dir/hold_nets.txt
-    if {$::env(SIGNOFF_MODE) eq "func"} {
-      set carried [eco_round 1 $hold_repairs 0]
-      set file [open $hold_nets_file w]
-      puts $file [join $carried \n]
-      close $file
-      write_db $stage_dir/hold_func.odb
-    } else {
-      set file [open $hold_nets_file]
-      set carried [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] {}]
-      close $file
-      eco_round 1 $hold_repairs 1 $carried
-      if {[info exists routed_db]} {
-        file copy -force $routed_db $stage_dir/func_routed.odb
-        file copy -force $spef $stage_dir/func_routed.spef
-        file copy -force $drc_report $stage_dir/drc_func_routed.rpt
-      } elseif {[llength $carried] > 0} {
-        utl::error FLW 83 "the shift hold session routed nothing, so [llength $carried] func hold nets stay unrouted"
-      }
-    }
   }
   vt {
     # The resizer chooses the swaps. Its cell replacement drops the wires of
@@ -1158,15 +851,6 @@ switch $eco_mode {
     write_db $stage_dir/func.odb
     file copy -force $spef $stage_dir/func.spef
     file copy -force $drc_report $stage_dir/drc_func.rpt
-  }
-  dry {
-    set instances_before [instance_state]
-    clock_splits
-    split_ties
-    slew_sizes
-    slew_repeaters
-    lassign [changes $instances_before [instance_state]] added resized
-    figures "edits of the size and shift rounds, new nets without wire" $added $resized $markers
   }
   check {
     if {[unwired_nets] > 0} {
