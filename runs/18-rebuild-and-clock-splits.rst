@@ -53,3 +53,97 @@ made 160, with 9 or 10 buffers on every clock path where there were 4 or
 the branch end does not change which leaf clusters the builder gives to
 which leaf of the H-tree, and that matching, not the place of the
 driver, makes the span. Not taken.
+
+3 Global route
+==============
+
+The route stage's global part (03:08 to 04:13, 8 threads) wrote
+``summary_global.txt`` equal to runs 14 and 16: no overflow, setup -13.9
+ps, TNS -0.085 ns, 40 slew violations and hold +5.3 ps on the global-route
+estimate.
+
+4 Detailed route
+================
+
+The router took 43 min on 12 threads (peak 37.4 GB) and ended at 0
+markers after 8 passes: 31,328; 6,044; 4,783; 234; 5; 1; 1; 0 (run 16:
+31,327; 5,984; 4,658; 232; 7; 3; 3; 0). The route stage's summary on its
+extracted parasitics, both corners loaded:
+
+=====================  ========  ========  ======  ========
+Routed database        WNS ps    TNS ns    Slew    Hold ps
+=====================  ========  ========  ======  ========
+Run 14                 -46.5     -1.84     316     +7.5
+Run 16                 -46.2     -1.74     303     +7.6
+Run 18                 -47.3     -1.89     287     +7.5
+=====================  ========  ========  ======  ========
+
+5 ECO trial: clock splits, repeaters and hold sessions
+=====================================================
+
+The make run of commit 0b9a5e6 was stopped when its ECO had written the
+threshold swaps (the ``vt`` and ``vt_apply`` sessions), and the ECO ran
+again with commit e786166 in the same worktree and build folder (``make
+-o`` on the route, tree, scan and placed databases, 05:00), whose size
+round adds three edits in ``flow/eco.tcl``, tried first in a dry mode on a
+copy of the routed database:
+
+- Clock splits, an ECO-level attempt on the clock transition. Each tree
+  net with an input pin over 60 ps at SS on the routed parasitics has its
+  loads cut in two at the median along the longer side of their box; the
+  half farther from the driver moves to a copy of the driver (a BUFx24) at
+  that half's middle, driven from the driver's own input net. Eleven nets
+  were split: nine of the sixteen last-level nets (``clknet_4_12__leaf``,
+  118.3 ps, 3 of 6 loads moved; ``clknet_4_6__leaf``, 114.2 ps;
+  ``clknet_4_13__leaf``, 95.7 ps), the level-1 net ``clknet_1_0_0``
+  (79.4 ps, 2 of its 4 loads moved to a copy on the root net) and the leaf
+  net ``clknet_leaf_108`` (65.3 ps).
+- Output ports over 70 ps step up their driver as data pins do (the size
+  steps named a port as a pin and skipped it).
+- Repeaters: each data net still over 70 ps after the size steps has its
+  loads at half the farthest load's distance from the driver or more moved
+  to a new BUFx4f halfway between the driver and their middle (24 added).
+
+The dry run first had a hold guard that left a net unsplit where a path
+starting below it had under 20 ps of hold slack; every one of the eleven
+nets had such a path (7.5 to 12.8 ps; the route stage repairs hold to a
+10 ps margin everywhere), so the guard gave way to hold sessions after the
+round (commit 1d4d5c1). Hold cannot be repaired in the round itself: the
+new clock nets have no wire until they are routed, so their loads read
+early (the dry run read -24.0 ps below ``clknet_1_0_0`` after eight
+splits, where it had read +7.5 ps).
+
+The round (56 cells added, 308 resized, 614 nets changed) read 530 setup
+endpoints under its 15 ps margin after the edits and resized until 12 were
+left. Its router hit DRT-1231 once (the SE pin of a lane data flop), was
+run again by the stage's retry, and stopped at pass 20 with 193 markers,
+unchanged from about its fifth pass (70 shorts, 66 metal spacings, 39
+end-of-line keep-outs; 28 of them on the root net ``clknet_0``, which now
+carries the new copy of ``clkbuf_1_0_0``). Extracted, the round read:
+
+=========================  =======  =======  =====  =======  =====  ====  =======
+Step (ECO summary)         WNS ps   TNS ns   Setup  Hold ps  Hold   Slew  Markers
+=========================  =======  =======  =====  =======  =====  ====  =======
+Vt swaps applied           -15.5    -0.07    12     -0.2     1      84    0
+Round 1, routed            -162.7   -12.55   272    -22.2    495    57    193
+=========================  =======  =======  =====  =======  =====  ====  =======
+
+The slew count fell from 84 to 57, but setup lost 147 ps and hold 22 ps on
+hundreds of endpoints: the split copies and their routed wires moved the
+clock arrivals of whole subtrees (a quarter of the die below
+``clknet_1_0_0``), which the session, reading the new clock nets without
+wire, did not see. The run was stopped at 06:12 before its hold sessions,
+and its ECO folder was cleared for the next run, so the paths were not
+traced further. The flow went back to run 17's ECO (commit 709c27a, the
+ECO files equal to 0b9a5e6's). A clock split in the ECO would need the
+split nets' arrivals matched to the rest of their level (the copy placed
+and sized so that both halves keep the old arrival), judged on routed
+parasitics before the data repair; this is the sixth recorded attempt on
+the clock transition and the first after routing.
+
+6 ECO of the flow, fill and sign-off
+====================================
+
+The ECO of commit 709c27a (run 17's) then ran from the same route
+database (``make -o`` on the route, tree, scan and placed databases,
+06:12).

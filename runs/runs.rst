@@ -409,3 +409,21 @@ netlist was synthesized from.
      - 0
      - 0
      - n/a
+   * - 18 T5
+     - f70c672
+     - tree trial on run 18's scan database: the builder's own buffer at every H-tree branch end (-branching_point_buffers_distance 20); plain global route: worst clock pin 311.8 ps (143.9), 247 pins over 45 ps, skew 158.2 ps, insertion 549.0 ps; not taken (runs/18-rebuild-and-clock-splits.rst, section 2)
+     - +1.2
+     - 0.00
+     - +5.3
+     - n/a
+     - n/a
+     - 26,552
+   * - 18 ECO trial
+     - f70c672
+     - size round with clock splits (11 tree nets over 60 ps), port steps and 24 repeaters on run 18's route database (commit e786166): routed at setup -162.7 ps on 272 endpoints, hold -22.2 ps on 495, 57 slew pins, 193 router markers; stopped, not taken (section 5)
+     - -162.7
+     - -12.55
+     - -22.2
+     - n/a
+     - 193
+     - n/a
