@@ -147,3 +147,93 @@ the clock transition and the first after routing.
 The ECO of commit 709c27a (run 17's) then ran from the same route
 database (``make -o`` on the route, tree, scan and placed databases,
 06:12).
+Its ECO took 43 min (06:12 to 06:55, 10 threads); the summary
+(runs/18/eco_summary.txt; setup and hold in ps, both corners loaded in
+each session):
+
+====================================  =======  =======  =====  =====  ====  =======  =======
+Step                                  WNS      TNS ns   Setup  Hold   Slew  Changed  Markers
+====================================  =======  =======  =====  =====  ====  =======  =======
+Routed database                       -47.3    -1.85    119    -0.2   287   0        0
+Slew swaps (163 drivers to SLVT)      (-1140.9) -9.34   118    -0.2   84    163      0
+Setup swaps, chosen and applied       -15.5    -0.07    12     -0.2   84    211      0
+Size round, routed                    +2.4     0.00     0      +0.9   47    177      0
+Swaps again after the round           +2.4     0.00     0      +0.9   44    4        0
+====================================  =======  =======  =====  =====  ====  =======  =======
+
+The size round added 21 tie cells (one for each load of the two shared
+tie nets), stepped up 37 drivers of data nets over 70 ps and resized 156
+cells in all, and routed 333 nets again; its router took 29 min and ended
+at 0 markers after 7 passes (1,918; 86; 60; 3; 1; 1; 0). The slew-swap
+row again reads far below the repair that follows it (-1140.9 ps here);
+its cause stays open.
+
+The finish stage, views and read-back took 20 min (06:55 to 07:15), the
+sign-off run 27 min on 14 threads (runs/18/signoff.txt, runs/signoff.csv).
+It ended in SIGNOFF OPEN, 26 checks passed and ``electrical`` open:
+
+- ``slack`` passes: setup +2.4 ps at SS (+179.8 ps TT, +247.1 ps FF), hold
+  +13.5 / +7.4 / +1.5 ps at SS / TT / FF, the same in ``shift``.
+- ``electrical`` open: 44 pins over 70 ps at SS, 26 at TT, 26 at FF (run
+  16: 89, 32, 27; run 17 on run 16's route: 48, 26, 25), the worst
+  ``clkbuf_leaf_55_clk_port93049/A`` (118.3 ps at SS).
+- ``routing`` (no marker), ``lvs`` and ``drc`` pass; ``ir`` passes at
+  2.47% on the worse rail; ``clocks`` passes with a port-register skew of
+  35.7 ps.
+
+The own checks then ran: the four-state reset check, SLVT share (4.6%),
+texture stages, the scan-shift simulation (16 chains, 0 mismatches) and
+the floorplan check pass; the clock report and the transition record
+miss:
+
+=======================  =========  =========  ==========
+Clock and transition     Run 18     Run 16     Target
+=======================  =========  =========  ==========
+clk skew at SS (ps)      81.0       80.0       80
+clk insertion at SS      357.0      356.9      350
+clk skew at FF (ps)      60.0       58.6       80
+clk insertion at FF      233.7      233.3      350
+Worst clock pin at SS    118.3      118.4      45
+Worst data pin at SS     87.8       86.3       70
+Data pins over at SS     18         63         0
+Data pins over at FF     2          6          0
+Trunk on M6 and M7 (%)   82.7       82.6       90
+=======================  =========  =========  ==========
+
+Skew at SS now misses by 1.0 ps: the earliest register clock pin is 1 ps
+earlier (276.0 against 277.0 ps) on a detailed route that differs from
+run 16's; the ECO does not touch clock nets. ``make slew-classes``
+(runs/18/slew_classes_ss.txt) counts 44 pins at SS: 26 clock pins (25
+leaf buffers' inputs on seven of the sixteen last-level nets,
+``clknet_4_6`` with 7, ``4_0`` with 5, ``4_13`` with 4, ``4_12`` and
+``4_7`` with 3, ``4_5`` with 2 and ``4_9`` with 1, and ``clkbuf_3_2_0/A`` on the
+level-1 net ``clknet_1_0_0`` at 76.0 ps), one output port
+(``l2_wr_data[94]``, 71.4 ps, a BUFx24 over 11.1 um into the 44 fF port
+load) and 17 data pins, all driven by SLVT buffers from BUFx5 to BUFx12 (ten of
+them BUFx8) over pin spans of 39 to 93 um (worst ``place71902/A``, 87.8 ps, a BUFx8
+over 80.4 um). The tie cells are off the list. ``scripts/cell_breakdown.tcl``
+(runs/18/cell_breakdown.txt) gives run 16's classes but 23 tie cells:
+6,474 hold buffers, 33,812 repair buffers, 37,436 logic cells, 357 clock
+buffers and inverters, 98,664 cells without fill.
+
+The aged-corner report excerpts (runs/18/timing_*.txt), the one-page
+record (runs/18/timing_record.rst, written by ``make timing-record
+RUN=18``; doc/timing_record.rst stays release 1.0's) and the layout
+picture (runs/18/l1d_final.png) are of run 18's final database.
+
+7 What run 18 leaves
+====================
+
+- The flow of commit 709c27a built from an empty folder halves the slew
+  pins of release 1.0 (89 to 44 at SS) and keeps setup and hold met; the
+  block is still not signed off, with ``electrical`` open on 26 clock
+  pins, 17 data pins and one port at SS.
+- The data pins left are long nets of SLVT buffers that the size steps
+  cannot make stronger enough; the repeaters of the ECO trial (section 5)
+  were never judged on their own, since that round's clock splits spoiled
+  its timing. A trial of repeaters without clock splits is next.
+- The port ``l2_wr_data[94]`` needs its driver stepped up, which the size
+  steps skip because they name ports as pins (fixed in the trial, not in
+  the flow).
+- Six recorded attempts have not met the clock transition; skew at SS is
+  now 1.0 ps over its limit on this route.

@@ -427,3 +427,12 @@ netlist was synthesized from.
      - n/a
      - 193
      - n/a
+   * - 18
+     - f70c672
+     - make signoff from an empty build folder at commit 0b9a5e6 up to the route database (stages up to the global route equal to run 16's, detailed route 0 markers in 43 min), then the ECO of run 17 (commit 709c27a, flow files equal to 0b9a5e6's), finish, views and sign-off: SIGNOFF OPEN, electrical open at 44 slew pins at SS (26 clock, 1 port, 17 data), 26 at TT and FF; clock skew 81.0 ps and insertion 357.0 ps at SS (runs/18-rebuild-and-clock-splits.rst)
+     - +2.4
+     - 0.00
+     - +1.5
+     - 0
+     - 0
+     - 12,328.7

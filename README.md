@@ -36,12 +36,28 @@ without losing skew or insertion, so the flow keeps run 14's tree.
 
 After the release commit, the ECO's size round also gives each load of a
 shared tie net a tie cell of its own and steps up the drivers of data nets
-still over 70 ps (`flow/eco.tcl`). Run 17 (runs/17-slew-sizes-and-ties.rst)
-ran that ECO on run 16's routed database: pins over 70 ps at SS fell from
-89 to 48 (data pins 63 to 22), setup +1.7 ps, hold +1.0 ps at FF, SIGNOFF
-OPEN; the worst data pin rose to 103.1 ps. No build from an empty
-`build/` has been run with this ECO, so the release figures above stay
-run 16's.
+still over 70 ps (`flow/eco.tcl`, commit 0b9a5e6); the flow of this commit
+is that flow. Run 18 (runs/18-rebuild-and-clock-splits.rst) built it from
+an empty `build/` on a replaced machine: `make signoff THREADS=14
+SIGNOFF_ARGS=--record` in a clean worktree of 0b9a5e6 up to the route
+database, whose every stage up to the global route gave run 16's figures,
+and its ECO, fill, views and sign-off from that database at commit 709c27a,
+whose flow files equal 0b9a5e6's. Its `signoff` run ended in SIGNOFF OPEN
+with 26 checks passed and `electrical` open at 44 pins over 70 ps at SS,
+26 at TT and 26 at FF (run 16: 89, 32, 27), the worst again the leaf clock
+buffers' inputs of the last H-tree level (118.3 ps at SS); setup +2.4 ps
+at SS (+179.8 ps TT, +247.1 ps FF), hold +13.5 / +7.4 / +1.5 ps, static
+drop 2.47%. Of the own checks, the clock report misses insertion (357.0 ps
+at SS), clock transition (118.3 ps) and trunk share (82.7%), and skew at
+SS now misses by 1.0 ps (81.0 ps; run 16: 80.0); the transition record
+misses with 18 data pins over 70 ps at SS (worst 87.8 ps; run 16: 63 and
+86.3 ps) and 2 at FF. The release figures below stay run 16's; run 18's
+stand beside them. Run 18 also holds the fifth and sixth recorded attempts
+on the clock transition, both rejected: the builder's own buffers at every
+H-tree branch end (worst clock pin 311.8 ps on a plain global route,
+insertion 549.0 ps) and an ECO that split the eleven tree nets over 60 ps
+with copies of their drivers, which routed to setup -162.7 ps and hold
+-22.2 ps (commits e786166 and 1d4d5c1, taken back at 709c27a).
 
 ![Routed l1d](runs/l1d_final.png)
 
@@ -83,15 +99,17 @@ is the first on this RTL.
 The table gives each target of the specification against the figure of
 the release database, run 16, measured by the full `signoff` run and the
 own records on its routed and extracted database
-(runs/16-release-rebuild.rst, runs/16/, doc/timing_record.rst), with run
-14, the same flow on the earlier machine, beside it. Bench figures come
+(runs/16-release-rebuild.rst, runs/16/, doc/timing_record.rst), with run 18, the flow of this
+commit built from an empty `build/` (runs/18-rebuild-and-clock-splits.rst,
+runs/18/, its one-page record in runs/18/timing_record.rst), beside it; the verdict column is run
+16's, and where run 18's differs the cell says so. Bench figures come
 from the RTL of this commit. The fakeram views are typical only, so timing
 through the macros is an estimate.
 
-| Target | Limit | Run 16 (release 1.0) | Run 14 | Verdict (run 16) | Source |
+| Target | Limit | Run 16 (release 1.0) | Run 18 (flow of this commit) | Verdict (run 16) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +5.7 ps WNS at SS; TT +176.4 ps, FF +247.2 ps | +2.3 ps; TT +181.5 ps, FF +250.1 ps | met | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +12.4 ps at SS, +6.6 ps at TT, +0.8 ps at FF | +20.4 / +15.7 / +8.3 ps | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +5.7 ps WNS at SS; TT +176.4 ps, FF +247.2 ps | +2.4 ps; TT +179.8 ps, FF +247.1 ps | met | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +12.4 ps at SS, +6.6 ps at TT, +0.8 ps at FF | +13.5 / +7.4 / +1.5 ps | met | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
@@ -103,11 +121,11 @@ through the macros is an estimate.
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
 | SLVT share | at most 35% of instances | 4.6% | 4.6% | met | `make check-slvt` |
-| Maximum transition | 70 ps data, 45 ps clock | data 86.3 ps at SS (63 pins over), 75.5 ps at FF (6 over); clock 118.4 ps at SS (220 pins over 45 ps), 109.5 ps at FF (65 over), by the transition record (`make checks` and doc/timing_record.rst); sign-off counts 89 pins over 70 ps at SS, 32 at TT and 27 at FF, the worst at leaf clock buffers' inputs | data 89.5 ps (71 over), clock 117.8 ps (216 over); sign-off 97 at SS | missed | `signoff` electrical, `make checks` |
-| Clock skew | 80 ps | 80.0 ps at SS, 58.6 ps at FF; port-register skew 34.4 ps against sign-off's limit of 58.8 | 81.3 / 60.4 ps; port 35.3 ps | met, at the limit at SS | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 356.9 ps at SS, 233.3 ps at FF | 357.9 / 234.6 ps | missed at SS | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 82.6% | 83.6% | missed | `make clock-report`, `make timing-record` |
-| Static IR drop | 3% per rail | VSS 2.47% (17.3 mV), VDD 1.44% (10.1 mV) | 2.47% on the worse rail | met | `signoff` ir |
+| Maximum transition | 70 ps data, 45 ps clock | data 86.3 ps at SS (63 pins over), 75.5 ps at FF (6 over); clock 118.4 ps at SS (220 pins over 45 ps), 109.5 ps at FF (65 over), by the transition record (`make checks` and doc/timing_record.rst); sign-off counts 89 pins over 70 ps at SS, 32 at TT and 27 at FF, the worst at leaf clock buffers' inputs | data 87.8 ps at SS (18 over), 77.6 ps at FF (2 over); clock 118.3 ps (217 over 45 ps), 109.4 ps at FF (63 over); sign-off 44 at SS, 26 at TT, 26 at FF | missed | `signoff` electrical, `make checks` |
+| Clock skew | 80 ps | 80.0 ps at SS, 58.6 ps at FF; port-register skew 34.4 ps against sign-off's limit of 58.8 | 81.0 ps at SS (missed by 1.0 ps), 60.0 ps at FF; port 35.7 ps | met, at the limit at SS | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 356.9 ps at SS, 233.3 ps at FF | 357.0 / 233.7 ps | missed at SS | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 82.6% | 82.7% | missed | `make clock-report`, `make timing-record` |
+| Static IR drop | 3% per rail | VSS 2.47% (17.3 mV), VDD 1.44% (10.1 mV) | 2.47% on the worse rail (17.3 mV) | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
 | Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | same | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
@@ -225,12 +243,17 @@ Closed at this commit:
   4a43607 on a replaced machine with both caches empty, beside the first
   stages of run 14, in 1,870 s, one at f0c8eb6 on that machine with
   both caches filled in 269 s, one at 0bb800f, beside run 15's ECO,
-  in 280 s, and one at bfd2537 on the machine of run 16 with both caches
-  empty, beside run 16's global route, in 1,083 s.
+  in 280 s, one at bfd2537 on the machine of run 16 with both caches
+  empty, beside run 16's global route, in 1,083 s, and one at 0b9a5e6 on
+  the machine of run 18 with both caches empty, beside run 18's
+  synthesis, in 838 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Transition: 89 pins over 70 ps at SS on run 16 (run 14: 97, run 12:
+- Transition: 44 pins over 70 ps at SS on run 18, 26 at TT and 26 at FF
+  (the flow of this commit; at SS 26 clock pins, 1 output port at 71.4 ps
+  and 17 data pins driven by SLVT buffers over 39 to 93 um, worst 87.8
+  ps, runs/18/slew_classes_ss.txt). Run 16, the release: 89 pins over 70 ps at SS (run 14: 97, run 12:
   911), 32 at TT and 27 at FF; the worst are the inputs of leaf clock
   buffers on the last H-tree level (118.4 ps at SS). The data misses of
   run 12 were cut in the route stage (scan enable repaired with its case
@@ -244,7 +267,17 @@ Open (each stands in `signoff/pending` with its figure):
   block, which drives seven flop inputs over a 123.6 um net (75.5 ps at
   SS and FF, the worst data pin at FF): the flow places one tie cell per
   constant and has no step that gives each load its own.
-- Clock tree: insertion 356.9 ps (350) at SS, met at FF (233.3 ps); skew
+- Clock tree: on run 18 insertion 357.0 ps and skew 81.0 ps at SS (both
+  missed; 233.7 and 60.0 ps at FF), clock transition 118.3 ps, trunk
+  82.7%. Run 18 holds the fifth and sixth recorded attempts: the builder's
+  own buffers at every H-tree branch end, which kept the last-level spans
+  and doubled the buffers on every clock path (plain global route: worst
+  clock pin 311.8 ps, insertion 549.0 ps, skew 158.2 ps), and an ECO that
+  split the eleven tree nets over 60 ps with a copy of their driver at the
+  far half, which routed to setup -162.7 ps and hold -22.2 ps on hundreds
+  of endpoints because the copies moved whole subtrees' arrivals
+  (runs/18-rebuild-and-clock-splits.rst, sections 2 and 5). Run 16:
+  insertion 356.9 ps (350) at SS, met at FF (233.3 ps); skew
   80.0 ps at SS, at the limit (58.6 ps at FF); clock transition 118.4 ps
   at SS (45); trunk 82.6% on M6 and M7 (90%), run 16 (run 14: skew 81.3
   ps, insertion 357.9 ps, transition 117.8 ps, trunk 83.6%). Each BUFx24 of the last H-tree
@@ -384,7 +417,7 @@ folder.
 | `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
 | `make slew-classes` | Pins over the transition limit at SS on the final database, by class (scan enable, output ports, other data, clock), with net span and driver |
 | `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
-| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py`, `scripts/analysis/tree_trial.sh` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), a SPEF copy with chosen nets' resistance and capacitance scaled, and a tree-stage trial on a copy of a scan database with the last tree level matched again (`tree_rematch.tcl`), judged on placement parasitics and a plain global route (`tree_global.tcl`) (usage in their headers; run 14, section 4; run 16, section 2) |
+| `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py`, `scripts/analysis/tree_trial.sh` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), a SPEF copy with chosen nets' resistance and capacitance scaled, and a tree-stage trial on a copy of a scan database with the last tree level matched again (`tree_rematch.tcl`) or with extra builder options (`L1D_CTS_EXTRA`), judged on placement parasitics and a plain global route (`tree_global.tcl`) (usage in their headers; run 14, section 4; run 16, section 2; run 18, section 2) |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
 | `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `l2_req_valid` and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
