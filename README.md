@@ -13,7 +13,8 @@ section) is run 16: `make signoff THREADS=14 SIGNOFF_ARGS=--record` from an
 empty `build/` in a clean worktree of commit bfd2537, on a replaced
 machine (RTL of commit f70c672; the files under `flow/` equal those of
 commit 4a43607, run 14's flow, and are unchanged up to the release
-commit). It wrote runs/signoff.csv, and its `signoff` run ended in
+commit). It wrote runs/signoff.csv at the release commit (the file now
+holds run 18's figures, below), and its `signoff` run ended in
 SIGNOFF OPEN with 26 checks passed and one open, `electrical`: 89 pins
 over the 70 ps transition limit at SS (32 at TT, 27 at FF), the worst the
 inputs of leaf clock buffers on the last level of the H-tree (118.4 ps).
@@ -42,7 +43,8 @@ an empty `build/` on a replaced machine: `make signoff THREADS=14
 SIGNOFF_ARGS=--record` in a clean worktree of 0b9a5e6 up to the route
 database, whose every stage up to the global route gave run 16's figures,
 and its ECO, fill, views and sign-off from that database at commit 709c27a,
-whose flow files equal 0b9a5e6's. Its `signoff` run ended in SIGNOFF OPEN
+whose flow files equal 0b9a5e6's; it wrote runs/signoff.csv. Its
+`signoff` run ended in SIGNOFF OPEN
 with 26 checks passed and `electrical` open at 44 pins over 70 ps at SS,
 26 at TT and 26 at FF (run 16: 89, 32, 27), the worst again the leaf clock
 buffers' inputs of the last H-tree level (118.3 ps at SS); setup +2.4 ps
