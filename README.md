@@ -248,7 +248,8 @@ Closed at this commit:
   in 280 s, one at bfd2537 on the machine of run 16 with both caches
   empty, beside run 16's global route, in 1,083 s, and one at 0b9a5e6 on
   the machine of run 18 with both caches empty, beside run 18's
-  synthesis, in 838 s.
+  synthesis, in 838 s, and one at 1f88f49 with both caches filled in
+  183 s.
 
 Open (each stands in `signoff/pending` with its figure):
 
