@@ -62,6 +62,11 @@ module l1d_apb_regs #(
   logic [3:0]  level_sent;
   logic [2:0]  read_select;
   logic [31:0] read_data_clk;
+  logic        respond_ready;
+
+  // The synchronized reset falls as soon as presetn does, so no access
+  // completes at an edge inside the reset.
+  assign apb_pready = respond_ready & presetn_sync;
 
   // Synchronizers into pclk
   l1d_sync #(.WIDTH(3)) u_sync_pclk (
@@ -160,11 +165,11 @@ module l1d_apb_regs #(
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      respond_ready <= 1'b0;
+      apb_pslverr   <= 1'b0;
     end else begin
-      apb_pready  <= respond;
-      apb_pslverr <= respond_error;
+      respond_ready <= respond;
+      apb_pslverr   <= respond_error;
     end
   end
 
@@ -259,10 +264,13 @@ module l1d_apb_regs #(
   assign level_capture = level_req_clk && !level_ack;
   assign read_capture  = read_req_clk && !read_ack;
 
+  // A core reset clears the read acknowledge only once the request has
+  // fallen. Cleared earlier, it would load the read data again while pclk
+  // samples it.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       level_ack <= 1'b0;
-      read_ack  <= 1'b0;
+      read_ack  <= read_ack && read_req_clk;
     end else begin
       level_ack <= level_req_clk;
       read_ack  <= read_req_clk;
@@ -335,7 +343,7 @@ module l1d_apb_regs #(
     .gclk    (gclk_read_data)
   );
 
-  // Held while read_ack is high
+  // Held while read_ack is high, a core reset included
   always_ff @(posedge gclk_read_data) begin
     read_data_clk <= read_value;
   end

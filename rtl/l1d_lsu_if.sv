@@ -49,6 +49,8 @@ module l1d_lsu_if (
   logic                 gclk_slot0;
   logic                 gclk_slot1;
   logic                 gclk_response;
+  logic                 request_ready;
+  logic                 response_valid;
 
   // ==========================================================================
   // Request buffer
@@ -95,15 +97,19 @@ module l1d_lsu_if (
       full          <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
-      lsu_req_ready <= 1'b0;
+      request_ready <= 1'b0;
     end else begin
       holding       <= push | full | (holding & ~head_pop);
       full          <= full_next;
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ head_pop;
-      lsu_req_ready <= core_ready & ~full_next;
+      request_ready <= core_ready & ~full_next;
     end
   end
+
+  // The synchronized reset falls as soon as rst_n does, so ready is low at
+  // every edge inside the reset, the first one included.
+  assign lsu_req_ready = request_ready & rst_n;
 
   // ==========================================================================
   // Response output register
@@ -123,9 +129,11 @@ module l1d_lsu_if (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      lsu_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
     else
-      lsu_rsp_valid <= field_valid;
+      response_valid <= field_valid;
   end
+
+  assign lsu_rsp_valid = response_valid & rst_n;
 
 endmodule

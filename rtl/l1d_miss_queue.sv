@@ -206,9 +206,13 @@ module l1d_miss_queue (
   // ==========================================================================
 
   logic gclk_request;
+  logic request_valid;
   logic request_valid_copy;
   logic request_load_copy;
 
+  // Both valid flops are gated by the synchronized reset, which falls as
+  // soon as rst_n does, so the port is low at every edge inside the reset.
+  assign l2_req_valid = request_valid & rst_n;
   assign request_load = ~l2_req_valid | l2_req_ready;
 
   // l2_req_ready stays off the gate: the gate opens with any request
@@ -218,7 +222,7 @@ module l1d_miss_queue (
   // copy of l2_req_valid that follows the same rule from the same reset,
   // so that it can be placed with them and l2_req_ready meets the select
   // there instead of crossing to l2_req_valid among the entries and back.
-  assign request_load_copy = ~request_valid_copy | l2_req_ready;
+  assign request_load_copy = ~(request_valid_copy & rst_n) | l2_req_ready;
 
   l1d_clock_gate u_cg_request (
     .clk     (clk),
@@ -236,9 +240,9 @@ module l1d_miss_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      l2_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     else if (request_load)
-      l2_req_valid <= |request_vector;
+      request_valid <= |request_vector;
   end
 
   always_ff @(posedge clk) begin
@@ -269,7 +273,9 @@ module l1d_miss_queue (
   logic [255:0] merge_old;
   logic [31:0]  merge_mask;
   logic [255:0] merged;
+  logic         fill_ready;
 
+  assign l2_fill_ready = fill_ready & rst_n;
   assign fill_accept = l2_fill_valid & l2_fill_ready;
   assign fill_claim  = fill_valid;
   assign fill_start  = fill_valid & (fill_state == FILL_IDLE) & fill_go;
@@ -277,11 +283,11 @@ module l1d_miss_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid    <= 1'b0;
-      l2_fill_ready <= 1'b0;
+      fill_valid <= 1'b0;
+      fill_ready <= 1'b0;
     end else begin
-      fill_valid    <= fill_accept | (fill_valid & ~fill_done);
-      l2_fill_ready <= core_ready & ~(fill_accept | (fill_valid & ~fill_done));
+      fill_valid <= fill_accept | (fill_valid & ~fill_done);
+      fill_ready <= core_ready & ~(fill_accept | (fill_valid & ~fill_done));
     end
   end
 

@@ -359,9 +359,10 @@ module l1d_pipe (
   // P2 behind it.
   // P1 takes a store that may wait for a buffer entry as a hold, so that the
   // buffer line match stays off the request-buffer path. A full buffer and
-  // an entry marked but not yet draining are the cases that cost a cycle.
+  // an entry marked but not yet draining are the cases that cost a cycle,
+  // as is a mark that the buffer takes at the end of this cycle.
   assign p2_leaves  = p2_ready & ~wait_queue & ~wait_ways & ~wait_fill & ~p2_start_sequence
-                    & ~(store_buffer & (~wcb_free_available | wcb_marked_open));
+                    & ~(store_buffer & (~wcb_free_available | wcb_marked_open | wcb_mark));
   assign p1_advance = p1_read & (~p2_valid | p2_leaves) & ~p2_partial;
   assign head_pop   = p1_advance;
 

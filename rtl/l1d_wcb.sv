@@ -127,8 +127,17 @@ module l1d_wcb #(
     end
   end
 
+  // A release mark leaves the pipeline from a register and is set at the end
+  // of the cycle in which it arrives. The operation at P2 in that cycle must
+  // already see it, so an entry being marked counts as marked.
+  logic [ENTRIES-1:0] marking;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_marking
+    assign marking[e] = mark & (mark_index == 4'(e));
+  end
+
   assign lookup_match   = |open_match;
-  assign lookup_marked  = |(open_match & marked);
+  assign lookup_marked  = |(open_match & (marked | marking));
 
   // Match of the lookup line against the entries as they stand after this
   // edge. It equals lookup_match of the next cycle whenever the lookup line
@@ -227,8 +236,8 @@ module l1d_wcb #(
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
     assign freed_on_pop[e]  = beat_waiting & beat_last & (beat_entry == 4'(e));
     assign free_onehot[e]   = (free_index == 4'(e));
-    assign marked_hold[e]   = (mark & (mark_index == 4'(e))) | (marked[e] & ~allocating[e]);
-    assign marked_pop[e]    = (mark & (mark_index == 4'(e))) | (marked[e] & ~freed_on_pop[e] & ~allocating[e]);
+    assign marked_hold[e]   = marking[e] | (marked[e] & ~allocating[e]);
+    assign marked_pop[e]    = marking[e] | (marked[e] & ~freed_on_pop[e] & ~allocating[e]);
     assign draining_hold[e] = (drain_start & candidate[e]) | draining[e];
     assign draining_pop[e]  = (drain_start & candidate[e]) | (draining[e] & ~freed_on_pop[e]);
   end
@@ -507,7 +516,7 @@ module l1d_wcb #(
   logic         slot1_free;
 
   assign land_tag   = {land_entry, land_row};
-  assign beat_waiting = slot_valid[0];
+  assign beat_waiting = slot_valid[0] & rst_n;
   assign beat_pop     = beat_waiting & l2_wr_ready;
   assign beat_entry = slot0_tag[5:2];
   assign beat_last  = (slot0_tag[1:0] == 2'd3);
@@ -583,6 +592,8 @@ module l1d_wcb #(
     end
   end
 
-  assign l2_wr_valid = slot_valid[0];
+  // The synchronized reset falls as soon as rst_n does, so the port is low
+  // at every edge inside the reset.
+  assign l2_wr_valid = beat_waiting;
 
 endmodule
