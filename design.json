@@ -41,18 +41,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random,random,random +seed=1,2,3",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=buffer_full",
       "+test=misses",
-      "+test=ordering",
+      "+test=ordering,registers",
       "+test=drains",
-      "+test=registers",
       "+test=model_cases",
-      "+test=workload"
+      "+test=workload",
+      "+test=release_store",
+      "+test=reset_edges",
+      "+test=apb_read_reset"
     ]
   },
   "spec": "doc/spec.rst",

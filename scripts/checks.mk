@@ -141,6 +141,25 @@ prove-miss-queue-selftest:
 	  invariant not proven)
 
 # ----------------------------------------------------------------------------
+# APB read data held over a core reset
+# ----------------------------------------------------------------------------
+# The bad input is the RTL with the read acknowledge cleared by the core
+# reset, written by tests/cases/apb_read_hold/ack_cleared_by_reset.sed.
+.PHONY: apb-read-hold apb-read-hold-selftest
+
+apb-read-hold:
+	scripts/apb_read_hold rtl/l1d_apb_regs.sv $(CHECKS_DIR)/apb_read_hold
+
+apb-read-hold-selftest:
+	@mkdir -p $(CHECKS_DIR)/apb_read_hold_selftest
+	sed -f tests/cases/apb_read_hold/ack_cleared_by_reset.sed rtl/l1d_apb_regs.sv > $(CHECKS_DIR)/apb_read_hold_selftest/ack_cleared_by_reset.sv
+	@! cmp -s rtl/l1d_apb_regs.sv $(CHECKS_DIR)/apb_read_hold_selftest/ack_cleared_by_reset.sv || { \
+	  echo "apb-read-hold-selftest: the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,apb-read-hold-selftest,\
+	  scripts/apb_read_hold $(CHECKS_DIR)/apb_read_hold_selftest/ack_cleared_by_reset.sv $(CHECKS_DIR)/apb_read_hold_selftest,\
+	  read data not held for one pclk period)
+
+# ----------------------------------------------------------------------------
 # DEF copy for the GDS stream
 # ----------------------------------------------------------------------------
 # flow/def_stream.py splits short end segments off into paths of their own

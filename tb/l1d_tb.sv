@@ -369,6 +369,7 @@ module l1d_tb;
   // Run control
   // --------------------------------------------------------------------------
   int unsigned cycle_limit = 20000;
+  int unsigned test_start  = 0;
   string       test_name   = "random";
   int unsigned seed        = 1;
   int unsigned wcb_entries = 12;
@@ -387,8 +388,8 @@ module l1d_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle >= cycle_limit) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+    if (cycle - test_start >= cycle_limit) begin
+      fail($sformatf("watchdog: test %s still going after %0d cycles", test_name, cycle_limit));
       end_run();
     end
     if (failures >= FAILURE_LIMIT)
@@ -2281,37 +2282,581 @@ module l1d_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // release_store: a release, then stores to the same line (W6)
+  // --------------------------------------------------------------------------
+  // Every release of a line with bytes not yet written back opens a watch.
+  // The first drain of the line that starts while such bytes are pending
+  // carries the released bytes, and none of its beats may carry a byte of a
+  // store taken after the release. A byte written only after the release
+  // must not be in its mask at all. A byte written on both sides may be, but
+  // only with the value it had at the release.
+  class release_watch;
+    int unsigned   taken;
+    logic [1023:0] at_release;
+    int unsigned   written [128];
+    logic [127:0]  later = '0;
+    bit            later_value [128][256];
+    bit            judging = 0;
+  endclass
+
+  // Last store and last write beat of each byte of a line since the core reset
+  class line_record;
+    int unsigned  written [128];
+    int unsigned  carried [128];
+    release_watch watches [$];
+  endclass
+
+  bit          release_checks     = 0;
+  int unsigned released_drains    = 0;
+  int unsigned last_release_cycle = 0;
+  int unsigned last_store_cycle   = 0;
+  line_record  line_records [bit [26:0]];
+
+  function automatic bit release_pending(line_record record, release_watch watch);
+    for (int b = 0; b < 128; b++)
+      if (watch.written[b] != 0 && watch.written[b] >= record.carried[b])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void judge_beat(logic [28:0] address, logic [255:0] data, logic [31:0] mask);
+    logic [26:0]  line;
+    logic [1:0]   sector;
+    line_record   record;
+    release_watch watch;
+    logic [31:0]  later_bytes;
+    line   = address[28:2];
+    sector = address[1:0];
+    if (!line_records.exists(line))
+      return;
+    record = line_records[line];
+
+    // A drain starts: the oldest watch with bytes still pending judges it
+    if (sector == 2'd0)
+      while (record.watches.size() > 0 && !record.watches[0].judging) begin
+        if (release_pending(record, record.watches[0])) begin
+          record.watches[0].judging = 1;
+          released_drains++;
+        end else begin
+          void'(record.watches.pop_front());
+        end
+      end
+    watch = null;
+    if (record.watches.size() > 0 && record.watches[0].judging)
+      watch = record.watches[0];
+
+    later_bytes = '0;
+    for (int i = 0; i < 32; i++)
+      if (mask[i]) begin
+        int unsigned b;
+        logic [7:0]  value;
+        b     = 32 * sector + i;
+        value = data[8*i +: 8];
+        if (watch != null && watch.later[b] &&
+            (watch.written[b] == 0 || (value != watch.at_release[8*b +: 8] && watch.later_value[b][value])))
+          later_bytes[i] = 1'b1;
+        record.carried[b] = cycle;
+      end
+    if (later_bytes != 0)
+      fail($sformatf("line %h: sector %0d beat (mask %h) of the drain with the bytes released at cycle %0d carries bytes %h of stores taken after the release",
+                     line, sector, mask, watch.taken, later_bytes));
+
+    if (sector == 2'd3 && watch != null) begin
+      watch.judging = 0;
+      if (!release_pending(record, watch))
+        void'(record.watches.pop_front());
+    end
+  endfunction
+
+  function automatic void track_request(logic [1:0] op, logic [33:0] address, logic [511:0] wdata, logic [63:0] be);
+    logic [26:0] line;
+    line_record  record;
+    line = address[33:7];
+    if (!(op == OP_STORE && be != 0) && op != OP_RELEASE)
+      return;
+    if (!line_records.exists(line))
+      line_records[line] = new();
+    record = line_records[line];
+    if (op == OP_STORE) begin
+      last_store_cycle = cycle;
+      for (int j = 0; j < 64; j++)
+        if (be[j]) begin
+          int unsigned b;
+          b = 64 * address[6] + j;
+          foreach (record.watches[w]) begin
+            record.watches[w].later[b]                        = 1'b1;
+            record.watches[w].later_value[b][wdata[8*j +: 8]] = 1'b1;
+          end
+          record.written[b] = cycle;
+        end
+    end else begin
+      release_watch watch;
+      last_release_cycle = cycle;
+      watch            = new();
+      watch.taken      = cycle;
+      watch.at_release = {reference_memory.read({line, 1'b1}), reference_memory.read({line, 1'b0})};
+      watch.written    = record.written;
+      record.watches.push_back(watch);
+    end
+  endfunction
+
+  // Beats before requests: a beat at an edge cannot carry a request taken there
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      line_records.delete();
+    end else if (release_checks) begin
+      if (l2_wr_valid && l2_wr_ready)
+        judge_beat(l2_wr_addr, l2_wr_data, l2_wr_mask);
+      if (lsu_req_valid && lsu_req_ready)
+        track_request(lsu_req_op, lsu_req_addr, lsu_req_wdata, lsu_req_be);
+    end
+  end
+
+  // After the release and its store: the released bytes were judged, and a
+  // second release writes the store's bytes back, so the next round starts
+  // from an empty buffer
+  task automatic finish_round(logic [26:0] line, int unsigned drains, string label);
+    wait_idle();
+    if (released_drains == drains)
+      fail($sformatf("%s: no drain of line %h carried the released bytes", label, line));
+    note($sformatf("%s: line %h released at cycle %0d, store taken %0d cycles later", label, line,
+                   last_release_cycle, last_store_cycle - last_release_cycle));
+    release_line({line, 7'(random32())});
+    wait_idle();
+  endtask
+
+  task automatic release_then_store(logic [26:0] line, bit half, logic [63:0] enables, int unsigned gap,
+                                    string label);
+    int unsigned drains;
+    drains = released_drains;
+    release_line({line, 7'(random32())});
+    store({line, half, 6'(random32())}, enables, gap);
+    finish_round(line, drains, label);
+  endtask
+
+  task automatic test_release_store();
+    logic [63:0] byte_54 = 64'd1 << 54;
+    logic [63:0] kinds [4];
+    int unsigned drains;
+    logic [20:0] tag;
+    logic [26:0] line;
+    cycle_limit    = 8000;
+    release_checks = 1;
+    set_drain_level(wcb_entries - 1);
+
+    // Absent line with one buffered byte (byte 54, sector 1), released, and a
+    // store with 0 to 3 idle cycles after the release
+    kinds = '{FULL, FULL, 64'h0000_0000_FFFF_FFFF, 64'h00F0_0000_0000_0F00};
+    for (int round = 0; round < 8; round++) begin
+      tag  = fresh_tag();
+      line = {tag, 6'(40 + round)};
+      store({line, 1'b0, 6'd0}, byte_54);
+      wait_idle();
+      release_then_store(line, round % 4 == 1, kinds[round % 4], round / 4 + (round % 2) * 2,
+                         $sformatf("absent line, round %0d", round));
+    end
+
+    // A fill, which stops P2, returns near the release, with the store right
+    // behind the release. The release moves one cycle later in each round.
+    for (int gap = 0; gap < 7; gap++) begin
+      fill_delay_min = 3;
+      fill_delay_max = 3;
+      tag  = fresh_tag();
+      line = {tag, 6'(48 + gap)};
+      store({line, 1'b0, 6'd0}, byte_54);
+      wait_idle();
+      drains = released_drains;
+      load(address_of(fresh_tag(), 6'(8 + gap), 1'(gap)));
+      release_line({line, 7'(random32())}, gap);
+      store({line, 1'b0, 6'd0}, FULL);
+      finish_round(line, drains, $sformatf("release behind a fill, gap %0d", gap));
+    end
+    l2_fast();
+
+    // The release held at P2 with the buffer full (W2): a dirty present line,
+    // and a full-width store to its invalid half behind the release
+    tag  = fresh_tag();
+    line = {tag, 6'd20};
+    load({line, 1'b0, 6'd0});
+    wait_idle();
+    store({line, 1'b0, 6'd0}, byte_54 | 64'h0000_0000_0000_00F0);
+    wait_idle();
+    wr_hold = 1;
+    for (int i = 0; i < wcb_entries; i++)
+      store(address_of(fresh_tag(), 6'(24 + i % 8), 1'(i)), partial_enables());
+    wait_queue();
+    cycles(20);
+    expect_status(wcb_entries, 0, "buffer full before the held release");
+    drains = released_drains;
+    release_line({line, 7'(random32())});
+    store({line, 1'b1, 6'd0}, FULL);
+    wait_queue();
+    cycles(40);
+    wr_hold = 0;
+    finish_round(line, drains, "release held in W2");
+
+    // A present line with nothing dirty and an open entry for its invalid half
+    for (int round = 0; round < 2; round++) begin
+      tag  = fresh_tag();
+      line = {tag, 6'(21 + round)};
+      load({line, 1'b0, 6'd0});
+      wait_idle();
+      store({line, 1'b1, 6'd0}, byte_54);
+      wait_idle();
+      release_then_store(line, 1'b1, (round == 0) ? FULL : 64'h00FF_0000_0000_FF00, 0,
+                         $sformatf("present clean line, round %0d", round));
+    end
+
+    set_drain_level(4);
+    note($sformatf("%0d drains with released bytes judged", released_drains));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_edges: outputs at every clock edge at which a reset is low
+  // --------------------------------------------------------------------------
+  // The five core outputs are sampled at each clk edge, and apb_pready at
+  // each pclk edge, as the receivers sample them. The first edge after the
+  // fall of a reset and the first edge of the power-on reset count too.
+  bit  edge_checks       = 0;
+  real rst_fall_time     = 0.0;
+  real presetn_fall_time = 0.0;
+  bit  presetn_edge_one  = 1;
+  bit  presetn_edge_two  = 1;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
+
+  always @(negedge presetn)
+    presetn_fall_time = $realtime;
+
+  // Through a function, because a conditional pads the empty string
+  function automatic string text_if(bit condition, string text);
+    if (condition)
+      return text;
+    return "";
+  endfunction
+
+  always @(posedge clk) begin
+    if (edge_checks && !rst_n) begin
+      string edge_name;
+      edge_name = $sformatf("at the clk edge %0.3f ns after rst_n fell", $realtime - rst_fall_time);
+      if (lsu_req_ready)
+        fail($sformatf("lsu_req_ready high %s%s%s", edge_name, text_if(lsu_req_valid, ", so the request offered is taken in reset"),
+                       text_if(lsu_req_valid && lsu_req_op == OP_LOAD, " and its load is never answered")));
+      if (lsu_rsp_valid)
+        fail($sformatf("lsu_rsp_valid high %s", edge_name));
+      if (l2_fill_ready)
+        fail($sformatf("l2_fill_ready high %s%s", edge_name, text_if(l2_fill_valid, ", so the fill offered is taken")));
+      if (l2_req_valid)
+        fail($sformatf("l2_req_valid high %s%s", edge_name, text_if(l2_req_ready, ", so the L2 takes the read")));
+      if (l2_wr_valid)
+        fail($sformatf("l2_wr_valid high %s%s", edge_name, text_if(l2_wr_ready, ", so the L2 takes the beat")));
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (edge_checks && (!presetn || presetn_edge_one || presetn_edge_two) && apb_pready)
+      fail($sformatf("apb_pready high at the pclk edge %0.3f ns after presetn fell, presetn %0d%s", $realtime - presetn_fall_time,
+                     presetn, text_if(apb_psel && apb_penable, ", so the transfer completes")));
+    presetn_edge_two = presetn_edge_one;
+    presetn_edge_one = !presetn;
+  end
+
+  // presetn falls inside the access phase of a read that needs no wait state
+  task automatic apb_reset_in_access(logic [11:0] address, real offset);
+    bit ready_before;
+    while (apb_commands.size() > 0 || apb_phase != 0)
+      @(posedge pclk);
+    apb_direct = 1;
+    @(posedge pclk);
+    apb_psel    <= #(APB_DELAY) 1;
+    apb_penable <= #(APB_DELAY) 0;
+    apb_pwrite  <= #(APB_DELAY) 0;
+    apb_paddr   <= #(APB_DELAY) address;
+    @(posedge pclk);
+    apb_penable <= #(APB_DELAY) 1;
+    #(offset);
+    ready_before = apb_pready;
+    presetn      = 0;
+    @(posedge pclk);
+    note($sformatf("presetn fell %0.1f ns into the access phase of a read of %h, apb_pready %0d before the fall and %0d at the next edge",
+                   offset, address, ready_before, apb_pready));
+    apb_psel    <= #(APB_DELAY) 0;
+    apb_penable <= #(APB_DELAY) 0;
+    pclk_cycles(2);
+    #3.1;
+    presetn = 1;
+    pclk_cycles(4);
+    apb_direct = 0;
+  endtask
+
+  bit feeding_zero_loads = 0;
+
+  task automatic feed_zero_loads();
+    while (feeding_zero_loads) begin
+      while (l1d_requests::queue.size() < 4)
+        load(address_of(21'(random32()), 6'(random32()), 1'(random32())), '0);
+      @(posedge clk);
+    end
+  endtask
+
+  // rst_n falls between two clk edges while every output is high: zero-enable
+  // loads every cycle with their responses, a read held by l2_req_ready, a
+  // beat held by l2_wr_ready, and an empty fill register
+  task automatic core_reset_between_edges(real offset, int unsigned round);
+    int unsigned waited = 0;
+    bit          all_high;
+    req_ready_percent = 0;
+    wr_hold           = 1;
+    store(address_of(fresh_tag(), 6'(33 + round), 0), partial_enables());
+    load(address_of(fresh_tag(), 6'(49 + round), 1));
+    feeding_zero_loads = 1;
+    fork
+      feed_zero_loads();
+    join_none
+    do begin
+      @(posedge clk);
+      waited++;
+      all_high = lsu_req_ready && lsu_rsp_valid && l2_fill_ready && l2_req_valid && l2_wr_valid;
+    end while (!all_high && waited < 400);
+    if (!all_high) begin
+      fail($sformatf("reset at %0.3f ns after an edge: the five outputs never were high together", offset));
+      end_run();
+    end
+    #(offset);
+    rst_n = 0;
+    note($sformatf("rst_n fell %0.3f ns after a clk edge with the five outputs high", offset));
+    cycles(4);
+    feeding_zero_loads = 0;
+    #0.41;
+    rst_n = 1;
+    l2_fast();
+    wait_ready();
+    pclk_cycles(10);
+    wait_idle(20);
+  endtask
+
+  task automatic test_reset_edges();
+    real access_offsets [3];
+    real core_offsets   [5];
+    cycle_limit = 8000;
+    edge_checks = 1;
+
+    // A read of a register that answers without wait state
+    access_offsets = '{2.0, 5.0, 8.6};
+    foreach (access_offsets[i]) begin
+      apb_reset_in_access(REG_CONFIG, access_offsets[i]);
+      apb_reset_in_access(REG_DRAIN_LEVEL, access_offsets[i]);
+    end
+
+    // The core reset between two clk edges, first 289 ps before the next one
+    set_drain_level(0);
+    core_offsets = '{period_ns - 0.289, 0.05, 0.35, 0.7, period_ns - 0.05};
+    foreach (core_offsets[i])
+      core_reset_between_edges(core_offsets[i], i);
+    set_drain_level(4);
+    edge_checks = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // apb_read_reset: a counter read over the start of a core reset
+  // --------------------------------------------------------------------------
+  // A zero-delay simulation cannot show a metastable capture, and the bench
+  // sees the ports only, so the holding of the clk-side read data is checked
+  // on the registers alone by scripts/apb_read_hold.
+  real pready_rise_time   = 0.0;
+  real previous_pclk_edge = 0.0;
+  real load_edge_time     = 0.0;
+
+  always @(posedge apb_pready)
+    pready_rise_time = $realtime;
+
+  // apb_pready that rose at the edge before the completion was loaded there,
+  // together with apb_prdata
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready)
+      load_edge_time = (pready_rise_time <= previous_pclk_edge + 0.0005) ? previous_pclk_edge : $realtime;
+    previous_pclk_edge = $realtime;
+  end
+
+  // Direct read of LOAD_HITS. rst_n falls fall_at ns after the setup edge,
+  // unless fall_at is negative.
+  task automatic read_over_core_reset(real fall_at, output real length, output real fall_before_load,
+                                      output logic [31:0] data, output bit error);
+    real         setup_edge;
+    real         fall_time;
+    bit          completed;
+    int unsigned waited = 0;
+    while (apb_commands.size() > 0 || apb_phase != 0)
+      @(posedge pclk);
+    apb_direct = 1;
+    @(posedge pclk);
+    setup_edge  = $realtime;
+    fall_time   = 0.0;
+    apb_psel    <= #(APB_DELAY) 1;
+    apb_penable <= #(APB_DELAY) 0;
+    apb_pwrite  <= #(APB_DELAY) 0;
+    apb_paddr   <= #(APB_DELAY) REG_LOAD_HITS;
+    @(posedge pclk);
+    apb_penable <= #(APB_DELAY) 1;
+    fork
+      if (fall_at >= 0.0) begin
+        #(fall_at - PCLK_PERIOD);
+        rst_n     = 0;
+        fall_time = $realtime;
+      end
+      begin
+        do begin
+          @(posedge pclk);
+          waited++;
+        end while (!apb_pready && waited < APB_WAIT_LIMIT);
+        completed    = apb_pready;
+        data         = apb_prdata;
+        error        = apb_pslverr;
+        length       = $realtime - setup_edge;
+        apb_psel    <= #(APB_DELAY) 0;
+        apb_penable <= #(APB_DELAY) 0;
+      end
+    join
+    apb_direct = 0;
+    if (!completed) begin
+      fail($sformatf("read of LOAD_HITS with rst_n falling %0.3f ns after its setup edge never completed", fall_at));
+      end_run();
+    end
+    fall_before_load = load_edge_time - fall_time;
+  endtask
+
+  // Zero-enable loads, each counted as a load hit
+  task automatic count_hits(int unsigned count);
+    for (int i = 0; i < count; i++)
+      load(address_of(21'(random32()), 6'(random32()), 0), '0);
+    wait_idle(4);
+  endtask
+
+  task automatic test_apb_read_reset();
+    localparam int  OFFSETS = 64;
+    localparam real STEP    = 0.743;
+    real         length;
+    real         typical;
+    real         fall_before_load;
+    logic [31:0] data;
+    bit          error;
+    int unsigned count;
+    int unsigned hits;
+    int unsigned with_error = 0;
+    int unsigned old_value  = 0;
+    int unsigned new_value  = 0;
+    int unsigned near_load  = 0;
+    cycle_limit = 15000;
+
+    // An undisturbed read gives the length of the handshake
+    hits = 3;
+    count_hits(hits);
+    read_over_core_reset(-1.0, typical, fall_before_load, data, error);
+    if (error || data != hits)
+      fail($sformatf("LOAD_HITS read without reset gave pslverr %0d prdata %h, expected %0d", error, data, hits));
+    note($sformatf("LOAD_HITS read completes %0.1f ns after its setup edge", typical));
+
+    // The fall sweeps from 3 ns past the end of the read back to the issue
+    // of its request
+    for (int i = 0; i < OFFSETS; i++) begin
+      count = 1 + i % 5;
+      count_hits(count);
+      hits += count;
+      read_over_core_reset(typical + 3.0 - STEP * i, length, fall_before_load, data, error);
+      if (error)
+        with_error++;
+      else if (data == hits)
+        old_value++;
+      else if (data == 0)
+        new_value++;
+      else
+        fail($sformatf("LOAD_HITS read with rst_n falling %0.3f ns before the load edge gave %0d, neither %0d before the reset nor 0 after it",
+                       fall_before_load, data, hits));
+      if (fall_before_load > 0.0 && fall_before_load <= PCLK_PERIOD)
+        near_load++;
+      if (rst_n == 0) begin
+        cycles(3);
+        #0.41;
+        rst_n = 1;
+        hits  = 0;
+      end
+      wait_ready();
+    end
+    if (near_load == 0)
+      fail("apb_read_reset: no fall of rst_n came within one pclk period before a load edge");
+    note($sformatf("%0d reads over a core reset: %0d with pslverr, %0d with the count before, %0d with 0, %0d with the fall within one pclk period before the load edge",
+                   OFFSETS, with_error, old_value, new_value, near_load));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "random";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_seed(seed);
-    $display("l1d_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-
-    l2_fast();
-    power_on();
-
-    case (test_name)
-      "random":    test_random();
-      "reset_core":  test_reset_core();
-      "reset_apb":   test_reset_apb();
-      "buffer_full": test_buffer_full();
-      "misses":      test_misses();
-      "ordering":    test_ordering();
-      "drains":      test_drains();
-      "registers":   test_registers();
-      "workload":    test_workload();
-      "model_cases": test_model_cases();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        end_run();
+  // +test and +seed take comma-separated lists, so one run can hold several
+  // tests. Each test starts from its own power-on with the next seed of the
+  // list, or the last one when the list is shorter.
+  function automatic void split_list(string text, ref string items [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start)
+          items.push_back(text.substr(start, i - 1));
+        start = i + 1;
       end
-    endcase
+  endfunction
 
-    final_check();
+  initial begin
+    string test_list;
+    string seed_list;
+    string tests [$];
+    string seeds [$];
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "random";
+    if (!$value$plusargs("seed=%s", seed_list))
+      seed_list = "1";
+    split_list(test_list, tests);
+    split_list(seed_list, seeds);
+    if (tests.size() == 0 || seeds.size() == 0) begin
+      fail($sformatf("cannot read +test=%s +seed=%s", test_list, seed_list));
+      end_run();
+    end
+
+    foreach (tests[t]) begin
+      test_name  = tests[t];
+      seed       = seeds[(t < seeds.size()) ? t : seeds.size() - 1].atoi();
+      test_start = cycle;
+      random_seed(seed);
+      $display("l1d_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+      // Checks of one test only. The power-on reset is part of the edge checks.
+      edge_checks    = test_name == "reset_edges";
+      release_checks = 0;
+
+      l2_fast();
+      power_on();
+
+      case (test_name)
+        "random":         test_random();
+        "reset_core":     test_reset_core();
+        "reset_apb":      test_reset_apb();
+        "buffer_full":    test_buffer_full();
+        "misses":         test_misses();
+        "ordering":       test_ordering();
+        "drains":         test_drains();
+        "registers":      test_registers();
+        "workload":       test_workload();
+        "model_cases":    test_model_cases();
+        "release_store":  test_release_store();
+        "reset_edges":    test_reset_edges();
+        "apb_read_reset": test_apb_read_reset();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          end_run();
+        end
+      endcase
+
+      final_check();
+    end
     end_run();
   end
 
