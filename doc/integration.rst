@@ -31,8 +31,9 @@ The L2 agent must meet the rules below, which the block relies on.
   unique. Fills may return in any order.
 * The agent must accept every write beat in bounded time, because stores
   and evictions wait for a free buffer entry while the buffer is full. The
-  block takes each fill within 64 cycles whatever the state of the write
-  channel, so holding the write channel off does not block a fill.
+  block takes each fill within the bound of Kerkrade-L1D ports and
+  registers, section 3.1, whatever the state of the write channel, so
+  holding the write channel off does not block a fill.
 
 The L2 ports run on ``clk``, which is the LPDDR5-6800 command clock that the
 GPU shares with the memory fabric, so no crossing is needed on the L2 path.

@@ -38,8 +38,9 @@ The LSU request channel is on the west edge.
      - 1
      - west
      - 470 ps
-     - The block takes a request in this cycle. Driven by a flop, with no
-       combinational path from any input or macro.
+     - The block takes a request in this cycle. Driven by a flop gated by
+       the synchronized core reset (section 6), with no combinational path
+       from any other input or from a macro.
    * - ``lsu_req_op``
      - in
      - 2
@@ -462,7 +463,8 @@ measures are defined in Kerkrade-L1D specification, section 13.
 ==============
 
 The three L2 channels use valid and ready. A transfer takes place at a rising
-edge of ``clk`` at which both are high.
+edge of ``clk`` at which both are high. On each channel, valid and the fields
+that go with it hold from the rise of valid until the transfer.
 
 3.1 Read and fill
 -----------------
@@ -476,8 +478,8 @@ offered.
 
 A fill is one beat that carries the id of the read it answers and the 64 bytes
 of that half. Fills may return in any order. The block takes each fill within
-64 cycles of ``l2_fill_valid`` rising, whatever the state of the write
-channel, except during reset and tag initialization.
+64 cycles of the cycle in which it is first offered, whatever the state of the
+write channel, except during reset and tag initialization.
 
 3.2 Write
 ---------
@@ -501,11 +503,12 @@ The block guarantees the order below at the ports.
    * - Rule
      - Order at the ports
    * - I4
-     - No write beat for line X while an L2 read for either half of line X
-       is outstanding.
+     - No write beat for line X is offered at or between the edges at which
+       a read of line X and its fill are taken.
    * - I5
-     - No L2 read for line X between the first and the last beat of a drain
-       of line X.
+     - No read for line X is taken at or between the edges at which the
+       first beat of a drain of line X is first offered and its last beat
+       is taken.
 
 The L2 must order a read after every write whose last beat it accepted before
 the read, as stated in Kerkrade-L1D integration notes, section 2. With I4 and
@@ -521,8 +524,10 @@ that was already outstanding when the mark was set delays the drain until its
 fill has been merged.
 
 The last beat of a released entry is accepted within the bounds below. A
-bound counts the cycles in which ``l2_wr_ready`` is high, from 8 cycles after
-the release is taken.
+bound counts the cycles in which ``l2_wr_ready`` is high and the buffer port
+is not taken by a fill's row read or a migration write. The count starts 8
+cycles after the release is taken, or once every load taken before the release
+has been answered, whichever is later.
 
 .. list-table::
    :header-rows: 1
@@ -530,19 +535,23 @@ the release is taken.
 
    * - Case
      - Bound (cycles)
-   * - No read of the line outstanding at the release and no later store to
-       the line, whatever other traffic and evictions and reloads of the
-       line follow
+   * - No later store with a nonzero byte enable to the line and no store at
+       P3, whatever loads, evictions and reloads follow
      - 4 x (``WCB_ENTRIES`` + 1)
+   * - No later store with a nonzero byte enable to the line, and stores to
+       other lines at P3
+     - 24 x ``WCB_ENTRIES`` + 4
    * - The released entry is the only entry in the buffer, and stores to
        the line follow in every cycle
      - 28
 
 The first bound follows from the oldest-first drain order, the pass over an
-entry at most once and the three-slot beat queue. The second allows 3 cycles
-for the drain start, 6 for each of the four row reads (the read itself, four
-cycles of waiting for P3 and one for a merging write), and 1 for the last beat
-to leave the queue.
+entry at most once and the three-slot beat queue. The other two allow 3 cycles
+for the drain start, 6 for each row read (the read itself, four cycles of
+waiting for P3 and one for a merging write), and 1 for the last beat to leave
+the queue. In the second case the released entry and at most ``WCB_ENTRIES``
+minus 1 entries ahead of it drain with four row reads each, and consecutive
+drains leave no gap.
 
 
 4 Texture and scan
@@ -637,9 +646,9 @@ completes without error and changes nothing.
 An access to a register in the ``clk`` domain (``STATUS`` and the counters)
 takes wait states while a request and acknowledge handshake crosses to ``clk``
 and back with qualified data. It always completes, within 7 wait states at
-the clock ratio of the specification. The count starts at the access phase,
-or at the release of the ``presetn`` synchronizer when a pulse on
-``presetn`` restarts an access in progress. The counters are reset by the
+the clock ratio of the specification. The count starts at the access phase.
+An access that a pulse on ``presetn`` restarts counts as one whose setup phase
+ended at the edge at which the APB slave leaves reset (section 6). The counters are reset by the
 core reset and not by ``presetn``.
 
 The core keeps a copy of the drain level. It follows a write to
@@ -655,7 +664,10 @@ own domain. No port takes a transfer while the logic behind it is in reset.
 
 While ``rst_n`` is low and during the 64 cycles of tag initialization after
 its synchronized release, ``lsu_req_ready``, ``lsu_rsp_valid``,
-``l2_fill_ready``, ``l2_req_valid`` and ``l2_wr_valid`` are low.
+``l2_fill_ready``, ``l2_req_valid`` and ``l2_wr_valid`` are low. They are held
+low by the synchronizer's output, which follows ``rst_n`` asynchronously, so
+they are low at every ``clk`` edge at which ``rst_n`` is low, the first edge
+after it falls and power-up included.
 ``lsu_req_ready`` rises 66 cycles after the synchronized release, about 68
 cycles after ``rst_n`` rises, and ``STATUS[0]`` is set one cycle before.
 
@@ -667,7 +679,10 @@ reset ends, the core's copy of the drain level equals ``DRAIN_LEVEL`` again
 within 64 clk + 8 pclk cycles.
 
 While ``presetn`` is low and until its synchronizer releases, ``apb_pready``
-is low and no APB transfer completes. ``presetn`` alone returns the APB
+is low and no APB transfer completes. ``apb_pready`` is held low by the
+synchronizer's output in the same way. The APB slave leaves reset at the third
+rising edge of ``pclk`` that samples ``presetn`` high, and an access in
+progress is taken as if its setup phase ended at that edge. ``presetn`` alone returns the APB
 registers to their reset values while the core keeps running, and the core's
 copy of the drain level returns to the reset value 4.
 
@@ -758,8 +773,8 @@ of section 2.2 and the rules I4 and I5 of section 3.3.
        write without merge, and P3 is held for that cycle. Neither can
        starve, and the beats of a drain keep their order.
    * - Fill and the write channel
-     - Fills are taken within 64 cycles whatever the state of
-       ``l2_wr_ready``. A held write channel can stall stores and
+     - Fills are taken within the bound of section 3.1 whatever the state
+       of ``l2_wr_ready``. A held write channel can stall stores and
        migrations that need a free entry, but not fills.
    * - Two loads to one line whose responses return out of order
      - The order is free. A miss in half 0 followed by a hit in half 1
@@ -778,7 +793,10 @@ of section 2.2 and the rules I4 and I5 of section 3.3.
      - Completes with ``apb_pslverr`` high and ``apb_prdata`` zero, as long
        as the reset is seen in ``pclk`` through its synchronizer.
    * - APB access that overlaps the start or the end of a core reset
-     - Completes, with or without the error. Which one is free.
+     - Completes, with or without the error. Which one is free. A read
+       returns the value before the reset or the value after it, because
+       the read data that crosses to ``pclk`` is held from its acknowledge
+       until ``pclk`` has sampled it, a core reset included.
    * - APB access in the first cycle after a core reset ends
      - An access to ``DRAIN_LEVEL`` or ``CONFIG`` completes as usual. An
        access to ``STATUS`` or a counter completes with the error until the
@@ -786,7 +804,7 @@ of section 2.2 and the rules I4 and I5 of section 3.3.
        ``STATUS[0]`` reads 0 during tag initialization, and the counters
        read the events since the reset.
    * - APB access in the first cycle after ``presetn`` ends
-     - Completes as usual once the synchronizer has released.
+     - Completes as usual once the APB slave has left reset (section 6).
        ``DRAIN_LEVEL`` reads 4 and the counters keep their values.
    * - Write to ``DRAIN_LEVEL`` during traffic
      - The core uses the new level within 8 pclk + 8 clk cycles. Which

@@ -269,8 +269,10 @@ the eviction and release sequence (section 4.4). A load to a half that is
 already being fetched takes a secondary entry and issues no read.
 
 A way with a fill outstanding is never chosen as a victim. Among the other
-ways the first invalid way goes first, else the pseudo-LRU way with the
-pending ways masked. Zeroing the dirty-mask rows on allocation makes the
+ways the victim is the lowest-numbered invalid way that is not pending, else
+the way that the pseudo-LRU tree points to, with pending ways skipped. A load
+hit with a nonzero byte enable, a store hit to L1 and an allocation of way w
+point the root bit away from w's pair and the pair's bit away from w. Zeroing the dirty-mask rows on allocation makes the
 contents after power-up or a core reset harmless.
 
 4.2 Fill
@@ -331,8 +333,8 @@ release sequencer is idle.
 
 The fill register is freed after ANSWER. No operation can see a valid sector
 before its data is written. The sequence is short and does not depend on the
-write channel, so the block accepts each fill within 64 cycles of
-``l2_fill_valid`` rising, except during reset and tag initialization.
+write channel, so the block accepts each fill within the bound of
+Kerkrade-L1D ports and registers, section 3.1.
 
 4.3 Store
 ---------
@@ -418,7 +420,9 @@ The allocation, merge lock, release mark and entry wait leave ``l1d_pipe``
 from registers and act in the buffer one cycle after the decision at P2 or at
 the LOOKUP step. In that cycle the buffer already treats the allocated entry
 as in use, so it matches the entry's line with an empty mask and does not
-offer the entry as free. The store that allocated an entry may write its first
+offer the entry as free, and it treats an entry whose mark arrives as marked,
+so the operation that decides at P2 or LOOKUP in that cycle waits for it (W6
+or W7). The store that allocated an entry may write its first
 row in the cycle in which the allocation takes effect, and the mask then
 starts from that row's enables. P1 does not advance behind a store to the
 buffer while no entry is free, which keeps the buffer line match off the
@@ -487,7 +491,7 @@ operation from holding it back indefinitely:
 Every wait on a marked entry E of line X therefore ends. The mark keeps the
 drain trigger true until E is freed. E is pinned only by reads of X issued
 before the mark, and each of those ends once its fill has been taken and
-answered, which the fill sequencer does beside a held P2 within the 64-cycle
+answered, which the fill sequencer does beside a held P2 within the fill
 bound. E is locked only by a store or migration that passed P2 or LOOKUP
 before the mark took effect, and that write ends within a few cycles. P2
 claims E's line only in cycles in which it holds fresh tags, and a waiting
@@ -561,8 +565,8 @@ ports while P2 is held, so each wait ends without the held operation moving.
 W1 and W2 set a flag in the buffer that makes it drain until the next
 allocation. W6 and W7 need no flag, because the mark itself starts the drain.
 P1 does not advance behind a store to the buffer while any entry is marked and
-has not started draining, which costs one cycle and is decided from buffer
-flops.
+has not started draining, or while a mark arrives in the buffer, which costs
+one cycle and is decided from flops.
 
 Pins come only from primary miss-queue entries, so at most 6 entries are
 pinned and at least 2 can drain when the buffer is full. W1 and W2 end once
@@ -615,7 +619,12 @@ beats of the two do not interleave.
 asserted asynchronously and released through a two-flop reset synchronizer
 (``l1d_reset_sync``) in its own domain. The other flops that have a reset take
 it synchronously from the synchronized reset, because no scan flop of the PDK
-has an asynchronous reset. The texture stages and registers that only hold
+has an asynchronous reset. The handshake outputs named below and
+``apb_pready`` are their flops ANDed with the synchronizer's output, which
+follows the reset asynchronously, so they are low at every edge at which the
+reset is low. The block's own handshakes use the gated values. A core reset
+clears the APB read acknowledge only once its request has fallen, so the read
+data is not loaded again while ``pclk`` samples it. The texture stages and registers that only hold
 data have no reset.
 
 After the synchronized release of ``rst_n``, the tag array writes all tag
@@ -1169,7 +1178,8 @@ registers (section 5), which cuts that path.
 
 ``lsu_req_ready`` has 671 ps inside the block (section 12.2). From its flop
 the path is the clock-to-output of a scan flop (about 105 ps at SS with
-derates) and the output buffer, well inside the budget. Had ready been formed
+derates), the AND with the synchronized reset and the output buffer, well
+inside the budget. Had ready been formed
 from the tag compare in the same cycle, the path would have held the tag macro
 clock-to-output (252 ps), the compare (170 ps), the hold logic and the drive
 across the west band to the pin, plus any insertion of the macro clock beyond

@@ -120,7 +120,7 @@ from   = [
   "*u_apb_regs*read_select",
   "*u_apb_regs*read_data_clk",
 ]
-reason = "handshake data, held from the request until its acknowledge and loaded only under the synchronized request or acknowledge"
+reason = "handshake data: level_sent and read_select load in pclk only while request and acknowledge are both low, and hold until the acknowledge returns; read_data_clk loads in clk only while the synchronized request is high and the acknowledge low, and holds from the acknowledge until the request falls, since a core reset clears read_ack only after read_req_clk has fallen"
 
 [[crossing]]
 scheme = "other"
