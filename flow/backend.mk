@@ -244,17 +244,26 @@ timing-record: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/clock_report_$(corn
 # ----------------------------------------------------------------------------
 # Own checks on the stitched and routed design
 # ----------------------------------------------------------------------------
-scan-shift: $(L1D_BUILD)/scan/l1d.odb
-	scripts/scan_shift $(L1D_BUILD)/scan/l1d.v $(L1D_BUILD)/scan/chains.txt $(L1D_BUILD)/scan_shift
+# The hand-off netlist is simulated, with the tree's gate copies, the hold
+# buffers on chain hops and every ECO change in it.
+scan-shift: $(FINAL_DIR)/l1d.v
+	scripts/scan_shift $(FINAL_DIR)/l1d.v $(L1D_BUILD)/scan/chains.txt $(L1D_BUILD)/scan_shift
 
-# The simulation must fail on a netlist whose chain 5 skips one flop.
-scan-shift-selftest: $(L1D_BUILD)/scan/l1d.odb
+# The simulation must fail on a final netlist whose chain 5 skips one flop,
+# and on one whose first gate copy takes its SE from the functional enable.
+scan-shift-selftest: $(FINAL_DIR)/l1d.v
 	$(call back_run,slow,slow fast) tests/cases/scan_broken_chain.tcl
 	@if scripts/scan_shift $(L1D_BUILD)/scan_broken/l1d.v $(L1D_BUILD)/scan/chains.txt \
 	    $(L1D_BUILD)/scan_broken > $(L1D_BUILD)/scan_broken/scan_shift.out 2>&1; then \
 	  echo "scan-shift-selftest: the broken chain passed"; exit 1; fi
 	@grep -q "^chain  5 .* mismatches *[1-9]" $(L1D_BUILD)/scan_broken/scan_shift.out
 	@echo "scan-shift-selftest: PASS, chain 5 reported broken"
+	$(call back_run,slow,slow fast) tests/cases/scan_gate_wrong_enable.tcl
+	@if scripts/scan_shift $(L1D_BUILD)/scan_wrong_enable/l1d.v $(L1D_BUILD)/scan/chains.txt \
+	    $(L1D_BUILD)/scan_wrong_enable > $(L1D_BUILD)/scan_wrong_enable/scan_shift.out 2>&1; then \
+	  echo "scan-shift-selftest: the gate copy off scan_en passed"; exit 1; fi
+	@grep -q "mismatches *[1-9]" $(L1D_BUILD)/scan_wrong_enable/scan_shift.out
+	@echo "scan-shift-selftest: PASS, the gate copy off scan_en reported"
 
 # Both corners are reported even when one misses a target, and a miss fails
 # the run.

@@ -1,11 +1,11 @@
 # ============================================================================
-# scan_broken_chain.tcl  Stitched netlist with one chain link skipped
+# scan_broken_chain.tcl  Final netlist with one chain link skipped
 # ============================================================================
 # make scan-shift-selftest runs scripts/scan_shift on the netlist written
 # here, which must report chain 5 broken.
 
 source flow/common.tcl
-load_stage scan
+load_stage final
 
 set block [ord::get_db_block]
 
@@ -28,5 +28,15 @@ set si      [$next findITerm SI]
 $si disconnect
 $si connect [[$skipped findITerm SI] getNet]
 
+# Written as the hand-off netlist is, without fill, tap and decap cells
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+
 file mkdir $build_dir/scan_broken
-write_verilog $build_dir/scan_broken/$design.v
+write_verilog -remove_cells $physical_cells $build_dir/scan_broken/$design.v
