@@ -33,8 +33,13 @@ foreach cell [all_registers -edge_triggered -cells] {
     lappend plain [$inst getName]
   }
 }
-if {[llength $plain] != 4} {
-  utl::error FLW 11 "[llength $plain] flops are not scan flops, the reset synchronizers have 4: $plain"
+foreach name $plain {
+  if {![string match *reset_sync* $name]} {
+    utl::error FLW 11 "$name is not a scan flop and not in a reset synchronizer"
+  }
+}
+if {[llength $plain] < 4} {
+  utl::error FLW 12 "only [llength $plain] reset synchronizer flops: $plain"
 }
 
 # Cells of the flops' own Vt

@@ -5,6 +5,7 @@
 module l1d_lsu_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         core_ready,
 
@@ -107,9 +108,9 @@ module l1d_lsu_if (
     end
   end
 
-  // The synchronized reset falls as soon as rst_n does, so ready is low at
-  // every edge inside the reset, the first one included.
-  assign lsu_req_ready = request_ready & rst_n;
+  // The port copy of the synchronized reset falls as soon as rst_n does, so
+  // ready is low at every edge inside the reset, the first one included.
+  assign lsu_req_ready = request_ready & port_rst_n;
 
   // ==========================================================================
   // Response output register
@@ -134,6 +135,6 @@ module l1d_lsu_if (
       response_valid <= field_valid;
   end
 
-  assign lsu_rsp_valid = response_valid & rst_n;
+  assign lsu_rsp_valid = response_valid & port_rst_n;
 
 endmodule

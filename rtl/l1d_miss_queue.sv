@@ -5,6 +5,7 @@
 module l1d_miss_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             core_ready,
 
@@ -210,9 +211,10 @@ module l1d_miss_queue (
   logic request_valid_copy;
   logic request_load_copy;
 
-  // Both valid flops are gated by the synchronized reset, which falls as
-  // soon as rst_n does, so the port is low at every edge inside the reset.
-  assign l2_req_valid = request_valid & rst_n;
+  // Both valid flops are gated by the port copy of the synchronized reset,
+  // which falls as soon as rst_n does, so the port is low at every edge
+  // inside the reset.
+  assign l2_req_valid = request_valid & port_rst_n;
   assign request_load = ~l2_req_valid | l2_req_ready;
 
   // l2_req_ready stays off the gate: the gate opens with any request
@@ -222,7 +224,7 @@ module l1d_miss_queue (
   // copy of l2_req_valid that follows the same rule from the same reset,
   // so that it can be placed with them and l2_req_ready meets the select
   // there instead of crossing to l2_req_valid among the entries and back.
-  assign request_load_copy = ~(request_valid_copy & rst_n) | l2_req_ready;
+  assign request_load_copy = ~(request_valid_copy & port_rst_n) | l2_req_ready;
 
   l1d_clock_gate u_cg_request (
     .clk     (clk),
@@ -275,7 +277,7 @@ module l1d_miss_queue (
   logic [255:0] merged;
   logic         fill_ready;
 
-  assign l2_fill_ready = fill_ready & rst_n;
+  assign l2_fill_ready = fill_ready & port_rst_n;
   assign fill_accept = l2_fill_valid & l2_fill_ready;
   assign fill_claim  = fill_valid;
   assign fill_start  = fill_valid & (fill_state == FILL_IDLE) & fill_go;

@@ -7,6 +7,7 @@ module l1d_wcb #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic [3:0]        drain_level,
 
@@ -516,7 +517,7 @@ module l1d_wcb #(
   logic         slot1_free;
 
   assign land_tag   = {land_entry, land_row};
-  assign beat_waiting = slot_valid[0] & rst_n;
+  assign beat_waiting = slot_valid[0] & port_rst_n;
   assign beat_pop     = beat_waiting & l2_wr_ready;
   assign beat_entry = slot0_tag[5:2];
   assign beat_last  = (slot0_tag[1:0] == 2'd3);
@@ -592,8 +593,8 @@ module l1d_wcb #(
     end
   end
 
-  // The synchronized reset falls as soon as rst_n does, so the port is low
-  // at every edge inside the reset.
+  // The port copy of the synchronized reset falls as soon as rst_n does, so
+  // the port is low at every edge inside the reset.
   assign l2_wr_valid = beat_waiting;
 
 endmodule
