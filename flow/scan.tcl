@@ -24,23 +24,23 @@ if {[llength $flops] < $chain_count} {
   utl::error FLW 10 "only [llength $flops] scan flops in the placed design"
 }
 
-# The reset synchronizers clear asynchronously, and no scan flop can.
+# The reset synchronizers and the port handshake flops clear asynchronously,
+# and no scan flop can.
 set plain {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
   if {![$master isBlock] && ![string match SDFH* [$master getName]]} {
+    if {![string match DFFASR* [$master getName]]} {
+      utl::error FLW 11 "[$inst getName] is neither a scan flop nor a flop with an asynchronous clear"
+    }
     lappend plain [$inst getName]
   }
 }
-foreach name $plain {
-  if {![string match *reset_sync* $name]} {
-    utl::error FLW 11 "$name is not a scan flop and not in a reset synchronizer"
-  }
-}
 if {[llength $plain] < 4} {
-  utl::error FLW 12 "only [llength $plain] reset synchronizer flops: $plain"
+  utl::error FLW 12 "only [llength $plain] flops with an asynchronous clear, where the reset synchronizers alone have 4: $plain"
 }
+puts "Flops off the chains: [llength $plain]"
 
 # Cells of the flops' own Vt
 set vt           [regsub {^.*_ASAP7_75t_} [[[lindex $flops 0] getMaster] getName] {}]

@@ -2,13 +2,10 @@
 // l1d_reset_sync.sv  Reset synchronizer, asynchronous assert
 // ============================================================================
 
-module l1d_reset_sync #(
-  parameter int PORTS = 1
-) (
-  input  logic             clk,
-  input  logic             rst_n,
-  output logic             rst_n_sync,
-  output logic [PORTS-1:0] rst_n_port
+module l1d_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_n_sync
 );
 
   logic meta;
@@ -23,15 +20,6 @@ module l1d_reset_sync #(
       meta       <= 1'b1;
       rst_n_sync <= meta;
     end
-  end
-
-  // Copies of rst_n_sync that gate the port handshakes. Each is placed by
-  // its ports, because rst_n_sync reaches them only through the reset tree.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      rst_n_port <= '0;
-    else
-      rst_n_port <= {PORTS{meta}};
   end
 
 endmodule
