@@ -619,13 +619,15 @@ beats of the two do not interleave.
 asserted asynchronously and released through a two-flop reset synchronizer
 (``l1d_reset_sync``) in its own domain. The other flops that have a reset take
 it synchronously from the synchronized reset, because no scan flop of the PDK
-has an asynchronous reset. The handshake outputs named below and
-``apb_pready`` are their flops ANDed with the synchronizer's output, which
-follows the reset asynchronously, so they are low at every edge at which the
-reset is low. The block's own handshakes use the gated values. A core reset
-clears the APB read acknowledge only once its request has fallen, so the read
-data is not loaded again while ``pclk`` samples it. The texture stages and registers that only hold
-data have no reset.
+has an asynchronous reset. The flops that drive the handshake outputs named
+below and ``apb_pready`` are the exception: they are cleared asynchronously by
+the synchronizer's output, which follows the reset at once, so each of these
+outputs is low at every edge at which its reset is low. These nine flops
+(with the copy of ``l2_req_valid`` and the three beat-queue flags behind
+``l2_wr_valid``) are not on the scan chains. A core reset clears the APB read
+acknowledge only once its request has fallen, so the read data is not loaded
+again while ``pclk`` samples it. The texture stages and registers that only
+hold data have no reset.
 
 After the synchronized release of ``rst_n``, the tag array writes all tag
 words invalid in 64 cycles, one set per cycle. While ``rst_n`` is low and
@@ -1177,9 +1179,10 @@ registers (section 5), which cuts that path.
 ------------------
 
 ``lsu_req_ready`` has 671 ps inside the block (section 12.2). From its flop
-the path is the clock-to-output of a scan flop (about 105 ps at SS with
-derates), the AND with the synchronized reset and the output buffer, well
-inside the budget. Had ready been formed
+the path is the clock-to-output (about 105 ps at SS with derates for the
+scan flop that drove it up to release 1.0, and for the flop with an
+asynchronous clear that drives it now not yet taken from a routed run) and
+the output buffer, well inside the budget. Had ready been formed
 from the tag compare in the same cycle, the path would have held the tag macro
 clock-to-output (252 ps), the compare (170 ps), the hold logic and the drive
 across the west band to the pin, plus any insertion of the macro clock beyond
