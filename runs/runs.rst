@@ -436,3 +436,30 @@ netlist was synthesized from.
      - 0
      - 0
      - 12,328.7
+   * - 19
+     - a3060e7
+     - make signoff from an empty build folder with the first form of the RTL repairs (handshake flops ANDed with the synchronized reset); global route at -100.2 ps (TNS -3.54 ns), worst l2_req_ready into the miss queue's load select; stopped in the first detailed-route pass on a port analysis that missed the mean clock arrival (runs/19-rtl-repairs.rst, section 2)
+     - -100.2
+     - -3.54
+     - +7.5
+     - 0
+     - n/a
+     - n/a
+   * - 20
+     - 0b9d550
+     - as run 19 with port copies of the synchronizer, which synthesis merged into one flop; tree stage +7.6 ps, ports met; stopped at the start of the route stage on the same mistaken port analysis (section 3)
+     - +7.6
+     - 0.00
+     - +9.5
+     - n/a
+     - n/a
+     - n/a
+   * - 21
+     - 143cb84
+     - make signoff from an empty build folder with the repaired RTL (port handshake flops with an asynchronous clear); tree stage -47.0 ps, global route -180.9 ps (TNS -8.39 ns, 62 slew violations), worst l2_req_ready into l2_req_addr over 565 ps of placement and wire buffers, then the north texture stage; stopped in the second detailed-route pass, without ECO or sign-off (runs/19-rtl-repairs.rst, section 4)
+     - -180.9
+     - -8.39
+     - +6.0
+     - 0
+     - n/a
+     - n/a

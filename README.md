@@ -8,7 +8,36 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**The block is not signed off.** Release 1.0 (tag `v1.0`, see the release
+**The block is not signed off, and the RTL of this commit has not been laid
+out to the end.** Commits a3060e7 to 143cb84 repair four faults of the RTL
+and checks that every earlier layout carries, release 1.0 included:
+
+- a store to the buffer taken right after a release of its line merged into
+  the released entry, so its bytes could reach the L2 in the released drain
+  (bench `test=release_store`);
+- `lsu_req_ready`, `lsu_rsp_valid`, `l2_fill_ready`, `l2_req_valid`,
+  `l2_wr_valid` and `apb_pready` fell only at the first clock edge after
+  their reset fell; their flops now clear asynchronously from the
+  synchronized reset and stay off the scan chains (bench `test=reset_edges`);
+- a core reset at the end of a STATUS or counter read loaded the clk-side
+  read data again while `pclk` sampled it (`make apb-read-hold`, and the
+  bench's `test=apb_read_reset` at the ports);
+- the scan-shift simulation ran on the netlist of scan stitching, not on the
+  hand-off netlist (`make scan-shift` now simulates `build/l1d/final/l1d.v`).
+
+Each test fails without its repair (runs/19-rtl-repairs.rst, section 1).
+Run 21, `make signoff THREADS=14 SIGNOFF_ARGS=--record` from an empty
+`build/` at commit 143cb84, reached its detailed route, which was still
+running when this commit was made; its global route stood at -180.9 ps
+(run 18: -13.9 ps), the worst paths from `l2_req_ready` into the miss queue's read request registers,
+which placement put apart from their select and the port. Runs 19 and 20,
+the first two forms of the reset repair, were stopped earlier, run 20 on a
+mistaken port analysis although its tree stage was at +7.6 ps
+(runs/19-rtl-repairs.rst, run table rows 19 to 21).
+The figures below are therefore those of the RTL before the repairs (commit
+f70c672), whose layouts are described next.
+
+Release 1.0 (tag `v1.0`, see the release
 section) is run 16: `make signoff THREADS=14 SIGNOFF_ARGS=--record` from an
 empty `build/` in a clean worktree of commit bfd2537, on a replaced
 machine (RTL of commit f70c672; the files under `flow/` equal those of
@@ -38,7 +67,8 @@ without losing skew or insertion, so the flow keeps run 14's tree.
 After the release commit, the ECO's size round also gives each load of a
 shared tie net a tie cell of its own and steps up the drivers of data nets
 still over 70 ps (`flow/eco.tcl`, commit 0b9a5e6); the flow of this commit
-is that flow. Run 18 (runs/18-rebuild-and-clock-splits.rst) built it from
+is that flow, with the scan stage's count of plain flops and the scan-shift
+target changed for the repairs. Run 18 (runs/18-rebuild-and-clock-splits.rst) built it from
 an empty `build/` on a replaced machine: `make signoff THREADS=14
 SIGNOFF_ARGS=--record` in a clean worktree of 0b9a5e6 up to the route
 database, whose every stage up to the global route gave run 16's figures,
@@ -87,7 +117,7 @@ before its flops): the gate now opens whenever a request waits, and
 `l2_req_ready` selects at the request registers' inputs, through a copy of
 `l2_req_valid` (`request_valid_copy`) that placement puts beside them.
 `make prove-miss-queue` proves by temporal induction (yosys `sat
--tempinduct`) that the copy equals `l2_req_valid` and the new select equals
+-tempinduct`) that the copy equals the flop behind `l2_req_valid` and the new select equals
 the old gate's load term from the cycle after a reset, whatever the inputs;
 it fails on `tests/cases/miss_queue_copy/bad_reset.sed` (the copy's reset
 inverted). That the registers therefore load on the same edges as before
@@ -101,14 +131,14 @@ is the first on this RTL.
 The table gives each target of the specification against the figure of
 the release database, run 16, measured by the full `signoff` run and the
 own records on its routed and extracted database
-(runs/16-release-rebuild.rst, runs/16/, doc/timing_record.rst), with run 18, the flow of this
-commit built from an empty `build/` (runs/18-rebuild-and-clock-splits.rst,
+(runs/16-release-rebuild.rst, runs/16/, doc/timing_record.rst), with run 18, this commit's
+flow on the RTL before the repairs, built from an empty `build/` (runs/18-rebuild-and-clock-splits.rst,
 runs/18/, its one-page record in runs/18/timing_record.rst), beside it; the verdict column is run
 16's, and where run 18's differs the cell says so. Bench figures come
 from the RTL of this commit. The fakeram views are typical only, so timing
 through the macros is an estimate.
 
-| Target | Limit | Run 16 (release 1.0) | Run 18 (flow of this commit) | Verdict (run 16) | Source |
+| Target | Limit | Run 16 (release 1.0) | Run 18 (this flow, RTL f70c672) | Verdict (run 16) | Source |
 |---|---|---|---|---|---|
 | Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +5.7 ps WNS at SS; TT +176.4 ps, FF +247.2 ps | +2.4 ps; TT +179.8 ps, FF +247.1 ps | met | `signoff` slack |
 | Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +12.4 ps at SS, +6.6 ps at TT, +0.8 ps at FF | +13.5 / +7.4 / +1.5 ps | met | `signoff` slack |
@@ -131,8 +161,8 @@ through the macros is an estimate.
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
 | Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | same | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC, `signoff` sdc and constrained pass | same | met | `signoff` sdc |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit f70c672) | same | met | `signoff` mutants |
-| Coverage | 90% of lines and branches | 657 of 658 lines, 336 of 337 branches (commit f70c672) | same | met | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (commit f70c672) | same; on the RTL of this commit (143cb84) also 30 of 30, 18 of 20 | met | `signoff` mutants |
+| Coverage | 90% of lines and branches | 657 of 658 lines, 336 of 337 branches (commit f70c672) | same; on this commit's RTL 662 of 663 lines, 344 of 345 branches | met | `signoff` coverage |
 | Power (reported) | none stated | 126.5 mW at TT on the workload test | 126.5 mW | n/a | `signoff` power |
 
 ## Status
@@ -145,6 +175,14 @@ Closed at this commit:
   the RTL and are bench cases.
 - The full RTL and the self-checking testbench. Sign-off's design, bench,
   coverage, mutant, gatesim, equiv, rtl and goal checks pass on run 16.
+- The four repairs above, each with a test that fails without it. On the RTL
+  of this commit, sign-off's lock, design, bench (twelve runs, 36 to 46 s
+  together on this machine against the 40 s asked for), coverage and
+  mutant checks pass, and gatesim passes its twelve runs on run 21's
+  synthesized netlist of this RTL (its final-netlist half needs a final
+  database and was not run). `make prove-miss-queue`, `make apb-read-hold`
+  and the four-state reset check pass with their bad-input tests. Both
+  Murphi models were run again and pass (runs/19-rtl-repairs.rst).
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions, crossings and clocks
   checks pass on run 16 (port-register skew 34.4 ps; run 14: 35.3 ps,
@@ -249,12 +287,24 @@ Closed at this commit:
   empty, beside run 16's global route, in 1,083 s, and one at 0b9a5e6 on
   the machine of run 18 with both caches empty, beside run 18's
   synthesis, in 838 s, and one at 1f88f49 with both caches filled in
-  183 s.
+  183 s. On the machine of run 21, rehearsals at 4d62dac (beside run 19's
+  detailed route) and at 2d76a0d (beside run 21's route stage), both with
+  both caches empty, passed in 1,128 s and 1,023 s.
+
+Open:
+
+- The layout and sign-off of this commit's RTL. Run 21 reached
+  its detailed route, at -180.9 ps on its global route, and was stopped
+  there without its ECO and sign-off; the next layout needs the read request
+  registers, their select and the copy of `l2_req_valid` kept together by
+  the east port (runs/19-rtl-repairs.rst, section 5). The pending rows
+  below and every layout figure in this README are of the RTL before the
+  repairs. The repaired scan-shift check has not yet run on a final netlist.
 
 Open (each stands in `signoff/pending` with its figure):
 
 - Transition: 44 pins over 70 ps at SS on run 18, 26 at TT and 26 at FF
-  (the flow of this commit; at SS 26 clock pins, 1 output port at 71.4 ps
+  (this commit's flow on the RTL before the repairs; at SS 26 clock pins, 1 output port at 71.4 ps
   and 17 data pins driven by SLVT buffers over 39 to 93 um, worst 87.8
   ps, runs/18/slew_classes_ss.txt). Run 16, the release: 89 pins over 70 ps at SS (run 14: 97, run 12:
   911), 32 at TT and 27 at FF; the worst are the inputs of leaf clock
@@ -320,12 +370,12 @@ Open (each stands in `signoff/pending` with its figure):
   5,045 to 5,252 endpoints at about -100 ps (LSU inputs) the stage's
   repair met hold with 16 to 5,977 buffers and about 1,000 resized cells,
   for the same 2.3% of area each time.
-- Mutant survivors 97 and 98 of the control draw (numbered on commit
-  f70c672; 98 and 99 before the miss-queue change) (18 of 20 caught, against
-  14 required; 30 of 30 over all modules). 97 clears the eviction
+- Mutant survivors 98 and 99 of the control draw (numbered on commit
+  143cb84; 97 and 98 on f70c672, 98 and 99 before the miss-queue change) (18
+  of 20 caught, against 14 required; 30 of 30 over all modules). 98 clears the eviction
   sequencer's step count in the lookup and final states instead of the idle
   state; the count is read only in the migrate state, which is entered only
-  from lookup, so no output changes in any cycle. 98 lets a STATUS or
+  from lookup, so no output changes in any cycle. 99 lets a STATUS or
   counter read start its handshake on the stale acknowledge of a read cut
   off by a core reset; the bench reaches that case (`test=reset_core`), and
   the read then completes with fewer wait states and the same data, since
@@ -371,7 +421,9 @@ route does not repeat exactly across machines (section Status), so its
 figures can differ a little from run 16's. An earlier release, run 08's
 database at commit 663a9a4, carried the same tag; that tag is not in this
 repository any more, and its database and figures stand in
-runs/08-eco-and-signoff.rst and runs/08-release.txt.
+runs/08-eco-and-signoff.rst and runs/08-release.txt. The RTL of release
+1.0 has the four faults that commits a3060e7 to 143cb84 repair (top of this
+file).
 
 The views (`make views`, part of the finish stage: GDS, LEF abstract,
 Liberty at SS, TT and FF each written in a session with its corner alone
@@ -411,19 +463,21 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof, the test of the DEF copy for the GDS stream, and the bad-input tests of the floorplan, reset, grid, proof and DEF-copy checks |
+| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof, the APB read-hold test, the test of the DEF copy for the GDS stream, and the bad-input tests of the floorplan, reset, grid, proof, read-hold and DEF-copy checks |
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
 | `make scan cts route eco finish` | Scan stitching, clock tree, routing, the ECO on the routed database, GDS and hand-off views |
 | `make views`, `make reports`, `make timing-record RUN=NN` | Hand-off views read back, aged-corner timing reports, the one-page record in `doc/timing_record.rst` |
-| `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation, clock report and routed picture |
+| `make scan-shift`, `make clock-report`, `make picture-final` | Scan-shift simulation of the hand-off netlist (`build/l1d/final/l1d.v`), clock report and routed picture |
+| `make scan-shift-selftest` | The scan-shift simulation on two bad final netlists, one with a chain hop skipped and one whose first clock-gate copy takes SE from its functional enable; each must be reported broken |
+| `make apb-read-hold`, `make apb-read-hold-selftest` | The APB registers alone (`tb/l1d_apb_regs_tb.sv`, Icarus Verilog), with `rst_n` falling at 601 times across a counter read: every read completes, returns the count before the reset or after it, and the clk-side read data is stable for a pclk period before `apb_prdata` loads it; the bad input is the RTL with the core reset clearing the read acknowledge at once (`tests/cases/apb_read_hold/`); both run in `make ci` |
 | `make slew-classes` | Pins over the transition limit at SS on the final database, by class (scan enable, output ports, other data, clock), with net span and driver |
 | `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
 | `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py`, `scripts/analysis/tree_trial.sh` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), a SPEF copy with chosen nets' resistance and capacitance scaled, and a tree-stage trial on a copy of a scan database with the last tree level matched again (`tree_rematch.tcl`) or with extra builder options (`L1D_CTS_EXTRA`), judged on placement parasitics and a plain global route (`tree_global.tcl`) (usage in their headers; run 14, section 4; run 16, section 2; run 18, section 2) |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
-| `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test |
-| `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `l2_req_valid` and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
+| `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test. It proves the late `l2_wr_ready` select of commit f2616df and holds for the buffer from f2616df to 662cce2; from a3060e7 on, the buffer's function differs by design (release mark taken at P2 in the cycle it arrives, `l2_wr_valid` gated by the reset), and the check fails there |
+| `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `request_valid` (the flop behind `l2_req_valid`) and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
 | `make signoff` | The flow to GDS, then the full `signoff` run and the own checks; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
 
 `make route` runs the router on 12 threads and ends it at pass 30
