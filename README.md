@@ -299,7 +299,8 @@ Open:
   registers, their select and the copy of `l2_req_valid` kept together by
   the east port (runs/19-rtl-repairs.rst, section 5). The pending rows
   below and every layout figure in this README are of the RTL before the
-  repairs. The repaired scan-shift check has not yet run on a final netlist.
+  repairs. The scan-shift check has run, with both bad inputs reported,
+  on a netlist of run 21's tree stage, not yet on a final netlist.
 
 Open (each stands in `signoff/pending` with its figure):
 
