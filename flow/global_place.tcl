@@ -53,6 +53,43 @@ foreach inst [$block getInsts] {
 }
 utl::report "Swapped $swapped flops to scan flops"
 
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell per constant, so every flop with an
+# asynchronous clear has its SETN on one TIEHI net with the other constant
+# inputs of the block. To the placer that net is a wire like any other: it
+# pulls the handshake flops at the LSU port on the west edge and those at the
+# L2 ports on the east edge toward each other, and the logic that they
+# select with it. Each constant input gets a tie cell of its own before any
+# placement, so that a tie net joins one load only. A tie net that also
+# drives a port keeps the port alone.
+set ties_added 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net   [$output getNet]
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else continue
+    }]
+    if {[llength [$net getBTerms]] == 0} {
+      set loads [lrange $loads 1 end]
+    }
+    foreach iterm $loads {
+      set name    [$inst getName]_load$ties_added
+      set tie     [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      incr ties_added
+    }
+  }
+}
+utl::report "Tie cells: $ties_added added, one for each constant input"
+
 global_connect
 
 # ----------------------------------------------------------------------------
