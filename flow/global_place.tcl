@@ -208,6 +208,100 @@ foreach {stage port} {north tex_in south tex_out} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# L2 read request registers
+# ----------------------------------------------------------------------------
+# l2_req_ready selects at the inputs of the 31 request registers through the
+# copy of l2_req_valid, so that the port meets the select beside them.
+# Synthesis folds that select into the last two gates before each register,
+# an AOI211 that also takes the entry data and the AO21 that holds the
+# register. Left to the placer, those gates sat among the entries, and the
+# select crossed from the east port to them and back to the registers: on
+# the global-route estimate of run 22, l2_req_ready to l2_req_addr[0] took
+# 546 ps, 290 of them in wire buffers between the AOI211 and its register.
+# Each register is therefore put in a row of its own by the east edge,
+# level with the L2 read pins, with its two gates west of it in the same
+# row, and the copy of l2_req_valid beside the middle row. They are held
+# there through global placement, like the texture stages; the entry data
+# then has the whole cycle to reach them.
+proc cell_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { incr loads }
+      }
+      if {$loads != 1 || [llength [$net getBTerms]] != 0} { return "" }
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return "" }
+      return $inst
+    }
+  }
+  return ""
+}
+
+set request_bits {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_miss_queue\.l2_req_(addr|id)\\?\[(\d+)\\?\]} [$inst getName] -> field bit]} {
+    continue
+  }
+  set pin [$block findBTerm [format {l2_req_%s[%d]} $field $bit]]
+  lappend request_bits [list [[$pin getBBox] yMin] $inst]
+}
+if {[llength $request_bits] != 31} {
+  utl::error FLW 23 "[llength $request_bits] L2 read request registers, expected 31"
+}
+set request_bits [lsort -integer -index 0 $request_bits]
+set middle_y [expr {([lindex $request_bits 0 0] + [lindex $request_bits end 0]) / 2}]
+set first_y  [expr {[$core yMin] + round(($middle_y - [$core yMin]) / double($row_height) - 15.5) * $row_height}]
+
+set pinned 0
+set row 0
+foreach entry $request_bits {
+  set register [lindex $entry 1]
+  set y [expr {$first_y + $row * $row_height}]
+  set cells [list $register]
+  set hold [cell_driver [$register findITerm D]]
+  if {$hold ne ""} {
+    lappend cells $hold
+    foreach input [$hold getITerms] {
+      if {![$input isInputSignal]} continue
+      set select [cell_driver $input]
+      if {$select ne ""} {
+        lappend cells $select
+        break
+      }
+    }
+  }
+  set x [$core xMax]
+  foreach cell $cells {
+    set x [expr {$x - [[$cell getMaster] getWidth]}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    $cell setOrient [dict get $row_orient $y]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    odb::dbIntProperty_create $cell l1d_pinned 1
+    incr pinned
+  }
+  if {$row == 15} {
+    set copy [$block findInst {u_miss_queue.request_valid_copy$_DFFE_PN0P_}]
+    if {$copy eq "NULL"} {
+      utl::error FLW 24 "no request_valid_copy flop to put beside the request registers"
+    }
+    set x [expr {$x - 4 * $site_width - [[$copy getMaster] getWidth]}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    $copy setOrient [dict get $row_orient $y]
+    $copy setLocation $x $y
+    $copy setPlacementStatus FIRM
+    odb::dbIntProperty_create $copy l1d_pinned 1
+    incr pinned
+  }
+  incr row
+}
+utl::report "L2 read request: $pinned cells held by the east edge, rows from [expr {$first_y / double([$block getDbUnitsPerMicron])}] um"
+
 global_placement \
   -timing_driven \
   -routability_driven \
