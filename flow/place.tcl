@@ -14,11 +14,9 @@ file mkdir $report_dir
 # placement.
 unset_case_analysis [get_ports scan_en]
 
-# Texture stage registers and the L2 read request cells were held at their
-# pins through global placement
+# Texture stage registers were held at their pins through global placement
 foreach inst [$block getInsts] {
-  if {[regexp {^u_tex_stage_(north|south)\.q} [$inst getName]]
-      || [odb::dbIntProperty_find $inst l1d_pinned] ne "NULL"} {
+  if {[regexp {^u_tex_stage_(north|south)\.q} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
