@@ -463,3 +463,48 @@ netlist was synthesized from.
      - 0
      - n/a
      - n/a
+   * - 22
+     - 143cb84
+     - make signoff from an empty build folder at commit 5e239ba (one tie cell for each constant input before placement); tree stage -14.1 ps (TNS -0.08 ns), global route -157.5 ps (TNS -39.74 ns, hold -54.4 ps), upper clock-tree nets detoured on M6 and M7 around a congested M6; stopped at the start of the detailed route (runs/22-clock-detours-and-request-rows.rst, sections 1 and 2)
+     - -157.5
+     - -39.74
+     - -54.4
+     - 0
+     - n/a
+     - n/a
+   * - 22b
+     - 143cb84
+     - run 22's tree database, global route only, upper clock nets allowed on M5 to M7 (a copy of the route stage, not committed): 17 extra iterations, -127.0 ps (TNS -2.61 ns), worst l2_req_ready into l2_req_addr[0] (section 4)
+     - -127.0
+     - -2.61
+     - -35.2
+     - 0
+     - n/a
+     - n/a
+   * - 23
+     - f70c672
+     - run 18's commit 709c27a from an empty build folder to the global route, as a check of the tools: tree stage and global route equal run 18's line for line (section 3)
+     - -13.9
+     - -0.085
+     - +5.3
+     - 0
+     - n/a
+     - n/a
+   * - 24a
+     - 143cb84
+     - commit b6ae5f7 (request registers with their AO21 and AOI211 and the copy of l2_req_valid held in rows by the east edge) from run 22's netlist, floorplan and grid, to the global route; tree stage -9.3 ps, hold +8.3 ps; M6 overflow 1,084 on the placement estimate; the first global route had not converged after 63 extra iterations and was stopped (runs/22-clock-detours-and-request-rows.rst, section 5)
+     - -9.3
+     - -0.009
+     - +8.3
+     - n/a
+     - n/a
+     - n/a
+   * - 24b
+     - 143cb84
+     - run 24a's tree database, global route only, upper clock nets on M5 to M7 (as 22b): -119.4 ps (TNS -5.83 ns, hold -1.2 ps, 36 slew violations); the rows were taken back (commit ff02208)
+     - -119.4
+     - -5.83
+     - -1.2
+     - 0
+     - n/a
+     - n/a

@@ -26,14 +26,21 @@ and checks that every earlier layout carries, release 1.0 included:
   hand-off netlist (`make scan-shift` now simulates `build/l1d/final/l1d.v`).
 
 Each test fails without its repair (runs/19-rtl-repairs.rst, section 1).
-Run 21, `make signoff THREADS=14 SIGNOFF_ARGS=--record` from an empty
-`build/` at commit 143cb84, reached its detailed route, which was still
-running when this commit was made; its global route stood at -180.9 ps
-(run 18: -13.9 ps), the worst paths from `l2_req_ready` into the miss queue's read request registers,
-which placement put apart from their select and the port. Runs 19 and 20,
-the first two forms of the reset repair, were stopped earlier, run 20 on a
-mistaken port analysis although its tree stage was at +7.6 ps
-(runs/19-rtl-repairs.rst, run table rows 19 to 21).
+No layout of this RTL has reached its detailed route with a kept database,
+an ECO or a sign-off run. Run 21 (commit 143cb84) stood at -180.9 ps on its
+global route (run 18: -13.9 ps) and run 22 (commit 5e239ba, which gives
+each constant input a tie cell of its own before placement) at -157.5 ps
+with 39.7 ns of TNS; both were stopped. Run 23 repeated run 18's commit on
+the same machine up to the global route and gave run 18's figures line for
+line, so the tools are unchanged and the loss comes from the new netlist's
+placement: on run 22 the global route detoured upper clock-tree nets, which
+the flow keeps on M6 and M7, around a congested M6, and the clock reached
+some macros and flops 200 to 280 ps late. A trial with those nets allowed
+on M5 as well cut TNS to 2.6 ns but left -127.0 ps, led by the L2 read
+request registers, whose select gates placement put among the miss queue's
+entries; holding those gates and registers in rows by the east edge (run
+24) raised M6 congestion further and was not kept
+(runs/22-clock-detours-and-request-rows.rst, run table rows 19 to 24).
 The figures below are therefore those of the RTL before the repairs (commit
 f70c672), whose layouts are described next.
 
@@ -289,18 +296,26 @@ Closed at this commit:
   synthesis, in 838 s, and one at 1f88f49 with both caches filled in
   183 s. On the machine of run 21, rehearsals at 4d62dac (beside run 19's
   detailed route) and at 2d76a0d (beside run 21's route stage), both with
-  both caches empty, passed in 1,128 s and 1,023 s.
+  both caches empty, passed in 1,128 s and 1,023 s. On the machine of runs 22 to 24, one at
+  b6ae5f7 with both caches empty, beside two global-route trials, passed
+  in 849 s.
 
 Open:
 
-- The layout and sign-off of this commit's RTL. Run 21 reached
-  its detailed route, at -180.9 ps on its global route, and was stopped
-  there without its ECO and sign-off; the next layout needs the read request
-  registers, their select and the copy of `l2_req_valid` kept together by
-  the east port (runs/19-rtl-repairs.rst, section 5). The pending rows
-  below and every layout figure in this README are of the RTL before the
-  repairs. The scan-shift check has run, with both bad inputs reported,
-  on a netlist of run 21's tree stage, not yet on a final netlist.
+- The layout and sign-off of this commit's RTL. Runs 21 and 22 were
+  stopped at their global route (-180.9 and -157.5 ps); run 22's loss is
+  mostly the clock tree's upper nets detoured on M6 and M7 around a
+  congested M6, which run 23 (run 18's commit, same machine, same figures
+  as run 18) does not show. Neither a trial with those nets on M5 to M7
+  (-127.0 ps, TNS -2.61 ns) nor the request rows of run 24 is a layout that
+  the ECO can close; the next layout needs M6 relieved where the upper
+  tree nets cross it, or those nets routed before the signals, and the
+  request registers' select gates kept by the registers without adding to
+  that congestion (runs/22-clock-detours-and-request-rows.rst, section 6).
+  The pending rows below and every layout figure in this README are of the
+  RTL before the repairs. The scan-shift check has run, with both bad
+  inputs reported, on a netlist of run 21's tree stage, not yet on a final
+  netlist.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -319,8 +334,10 @@ Open (each stands in `signoff/pending` with its figure):
   pin spans of 23 to 86 um, which the ECO's swaps cannot reach further
   (runs/16/slew_classes_ss.txt). The seventh is the only TIEHIx1 of the
   block, which drives seven flop inputs over a 123.6 um net (75.5 ps at
-  SS and FF, the worst data pin at FF): the flow places one tie cell per
-  constant and has no step that gives each load its own.
+  SS and FF, the worst data pin at FF) on run 16; since then the ECO's
+  size round gives each load of a shared tie net its own tie cell (run
+  18), and global placement does so before any placement (commit
+  5e239ba).
 - Clock tree: on run 18 insertion 357.0 ps and skew 81.0 ps at SS (both
   missed; 233.7 and 60.0 ps at FF), clock transition 118.3 ps, trunk
   82.7%. Run 18 holds the fifth and sixth recorded attempts: the builder's
