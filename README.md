@@ -298,7 +298,7 @@ Closed at this commit:
   detailed route) and at 2d76a0d (beside run 21's route stage), both with
   both caches empty, passed in 1,128 s and 1,023 s. On the machine of runs 22 to 24, one at
   b6ae5f7 with both caches empty, beside two global-route trials, passed
-  in 849 s.
+  in 849 s, and one at ff02208 with both caches empty in 808 s.
 
 Open:
 
