@@ -58,7 +58,7 @@ finish: $(FINAL_DIR)/l1d.gds views
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(L1D_BUILD)/scan/l1d.odb: $(PLACE_ODB) flow/scan.tcl
+$(L1D_BUILD)/scan/l1d.odb: $(PLACE_ODB) flow/scan.tcl flow/scan_plain.tcl
 	$(call back_stage,scan)
 
 # The tree is built and saved in one session and repaired in another, and

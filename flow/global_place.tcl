@@ -53,6 +53,20 @@ foreach inst [$block getInsts] {
 }
 utl::report "Swapped $swapped flops to scan flops"
 
+# The flops left plain must be exactly the reset synchronizers' flops
+source [file dirname [info script]]/scan_plain.tcl
+set plain {}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+set faults [l1d_plain_flop_faults $plain]
+if {[llength $faults] > 0} {
+  utl::error FLW 22 "flops off the scan chains: [join $faults {; }]"
+}
+utl::report "Flops off the chains: [llength $plain], each a reset synchronizer flop"
+
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------

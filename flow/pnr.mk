@@ -54,7 +54,8 @@ place:     $(PLACE_ODB)
 
 # A stage reruns when its own script or the shared inputs change in content.
 $(eval $(call content_stamp,pnr_common,$(PNR_INPUTS)))
-$(foreach stage,floorplan pdn global_place place,$(eval $(call content_stamp,$(stage),flow/$(stage).tcl)))
+$(foreach stage,floorplan pdn place,$(eval $(call content_stamp,$(stage),flow/$(stage).tcl)))
+$(eval $(call content_stamp,global_place,flow/global_place.tcl flow/scan_plain.tcl))
 
 $(FLOORPLAN_ODB): $(L1D_NETLIST) $(STAMPS)/pnr_common.sha $(STAMPS)/floorplan.sha
 	$(call pnr_stage,floorplan)

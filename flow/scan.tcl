@@ -24,23 +24,22 @@ if {[llength $flops] < $chain_count} {
   utl::error FLW 10 "only [llength $flops] scan flops in the placed design"
 }
 
-# The reset synchronizers and the port handshake flops clear asynchronously,
-# and no scan flop can.
+# The reset synchronizers clear asynchronously, and no scan flop can: the
+# flops off the chains must be exactly theirs.
+source [file dirname [info script]]/scan_plain.tcl
 set plain {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
   if {![$master isBlock] && ![string match SDFH* [$master getName]]} {
-    if {![string match DFFASR* [$master getName]]} {
-      utl::error FLW 11 "[$inst getName] is neither a scan flop nor a flop with an asynchronous clear"
-    }
     lappend plain [$inst getName]
   }
 }
-if {[llength $plain] < 4} {
-  utl::error FLW 12 "only [llength $plain] flops with an asynchronous clear, where the reset synchronizers alone have 4: $plain"
+set faults [l1d_plain_flop_faults $plain]
+if {[llength $faults] > 0} {
+  utl::error FLW 11 "flops off the scan chains: [join $faults {; }]"
 }
-puts "Flops off the chains: [llength $plain]"
+puts "Flops off the chains: [llength $plain], each a reset synchronizer flop"
 
 # Cells of the flops' own Vt
 set vt           [regsub {^.*_ASAP7_75t_} [[[lindex $flops 0] getMaster] getName] {}]

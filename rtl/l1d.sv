@@ -57,18 +57,25 @@ module l1d #(
   // ==========================================================================
 
   logic rst_n_sync;
+  logic rst_n_lsu;
+  logic rst_n_miss_queue;
+  logic rst_n_wcb;
   logic presetn_sync;
 
-  l1d_reset_sync u_reset_sync_core (
+  l1d_reset_sync #(
+    .PORTS (3)
+  ) u_reset_sync_core (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (rst_n_sync)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_port ({rst_n_wcb, rst_n_miss_queue, rst_n_lsu})
   );
 
   l1d_reset_sync u_reset_sync_apb (
     .clk        (pclk),
     .rst_n      (presetn),
-    .rst_n_sync (presetn_sync)
+    .rst_n_sync (presetn_sync),
+    .rst_n_port ()
   );
 
   // Chains are stitched in the layout
@@ -210,6 +217,7 @@ module l1d #(
   l1d_lsu_if u_lsu_if (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .port_rst_n     (rst_n_lsu),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .lsu_req_valid  (lsu_req_valid),
@@ -429,6 +437,7 @@ module l1d #(
   l1d_miss_queue u_miss_queue (
     .clk               (clk),
     .rst_n             (rst_n_sync),
+    .port_rst_n        (rst_n_miss_queue),
     .scan_en           (scan_en),
     .core_ready        (core_ready),
     .lookup_half_line  (mq_lookup_half_line),
@@ -483,6 +492,7 @@ module l1d #(
   ) u_wcb (
     .clk                 (clk),
     .rst_n               (rst_n_sync),
+    .port_rst_n          (rst_n_wcb),
     .scan_en             (scan_en),
     .drain_level         (drain_level),
     .lookup_line         (wcb_lookup_line),

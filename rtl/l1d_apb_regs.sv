@@ -62,6 +62,11 @@ module l1d_apb_regs #(
   logic [3:0]  level_sent;
   logic [2:0]  read_select;
   logic [31:0] read_data_clk;
+  logic        respond_ready;
+
+  // The synchronized reset falls as soon as presetn does, so no access
+  // completes at an edge inside the reset.
+  assign apb_pready = respond_ready & presetn_sync;
 
   // Synchronizers into pclk
   l1d_sync #(.WIDTH(3)) u_sync_pclk (
@@ -158,21 +163,14 @@ module l1d_apb_regs #(
     end
   end
 
-  // pready clears asynchronously from the synchronized reset, which falls
-  // with presetn, so no access completes at an edge inside the reset. It
-  // stays off the scan chains.
-  always_ff @(posedge pclk or negedge presetn_sync) begin
-    if (!presetn_sync)
-      apb_pready <= 1'b0;
-    else
-      apb_pready <= respond;
-  end
-
   always_ff @(posedge pclk) begin
-    if (!presetn_sync)
-      apb_pslverr <= 1'b0;
-    else
-      apb_pslverr <= respond_error;
+    if (!presetn_sync) begin
+      respond_ready <= 1'b0;
+      apb_pslverr   <= 1'b0;
+    end else begin
+      respond_ready <= respond;
+      apb_pslverr   <= respond_error;
+    end
   end
 
   // Gated register banks

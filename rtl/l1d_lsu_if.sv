@@ -5,6 +5,7 @@
 module l1d_lsu_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         core_ready,
 
@@ -49,6 +50,8 @@ module l1d_lsu_if (
   logic                 gclk_slot0;
   logic                 gclk_slot1;
   logic                 gclk_response;
+  logic                 request_ready;
+  logic                 response_valid;
 
   // ==========================================================================
   // Request buffer
@@ -95,23 +98,19 @@ module l1d_lsu_if (
       full          <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
+      request_ready <= 1'b0;
     end else begin
       holding       <= push | full | (holding & ~head_pop);
       full          <= full_next;
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ head_pop;
+      request_ready <= core_ready & ~full_next;
     end
   end
 
-  // The port handshake flops clear asynchronously from the synchronized
-  // reset, which falls with rst_n, so they are low at every edge inside the
-  // reset. They stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      lsu_req_ready <= 1'b0;
-    else
-      lsu_req_ready <= core_ready & ~full_next;
-  end
+  // The port copy of the synchronized reset falls as soon as rst_n does, so
+  // ready is low at every edge inside the reset, the first one included.
+  assign lsu_req_ready = request_ready & port_rst_n;
 
   // ==========================================================================
   // Response output register
@@ -129,11 +128,13 @@ module l1d_lsu_if (
     lsu_rsp_data <= field_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
-      lsu_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
     else
-      lsu_rsp_valid <= field_valid;
+      response_valid <= field_valid;
   end
+
+  assign lsu_rsp_valid = response_valid & port_rst_n;
 
 endmodule

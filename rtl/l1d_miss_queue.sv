@@ -5,6 +5,7 @@
 module l1d_miss_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             core_ready,
 
@@ -206,9 +207,14 @@ module l1d_miss_queue (
   // ==========================================================================
 
   logic gclk_request;
+  logic request_valid;
   logic request_valid_copy;
   logic request_load_copy;
 
+  // Both valid flops are gated by the port copy of the synchronized reset,
+  // which falls as soon as rst_n does, so the port is low at every edge
+  // inside the reset.
+  assign l2_req_valid = request_valid & port_rst_n;
   assign request_load = ~l2_req_valid | l2_req_ready;
 
   // l2_req_ready stays off the gate: the gate opens with any request
@@ -218,7 +224,7 @@ module l1d_miss_queue (
   // copy of l2_req_valid that follows the same rule from the same reset,
   // so that it can be placed with them and l2_req_ready meets the select
   // there instead of crossing to l2_req_valid among the entries and back.
-  assign request_load_copy = ~request_valid_copy | l2_req_ready;
+  assign request_load_copy = ~(request_valid_copy & port_rst_n) | l2_req_ready;
 
   l1d_clock_gate u_cg_request (
     .clk     (clk),
@@ -234,17 +240,14 @@ module l1d_miss_queue (
     end
   end
 
-  // Both valid flops clear asynchronously from the synchronized reset, which
-  // falls with rst_n, so the port is low at every edge inside the reset.
-  // They stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
-      l2_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     else if (request_load)
-      l2_req_valid <= |request_vector;
+      request_valid <= |request_vector;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       request_valid_copy <= 1'b0;
     else if (request_load_copy)
@@ -272,24 +275,22 @@ module l1d_miss_queue (
   logic [255:0] merge_old;
   logic [31:0]  merge_mask;
   logic [255:0] merged;
+  logic         fill_ready;
 
+  assign l2_fill_ready = fill_ready & port_rst_n;
   assign fill_accept = l2_fill_valid & l2_fill_ready;
   assign fill_claim  = fill_valid;
   assign fill_start  = fill_valid & (fill_state == FILL_IDLE) & fill_go;
   assign fill_done   = (fill_state == FILL_ANSWER) & answer_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       fill_valid <= 1'b0;
-    else
+      fill_ready <= 1'b0;
+    end else begin
       fill_valid <= fill_accept | (fill_valid & ~fill_done);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      l2_fill_ready <= 1'b0;
-    else
-      l2_fill_ready <= core_ready & ~(fill_accept | (fill_valid & ~fill_done));
+      fill_ready <= core_ready & ~(fill_accept | (fill_valid & ~fill_done));
+    end
   end
 
   // Merge of buffered bytes, one sector per cycle

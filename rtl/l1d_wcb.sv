@@ -7,6 +7,7 @@ module l1d_wcb #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic [3:0]        drain_level,
 
@@ -516,7 +517,7 @@ module l1d_wcb #(
   logic         slot1_free;
 
   assign land_tag   = {land_entry, land_row};
-  assign beat_waiting = slot_valid[0];
+  assign beat_waiting = slot_valid[0] & port_rst_n;
   assign beat_pop     = beat_waiting & l2_wr_ready;
   assign beat_entry = slot0_tag[5:2];
   assign beat_last  = (slot0_tag[1:0] == 2'd3);
@@ -582,23 +583,18 @@ module l1d_wcb #(
     slot2_mask <= land_mask;
   end
 
-  // The slot flags clear asynchronously from the synchronized reset, which
-  // falls with rst_n, so l2_wr_valid is low at every edge inside the reset.
-  // They stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      slot_valid <= 3'd0;
-    else
-      slot_valid <= {queue_next == 2'd3, queue_next >= 2'd2, queue_next != 2'd0};
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      slot_valid       <= 3'd0;
       event_drain_beat <= 1'b0;
-    else
+    end else begin
+      slot_valid       <= {queue_next == 2'd3, queue_next >= 2'd2, queue_next != 2'd0};
       event_drain_beat <= beat_pop;
+    end
   end
 
-  assign l2_wr_valid = slot_valid[0];
+  // The port copy of the synchronized reset falls as soon as rst_n does, so
+  // the port is low at every edge inside the reset.
+  assign l2_wr_valid = beat_waiting;
 
 endmodule

@@ -26,12 +26,12 @@ endef
 
 .PHONY: checks checks-selftest xprop xprop-selftest check-slvt check-slvt-selftest \
         check-texture check-texture-selftest transition-record transition-record-selftest \
-        grid-selftest
+        grid-selftest scan-plain-selftest
 
 checks: xprop check-slvt check-texture transition-record
 
 checks-selftest: xprop-selftest check-slvt-selftest check-texture-selftest transition-record-selftest \
-                 grid-selftest
+                 grid-selftest scan-plain-selftest
 
 # ----------------------------------------------------------------------------
 # Unknown state after reset
@@ -181,3 +181,16 @@ def-stream-selftest:
 	$(call expect_failure,def-stream-selftest,\
 	  $(MAKE) --no-print-directory def-stream-test DEF_STREAM_CASE=tests/cases/def_stream/unchanged,\
 	  output differs)
+
+# ----------------------------------------------------------------------------
+# Flops off the scan chains
+# ----------------------------------------------------------------------------
+# The global placement (FLW-0022) and the scan stage (FLW-0011) stop unless
+# the flops off the chains are exactly the reset synchronizers' flops of
+# flow/scan_plain.tcl. The bad input is the list of such flops in the
+# netlist of commit 143cb84, whose port handshake flops cleared
+# asynchronously and were off the chains.
+scan-plain-selftest:
+	$(call expect_failure,scan-plain-selftest,\
+	  tclsh scripts/scan_plain_check tests/cases/scan_plain/flops_off_chains_143cb84.txt,\
+	  u_lsu_if.lsu_req_ready$$_DFF_PN0_ is off the scan chains)
