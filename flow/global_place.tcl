@@ -73,9 +73,9 @@ utl::report "Flops off the chains: [llength $plain], each a reset synchronizer f
 # Synthesis leaves one tie cell per constant, so every flop with an
 # asynchronous clear has its SETN on one TIEHI net with the other constant
 # inputs of the block. To the placer that net is a wire like any other: it
-# pulls the handshake flops at the LSU port on the west edge and those at the
-# L2 ports on the east edge toward each other, and the logic that they
-# select with it. Each constant input gets a tie cell of its own before any
+# pulls the reset synchronizers' port copies at the LSU port on the west edge
+# and at the L2 ports on the east edge toward each other, and the handshake
+# logic that they gate with them. Each constant input gets a tie cell of its own before any
 # placement, so that a tie net joins one load only. A tie net that also
 # drives a port keeps the port alone.
 set ties_added 0

@@ -18,9 +18,10 @@ set ::l1d_plain_flops {
 }
 
 # Register name of a flop instance: synthesis appends the cell type, as in
-# u_reset_sync_core.meta$_DFF_PN0_
+# u_reset_sync_core.meta$_DFF_PN0_, and the database escapes brackets, as in
+# g_port\[0\]
 proc l1d_register_name {instance} {
-  regsub {\$_[A-Z0-9_]+_$} $instance {} name
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $instance] {} name
   return $name
 }
 
