@@ -99,7 +99,8 @@ of the 3% above the bumps must lower the block's limit by the same amount.
 7 Scan
 ======
 
-Every flop except the four reset-synchronizer flops is a scan flop on one of
+Every flop except the seven reset-synchronizer flops (two stages in each of
+the two synchronizers and three port copies in the core one) is a scan flop on one of
 16 chains of equal length, about 614 flops each with the current RTL. The
 chains run from ``scan_in[n]`` to ``scan_out[n]`` on the east edge and are
 stitched in the layout by location, so the RTL leaves ``scan_in`` unused and

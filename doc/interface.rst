@@ -664,8 +664,8 @@ own domain. No port takes a transfer while the logic behind it is in reset.
 
 While ``rst_n`` is low and during the 64 cycles of tag initialization after
 its synchronized release, ``lsu_req_ready``, ``lsu_rsp_valid``,
-``l2_fill_ready``, ``l2_req_valid`` and ``l2_wr_valid`` are low. Their flops
-are cleared by the synchronizer's output, which follows ``rst_n``
+``l2_fill_ready``, ``l2_req_valid`` and ``l2_wr_valid`` are low. Each is
+gated by a copy of the synchronizer's output, which follows ``rst_n``
 asynchronously, so they are low at every ``clk`` edge at which ``rst_n`` is
 low, the first edge after it falls and power-up included.
 ``lsu_req_ready`` rises 66 cycles after the synchronized release, about 68
@@ -679,8 +679,8 @@ reset ends, the core's copy of the drain level equals ``DRAIN_LEVEL`` again
 within 64 clk + 8 pclk cycles.
 
 While ``presetn`` is low and until its synchronizer releases, ``apb_pready``
-is low and no APB transfer completes. The flop of ``apb_pready`` is cleared by
-the synchronizer's output in the same way. The APB slave leaves reset at the
+is low and no APB transfer completes. ``apb_pready`` is its flop gated by
+the synchronizer's output, which follows ``presetn`` at once. The APB slave leaves reset at the
 third rising edge of ``pclk`` that samples ``presetn`` high, and an access in
 progress is taken as if its setup phase ended at that edge. ``presetn`` alone returns the APB
 registers to their reset values while the core keeps running, and the core's

@@ -619,12 +619,17 @@ beats of the two do not interleave.
 asserted asynchronously and released through a two-flop reset synchronizer
 (``l1d_reset_sync``) in its own domain. The other flops that have a reset take
 it synchronously from the synchronized reset, because no scan flop of the PDK
-has an asynchronous reset. The flops that drive the handshake outputs named
-below and ``apb_pready`` are the exception: they are cleared asynchronously by
-the synchronizer's output, which follows the reset at once, so each of these
-outputs is low at every edge at which its reset is low. These nine flops
-(with the copy of ``l2_req_valid`` and the three beat-queue flags behind
-``l2_wr_valid``) are not on the scan chains. A core reset clears the APB read
+has an asynchronous reset. The core synchronizer has three more output flops,
+copies of its second stage loaded from its first stage and cleared with it,
+one for each of ``l1d_lsu_if``, ``l1d_miss_queue`` and ``l1d_wcb``. Each
+handshake output named below is its flop ANDed with its unit's copy, and
+``apb_pready`` is its flop ANDed with the APB synchronizer's output. These
+follow the reset at once, so each output is low at every edge at which its
+reset is low, and the block's own use of each handshake (the request buffer's
+push, the miss queue's read-request select, the beat queue's pop and the APB
+completion) takes the same gated value as the port. The seven flops of the
+two synchronizers are the only flops off the scan chains.
+A core reset clears the APB read
 acknowledge only once its request has fallen, so the read data is not loaded
 again while ``pclk`` samples it. The texture stages and registers that only
 hold data have no reset.
@@ -685,8 +690,9 @@ synchronizers.
 
 In ``shift``, ``scan_en`` is held at 1, the clock gates are enabled through
 their SE pin and the macro chip enables are held low. Both clocks are driven
-in phase at 10 ns and are timed together. All flops except the four
-reset-synchronizer flops are scan flops on 16 chains of equal length, and a
+in phase at 10 ns and are timed together. All flops except the seven
+reset-synchronizer flops (two stages in each synchronizer and the core
+synchronizer's three port copies) are scan flops on 16 chains of equal length, and a
 chain that passes from one clock to the other has a lockup latch. The texture
 stages pass data in ``func`` and are part of the chains in ``shift``.
 
@@ -1178,11 +1184,10 @@ registers (section 5), which cuts that path.
 12.4 Request ready
 ------------------
 
-``lsu_req_ready`` has 671 ps inside the block (section 12.2). From its flop
-the path is the clock-to-output (about 105 ps at SS with derates for the
-scan flop that drove it up to release 1.0, and for the flop with an
-asynchronous clear that drives it now not yet taken from a routed run) and
-the output buffer, well inside the budget. Had ready been formed
+``lsu_req_ready`` has 671 ps inside the block (section 12.2). From its scan
+flop ``request_ready`` the path is the clock-to-output (about 105 ps at SS
+with derates), the AND with the LSU's copy of the synchronized reset and the
+output buffer, well inside the budget. Had ready been formed
 from the tag compare in the same cycle, the path would have held the tag macro
 clock-to-output (252 ps), the compare (170 ps), the hold logic and the drive
 across the west band to the pin, plus any insertion of the macro clock beyond
