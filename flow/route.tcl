@@ -121,12 +121,79 @@ if {$resume} {
   repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
 
+  # Clock nets first. In one global route of all nets the router weighs the
+  # tree's upper nets, which may use M6 and M7 only, against every signal
+  # that crosses the macro field on M6, and on run 22 it detoured them round
+  # a congested M6 (clknet_4_12 at 85.4 fF against 38.5 fF on the placement
+  # estimate), so that the clock reached the dirty-mask macros about 200 ps
+  # late; on run 25's tree database the route had not converged after 40
+  # extra iterations. The clock nets are therefore routed alone, with every
+  # signal net marked special, which the router skips. The signal nets are
+  # then taken apart, built again under their own names inside an
+  # incremental route, which adds each as a new net, and routed around the
+  # clock routes, which the incremental route leaves in place. A net that a
+  # callback of the incremental route reached while the router did not know
+  # it stopped the session (odb connect into GlobalRouter::addDirtyNet), so
+  # each is disconnected and destroyed before the incremental route starts.
+  # On run 25's tree database the clock nets took 2 s and the signal nets
+  # 165 s with no overflow left, clknet_4_12 loaded 36.8 to 40.9 fF, and
+  # setup stood at -45.8 ps (TNS -0.61 ns) before any repair.
+  proc route_clocks_first {congestion} {
+    set block [ord::get_db_block]
+    set signals {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      lappend signals $net
+      $net setSpecial
+    }
+    if {[catch {global_route -congestion_iterations 100 -verbose} message]} {
+      utl::error FLW 37 "global route of the clock nets overflows: $message"
+    }
+    set rebuild {}
+    foreach net $signals {
+      set iterms [$net getITerms]
+      set bterms [$net getBTerms]
+      if {[llength $iterms] + [llength $bterms] < 2} {
+        $net clearSpecial
+        continue
+      }
+      foreach iterm $iterms { $iterm disconnect }
+      foreach bterm $bterms { $bterm disconnect }
+      lappend rebuild [list [$net getName] [$net getSigType] $iterms $bterms]
+      odb::dbNet_destroy $net
+    }
+    global_route -start_incremental
+    foreach entry $rebuild {
+      lassign $entry name type iterms bterms
+      set net [odb::dbNet_create $block $name]
+      $net setSigType $type
+      foreach bterm $bterms { $bterm connect $net }
+      foreach iterm $iterms { $iterm connect $net }
+    }
+    global_route -end_incremental -congestion_report_file $congestion
+    set clocks 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} { incr clocks }
+    }
+    utl::info FLW 38 "global route: $clocks clock nets first, [llength $rebuild] signal nets around them"
+    set overflow 0
+    if {[file exists $congestion]} {
+      set map [open $congestion]
+      set overflow [regexp -all -line {^violation type} [read $map]]
+      close $map
+    }
+    return $overflow
+  }
+
   # An overflow stops the stage here, with the database and the congestion map
   # kept for the viewer.
   set congestion $stage_dir/congestion.rpt
-  if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]} {
+  file delete -force $congestion
+  set overflow [route_clocks_first $congestion]
+  if {$overflow > 0} {
     write_db $stage_dir/${design}_overflow.odb
-    utl::error FLW 30 "global route overflows, see $congestion: $message"
+    utl::error FLW 30 "global route overflows on $overflow edges, see $congestion"
   }
 
   # Repair on global-route parasitics
