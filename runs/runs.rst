@@ -508,3 +508,21 @@ netlist was synthesized from.
      - 0
      - n/a
      - n/a
+   * - 25a
+     - f1fe42d
+     - second start at commit b25eaed (full scan, port copies of the reset kept apart): tree stage -25.6 ps (TNS -0.12 ns, hold +9.9 ps, 337 clock buffers); the first global route of all nets had not converged after 40 extra iterations and was stopped; diagnostic trials on its tree database with upper clock nets on M5 to M7, on M4 to M7, and M6 at its full track count (runs/25-full-scan-and-clock-first.rst, sections 3 and 4)
+     - -25.6
+     - -0.12
+     - +9.9
+     - n/a
+     - n/a
+     - n/a
+   * - 25
+     - f1fe42d
+     - commit faa39cb (clock nets globally routed first), ``make signoff`` from run 25a's tree database: global route -54.1 ps with no overflow, detailed route 0 markers, ECO to -40.5 ps; SIGNOFF FAIL, 25 checks passed, slack -41.7 ps at SS on 17 L2 request registers, crossings (reset synchronizer's first stage feeds the port copies), electrical open at 25 pins; clock skew 62.4 ps and insertion 340.5 ps met (runs/25-full-scan-and-clock-first.rst, section 5)
+     - -41.7
+     - -0.28
+     - +5.5
+     - 0
+     - 0
+     - 12,301.6
