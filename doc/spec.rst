@@ -941,7 +941,9 @@ launch its enable. The enable of a gate reaches its copies through a
 A copy takes its scan enable from the net that serves its own flops.
 
 Clock nets above the leaf level are held on M6 and M7 by routing-layer rules,
-and leaf nets route as signals. The targets are 80 ps of skew, 350 ps of
+and leaf nets route as signals. The global route takes the clock nets first
+and alone, and then the signal nets around them, so that the signals that
+cross the macro field on M6 do not push the upper tree nets into detours. The targets are 80 ps of skew, 350 ps of
 insertion delay and at least 90% of trunk wire length on M6 and M7, measured
 by ``make clock-report`` on the routed block. ``pclk`` drives only the
 ``pclk`` side of the APB slave in the east band.
