@@ -191,8 +191,14 @@ port budget counts from. It is the path of runs 21, 22b and 24.
   allows one. Either each copy gets a first stage of its own (three more
   flops off the chains) or the copies load from ``rst_n_sync``, which
   releases the ports one cycle after the rest of the core, inside the 64
-  cycles of tag initialization in which they are low anyway. Neither is
-  built, simulated or laid out. The second crossings finding, a scan chain
+  cycles of tag initialization in which they are low anyway. A trial of
+  the second form in a scratch clone (one line of ``l1d_reset_sync.sv``:
+  the copies load ``rst_n_sync``) passed the bench (16 of 16,
+  ``test=reset_edges`` among them), and sign-off's crossings check, run on
+  that clone's placed database in place of a final one, passed the reset
+  rule; its only failure there was the entry for pclk flops that end scan
+  chains, which matches nothing before the chains are stitched. It is not
+  committed, because it is not laid out. The second crossings finding, a scan chain
   that ends on the pclk synchronizer's second stage into ``scan_out[3]``,
   is listed in ``signoff/l1d.toml`` after the run; a crossings-only run on
   the final database with that entry leaves the reset finding alone

@@ -151,8 +151,9 @@ Closed at this commit:
   insertion (340.5 ps at SS).
 - Routing, `lvs`, `drc`, grid, macro, placement, IR (2.43% at worst) and
   power checks pass on run 25.
-- CI (`bash .ci/run`): a rehearsal at faa39cb in a fresh clone with a bare
-  environment, and with both caches missing for this RTL, passed in 796 s.
+- CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
+  environment passed at faa39cb in 796 s, with both caches missing for
+  this RTL, and at 9dd57d0 in 211 s with both caches filled.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -170,8 +171,10 @@ Open (each stands in `signoff/pending` with its figure):
 - Crossings: the three port copies of the synchronized core reset load
   from the synchronizer's first stage, so that stage feeds four flops,
   and sign-off's reset rule allows it one. The copies need their own
-  first stages, or to load from `rst_n_sync` one cycle later; neither is
-  built or laid out yet. A second finding of run 25's crossings check, a
+  first stages, or to load from `rst_n_sync` one cycle later. A trial of
+  the latter passed the bench and sign-off's reset rule on a placed
+  database; it is not committed, since it is not laid out
+  (runs/25-full-scan-and-clock-first.rst, section 6). A second finding of run 25's crossings check, a
   scan chain ending on the pclk synchronizer's second stage into
   `scan_out[3]`, is listed in `signoff/l1d.toml` since that run with the
   other pclk flops that end chains (scan_out is sampled in shift only); a
