@@ -38,9 +38,9 @@ The LSU request channel is on the west edge.
      - 1
      - west
      - 470 ps
-     - The block takes a request in this cycle. Driven by a flop, with no
-       combinational path from any input or macro. The flop clears
-       asynchronously with the core reset (section 6).
+     - The block takes a request in this cycle. Driven by a flop gated by
+       the LSU's copy of the synchronized core reset (section 6), with no
+       combinational path from any input or macro.
    * - ``lsu_req_op``
      - in
      - 2
@@ -665,9 +665,11 @@ own domain. No port takes a transfer while the logic behind it is in reset.
 While ``rst_n`` is low and during the 64 cycles of tag initialization after
 its synchronized release, ``lsu_req_ready``, ``lsu_rsp_valid``,
 ``l2_fill_ready``, ``l2_req_valid`` and ``l2_wr_valid`` are low. Each is
-gated by a copy of the synchronizer's output, which follows ``rst_n``
-asynchronously, so they are low at every ``clk`` edge at which ``rst_n`` is
-low, the first edge after it falls and power-up included.
+gated by a copy of the synchronizer's output, a flop that loads from that
+output and clears asynchronously with ``rst_n``, so they are low at every
+``clk`` edge at which ``rst_n`` is low, the first edge after it falls and
+power-up included. A copy rises one ``clk`` edge after the synchronized
+release, inside the tag initialization.
 ``lsu_req_ready`` rises 66 cycles after the synchronized release, about 68
 cycles after ``rst_n`` rises, and ``STATUS[0]`` is set one cycle before.
 

@@ -620,15 +620,18 @@ asserted asynchronously and released through a two-flop reset synchronizer
 (``l1d_reset_sync``) in its own domain. The other flops that have a reset take
 it synchronously from the synchronized reset, because no scan flop of the PDK
 has an asynchronous reset. The core synchronizer has three more output flops,
-copies of its second stage loaded from its first stage and cleared with it,
-one for each of ``l1d_lsu_if``, ``l1d_miss_queue`` and ``l1d_wcb``. Each
+the port copies, one for each of ``l1d_lsu_if``, ``l1d_miss_queue`` and
+``l1d_wcb``, each loaded from the second stage and cleared with it. Each
 handshake output named below is its flop ANDed with its unit's copy, and
-``apb_pready`` is its flop ANDed with the APB synchronizer's output. These
-follow the reset at once, so each output is low at every edge at which its
-reset is low, and the block's own use of each handshake (the request buffer's
-push, the miss queue's read-request select, the beat queue's pop and the APB
-completion) takes the same gated value as the port. The seven flops of the
-two synchronizers are the only flops off the scan chains.
+``apb_pready`` is its flop ANDed with the APB synchronizer's output. Only
+the second stage of each synchronizer loads from the first stage, which can
+go metastable at the release, and a copy rises one ``clk`` edge after the
+second stage, inside the tag initialization. The synchronizer outputs and
+the copies follow the reset at once, so each output is low at every edge at
+which its reset is low, and the block's own use of each handshake (the
+request buffer's push, the miss queue's read-request select, the beat
+queue's pop and the APB completion) takes the same gated value as the port.
+The seven flops of the two synchronizers are the only flops off the scan chains.
 A core reset clears the APB read
 acknowledge only once its request has fallen, so the read data is not loaded
 again while ``pclk`` samples it. The texture stages and registers that only

@@ -226,6 +226,17 @@ module l1d_miss_queue (
   // there instead of crossing to l2_req_valid among the entries and back.
   assign request_load_copy = ~(request_valid_copy & port_rst_n) | l2_req_ready;
 
+  // The next request's fields are formed among the entries and named here.
+  // keep makes them nets of their own through synthesis, so that
+  // request_load_copy selects between them and the registers' own values at
+  // the registers' inputs and is not folded into the entry select, whose
+  // gates sit among the entries.
+  (* keep *) logic [27:0] request_next_addr;
+  (* keep *) logic [2:0]  request_next_id;
+
+  assign request_next_addr = half_line[request_index];
+  assign request_next_id   = request_index;
+
   l1d_clock_gate u_cg_request (
     .clk     (clk),
     .enable  (|request_vector),
@@ -235,8 +246,8 @@ module l1d_miss_queue (
 
   always_ff @(posedge gclk_request) begin
     if (request_load_copy) begin
-      l2_req_addr <= half_line[request_index];
-      l2_req_id   <= request_index;
+      l2_req_addr <= request_next_addr;
+      l2_req_id   <= request_next_id;
     end
   end
 

@@ -15,7 +15,7 @@ module l1d_reset_sync #(
 
   // These flops stay off the scan chains, because no ASAP7 scan flop has an
   // asynchronous clear. keep holds synthesis from merging rst_n_sync with
-  // the port copies below, which load from the same flop.
+  // the port copies below.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -27,10 +27,12 @@ module l1d_reset_sync #(
     end
   end
 
-  // Copies of rst_n_sync, one for each unit with a port handshake, which
-  // each gate there. Each is placed by its unit's ports, because rst_n_sync
-  // reaches them only through the reset tree; keep holds synthesis from
-  // merging the copies with rst_n_sync and with each other.
+  // Port copies, one for each unit with a port handshake, which each gate
+  // there. Each loads from rst_n_sync, so that the second stage alone
+  // crosses from the asynchronous reset: a copy falls with rst_n and rises
+  // one clk edge after rst_n_sync. Each is placed by its unit's ports,
+  // because rst_n_sync reaches them only through the reset tree; keep holds
+  // synthesis from merging the copies with rst_n_sync and with each other.
   if (PORTS > 0) begin : g_ports
     for (genvar i = 0; i < PORTS; i++) begin : g_port
       logic q;
@@ -40,7 +42,7 @@ module l1d_reset_sync #(
         if (!rst_n)
           q <= 1'b0;
         else
-          q <= meta;
+          q <= rst_n_sync;
       end
 
       assign rst_n_port[i] = q;
