@@ -8,9 +8,13 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**Status: not signed off.** Run 25 lays out the RTL of this commit, which
-repairs four faults that every earlier layout carries (release 1.0
-included) and keeps full scan. It is `make signoff THREADS=14
+**Status: not signed off.** Run 25 lays out the RTL of commit f1fe42d,
+which repairs four faults that every earlier layout carries (release 1.0
+included) and keeps full scan. Commit c7eae43 changes that RTL in two
+places, not yet laid out: the three port copies of the core reset load
+from `rst_n_sync` instead of the synchronizer's first stage (bench 16 of
+16 passed), and the L2 read request fields are kept nets, so that the
+load select meets them at the request registers. Run 25 is `make signoff THREADS=14
 SIGNOFF_ARGS=--record` at commit faa39cb, whose flow files are this
 commit's, and its `signoff` run ended in SIGNOFF FAIL: 25 checks pass,
 `slack` fails (setup -41.7 ps at SS on 17 L2 read request registers),
