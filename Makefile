@@ -113,7 +113,9 @@ signoff: finish
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks clock-report scan-shift check-floorplan
+# The clock report comes first, since the transition record among the
+# checks reads its trunk share.
+own-checks: clock-report checks scan-shift check-floorplan
 
 # Debian packages that the checks and models use
 tools:

@@ -205,9 +205,10 @@ Open (each stands in `signoff/pending` with its figure):
 - The bench's twelve runs take 32 to 46 s together on this machine
   against the 40 s that sign-off asks for, the longer times with other
   jobs beside it.
-- In `make signoff` the transition record runs before the clock report
-  whose trunk share it reads, so on a fresh build it reports the share as
-  not measured; run 25's record was run again after the clock report.
+- Up to run 25, `make signoff` ran the transition record before the clock
+  report whose trunk share it reads, so on a fresh build it reported the
+  share as not measured; run 25's record was run again after the clock
+  report. The own checks now run the clock report first.
 - `make equiv-wcb` proves the buffer equal to revision 663a9a4 only up to
   commit 662cce2; from a3060e7 on the buffer differs by design and the
   check fails.
