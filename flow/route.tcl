@@ -26,6 +26,21 @@ if {$resume} {
 # M8 and M9 carry the grid only. Non-leaf clock nets stay on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# The global route keeps 15% of the tracks of M2 to M7 in reserve here,
+# against 25% at placement, and M6 keeps its 5%. Macros block M1 to M4 over
+# the three macro rows, so east-west signals run in the channels between
+# them, and the north channel (y 140 to 160 um) fills M2, M4 and M6. On the
+# tree database of the RTL of commit c7eae43, with 25% reserved, the signal
+# route around the clock routes left 318 nets more than 100 um longer than
+# their pin span (net67286: 111 um span, 483 um routed, 82.5 fF), and setup
+# at the first global-route estimate stood at -272.1 ps (TNS -18.9 ns), led
+# by the buffer's entry_mask registers, which the tree stage's placement
+# estimate gave +73 ps. With 15% the same route left 80 such nets, -115.7 ps
+# and TNS -4.5 ns; with 20%, 235 nets and -198.6 ps. Critical-net priority
+# (-critical_nets_percentage 10) left the incremental signal route unchanged.
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M6 0.05
+
 # ----------------------------------------------------------------------------
 # Electrical repair and port drivers
 # ----------------------------------------------------------------------------
