@@ -526,3 +526,30 @@ netlist was synthesized from.
      - 0
      - 0
      - 12,301.6
+   * - 26
+     - c7eae43
+     - ``make signoff`` from an empty build folder (port copies of the reset from ``rst_n_sync``, kept L2 request fields): placement +3.7 ps, tree stage -36.3 ps (TNS -0.09 ns, hold +10.0 ps); global route with no overflow but long detours round the north channel, setup repair at its parasitics -258.5 to -213.6 ps (596 endpoints, ``entry_mask`` registers); cut off by a shutdown of the machine in the route stage (runs/27-route-reserve.rst, section 2)
+     - -213.6
+     - n/a
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+   * - 27a
+     - c7eae43
+     - run 27's tree database (equal to run 26's), global route only and estimate before any repair, in copies of the route stage (not committed): 25% of M2 to M7 in reserve -272.1 ps (TNS -18.9 ns, 318 nets over 100 um longer than their span), the same with critical nets 10% unchanged, 20% -198.6 ps (235 nets), 15% -115.7 ps (TNS -4.5 ns, 80 nets) (runs/27-route-reserve.rst, section 3)
+     - -115.7
+     - -4.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - 27
+     - c7eae43
+     - commit 4f0a1ba (15% of M2 to M7 in reserve in the route stage), ``make signoff`` from run 27's tree database: slew repair on the global route's parasitics to -254.7 ps, setup repair to -53.4 ps, last slew repair to -85.7 ps (TNS -1.31 ns, hold +9.8 ps, no overflow); detailed route 46,455 markers after its first pass and 83 after its fifteenth, stopped in its sixteenth with no routed database written (runs/27-route-reserve.rst, section 4)
+     - -85.7
+     - -1.31
+     - +9.8
+     - 0
+     - 83 (pass 15)
+     - n/a

@@ -10,21 +10,26 @@ a full-width store hit is accepted every cycle.
 
 **Status: not signed off.** Run 25 lays out the RTL of commit f1fe42d,
 which repairs four faults that every earlier layout carries (release 1.0
-included) and keeps full scan. Commit c7eae43 changes that RTL in two
-places, not yet laid out: the three port copies of the core reset load
-from `rst_n_sync` instead of the synchronizer's first stage (bench 16 of
-16 passed), and the L2 read request fields are kept nets, so that the
-load select meets them at the request registers. Run 25 is `make signoff THREADS=14
-SIGNOFF_ARGS=--record` at commit faa39cb, whose flow files are this
-commit's, and its `signoff` run ended in SIGNOFF FAIL: 25 checks pass,
-`slack` fails (setup -41.7 ps at SS on 17 L2 read request registers),
-`crossings` fails (the core reset synchronizer's first stage feeds the
-three port copies as well as its second stage) and `electrical` is open
-(25 pins over 70 ps at SS). The crossing list and the pending rows were
-brought level with the run after it (section Status). The table below
-gives run 25's figures beside release 1.0's (run 16, RTL of commit
-f70c672); runs/25-full-scan-and-clock-first.rst records the run and
-runs/runs.rst lists every run.
+included) and keeps full scan; its `signoff` run ended in SIGNOFF FAIL
+with 25 checks passed, `slack` failed (setup -41.7 ps at SS on 17 L2 read
+request registers), `crossings` failed (the core reset synchronizer's
+first stage feeds the three port copies as well as its second stage) and
+`electrical` open (25 pins over 70 ps at SS). Commit c7eae43 mends the
+crossing (the copies load from `rst_n_sync`) and makes the L2 read
+request fields kept nets; bench 16 of 16 passed. Runs 26 and 27 lay out
+that RTL, and neither reached sign-off: run 26 was cut off in its route
+stage by a shutdown of the machine, after its global route had detoured
+hundreds of nets round the full north channel (setup -213.6 ps after
+repair); run 27, with the route stage keeping 15% of the tracks in
+reserve instead of 25% (commit 4f0a1ba), ended its global route at
+-85.7 ps, and its detailed route was converging slowly (83 markers after its
+fifteenth pass, 2 h 40 min) when it was stopped, before ECO and
+sign-off. The figures below are
+therefore still run 25's, made by `make signoff THREADS=14
+SIGNOFF_ARGS=--record` at commit faa39cb beside release 1.0's (run 16,
+RTL of commit f70c672); runs/25-full-scan-and-clock-first.rst and
+runs/27-route-reserve.rst record the runs and runs/runs.rst lists every
+run.
 
 The repairs, each with a test in the project's testbench or checks that
 fails without it (runs/19-rtl-repairs.rst, section 1;
@@ -82,15 +87,16 @@ is the first on this RTL.
 
 ## Targets and results
 
-The table gives each target of the specification against run 25, this
-commit's RTL and flow, measured by its `signoff` run and the own checks on
-its routed and extracted database (runs/25-full-scan-and-clock-first.rst,
+The table gives each target of the specification against run 25 (RTL of
+commit f1fe42d, flow of commit faa39cb; this commit's RTL and route stage
+differ from them, section Status), measured by its `signoff` run and the
+own checks on its routed and extracted database (runs/25-full-scan-and-clock-first.rst,
 runs/25/), with release 1.0 (run 16, RTL of commit f70c672,
 runs/16-release-rebuild.rst, runs/16/) beside it. The verdict column is
 run 25's. The fakeram views are typical only, so timing through the macros
 is an estimate.
 
-| Target | Limit | Run 25 (this commit) | Run 16 (release 1.0) | Verdict (run 25) | Source |
+| Target | Limit | Run 25 | Run 16 (release 1.0) | Verdict (run 25) | Source |
 |---|---|---|---|---|---|
 | Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -41.7 ps WNS at SS on 17 of 22,486 endpoints (TNS -0.28 ns), all `l2_req_ready` into the L2 read request registers; TT +112.1 ps, FF +171.4 ps | +5.7 ps; TT +176.4 ps, FF +247.2 ps | missed at SS | `signoff` slack |
 | Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +18.8 ps at SS, +9.9 ps at TT, +5.5 ps at FF | +12.4 / +6.6 / +0.8 ps | met | `signoff` slack |
@@ -172,18 +178,29 @@ Open (each stands in `signoff/pending` with its figure):
   repaired RTL (runs 21, 22 and 25); the request rows of run 24 held them
   by the registers but added congestion. The ECO took the routed
   database from -153.7 ps (TNS -7.05 ns) to -40.5 ps.
-- Crossings: the three port copies of the synchronized core reset load
-  from the synchronizer's first stage, so that stage feeds four flops,
-  and sign-off's reset rule allows it one. The copies need their own
-  first stages, or to load from `rst_n_sync` one cycle later. A trial of
-  the latter passed the bench and sign-off's reset rule on a placed
-  database; it is not committed, since it is not laid out
-  (runs/25-full-scan-and-clock-first.rst, section 6). A second finding of run 25's crossings check, a
+- Crossings: on run 25 the three port copies of the synchronized core
+  reset loaded from the synchronizer's first stage, so that stage fed four
+  flops where sign-off's reset rule allows one. Commit c7eae43 loads them
+  from `rst_n_sync` (bench 16 of 16, `test=reset_edges` among them); runs
+  26 and 27 did not reach sign-off, so the crossings check has not run on
+  a final database of that RTL. A second finding of run 25's crossings check, a
   scan chain ending on the pclk synchronizer's second stage into
   `scan_out[3]`, is listed in `signoff/l1d.toml` since that run with the
   other pclk flops that end chains (scan_out is sampled in shift only); a
   crossings-only run on the final database with that entry leaves the
   reset finding alone (runs/25/crossings.txt).
+- Route stage on the RTL of c7eae43 (runs/27-route-reserve.rst): the
+  placement estimate overflows M6 on 1,202 edges (run 25: 552), most in
+  the channel north of the top macro row. With 25% of M2 to M7 in reserve
+  the global route detoured 318 nets by more than 100 um and stood at
+  -272.1 ps before repair; with 15% (the stage now), 80 nets and -115.7
+  ps. Slew repair on the global route's parasitics (3,848 buffers, to 85%
+  of the limit) then took setup to -254.7 ps, and setup repair, which
+  works on the worst endpoint only, left -53.4 ps before the last slew
+  repair and -85.7 ps after it. The detailed route with 15% in reserve
+  converged more slowly than run 25's: 46,455 markers after its first
+  pass (run 25: 32,786) and 83 after its fifteenth, 2 h 40 min in, when
+  the run was stopped with no routed database written.
 - Transition: 25 pins over 70 ps at SS, 12 at TT and 10 at FF on run 25
   (run 18: 44, 26, 26); the worst is a wire buffer's input (125.7 ps at
   SS), then leaf clock buffers' inputs on the last H-tree level (83.9 ps;
