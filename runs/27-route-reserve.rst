@@ -36,8 +36,9 @@ Tree stage, hold after repair      +9.9 ps      +10.0 ps (shift)
 On the tree database with placement parasitics the worst endpoints are
 ``u_wcb.read_entry[0]`` (-36.8 ps) and ``u_miss_queue.l2_req_id[1]``
 (-27.4 ps); the ``l2_req_addr`` registers that ended run 25 are no longer
-among them. The placement estimate's M6 overflow doubled against run 25,
-most of it in the channel north of the top macro row (y 140 to 160 um).
+among them. The placement estimate's M6 overflow doubled against run 25;
+677 of the 1,152 congested cells of its congestion report lie in the
+channel north of the top macro row (y 140 um and above).
 
 2 Run 26: the global route detours
 ==================================
@@ -111,13 +112,14 @@ were moved to their pins, the last slew repair inserted 608 buffers in
 The detailed route (12 threads, up to 39.8 GB) left 46,455 markers after
 its first pass (run 25: 32,786), then 15,089, 14,370, 4,356, 2,967,
 2,097, 1,676, 1,404, 1,116, 927, 571, 293, 246, 150 and 83 after the
-fifteenth, each pass from the fifth on taking 4 to 9 minutes (run 25's
-whole detailed route took 51 min). After the ninth pass most markers were on M2
+fifteenth, each pass from the fifth to the fifteenth taking 4 to 9
+minutes (run 25's whole detailed route took 51 min), then 59, 56, 55,
+32, 31, 27 and 27 after the twenty-second. After the ninth pass most markers were on M2
 (251 shorts, 192 end-of-line keep-outs) and M4 (144 keep-outs, 51
 shorts). After the fifteenth pass the 83 markers were
 shorts (32), end-of-line keep-outs (21) and spacing faults (22) on M2 to
-M5. The run was stopped during the sixteenth pass, 2 h 40 min after the
-detailed route began; the stage writes its database only at its end, so
+M5. The run was stopped during the twenty-third pass, 3 h 5 min after
+the detailed route began; the stage writes its database only at its end, so
 run 27 left no routed database, and ECO, finish and sign-off did not
 run.
 
@@ -126,11 +128,11 @@ run.
 
 - No layout of the RTL of c7eae43 is signed off; the README's figures are
   run 25's. Run 27's route stage took 1 h 25 min to the start of its
-  detailed route, which ran 2 h 40 min without finishing; the ECO,
+  detailed route, which ran 3 h 5 min without finishing; the ECO,
   finish and sign-off took about 1 h 30 min on run 25.
 - The detailed route at 15% reserve started from 42% more markers than
-  run 25's and needed 15 passes to reach 83. Whether it reaches 0 before
-  pass 30 is not known.
+  run 25's, needed 15 passes to reach 83 and stood at 27 after passes 21
+  and 22. Whether it reaches 0 before pass 30 is not known.
 - Slew repair on the global route's parasitics, at 85% of the transition
   limit, took setup from -115.7 to -254.7 ps in one step; setup repair,
   which works on the worst endpoint only (``-repair_tns 0``) for 100
@@ -139,8 +141,11 @@ run.
   started on run 27's tree database to find the nets that cost it, and
   was ended before its report.
 - The M6 overflow of the placement estimate (1,202 edges, against 552 on
-  run 25), most of it along the north channel, is the cause of the
-  detours; placement itself was not changed.
+  run 25; 677 of the report's 1,152 congested cells north of y 140 um)
+  and the full north channel in the global route's use of M2, M4 and M6
+  go with the detours; placement itself was not changed.
+- The CI rehearsal of ``.ci/run`` in a clean clone with an empty home at
+  commit 756226a passed in 1,265 s, with both caches missing.
 - Setup at SS, crossings on the final database, transition, the clock
   transition and trunk share stand as run 25 left them (README, section
   Status; ``signoff/pending``).

@@ -546,10 +546,10 @@ netlist was synthesized from.
      - n/a
    * - 27
      - c7eae43
-     - commit 4f0a1ba (15% of M2 to M7 in reserve in the route stage), ``make signoff`` from run 27's tree database: slew repair on the global route's parasitics to -254.7 ps, setup repair to -53.4 ps, last slew repair to -85.7 ps (TNS -1.31 ns, hold +9.8 ps, no overflow); detailed route 46,455 markers after its first pass and 83 after its fifteenth, stopped in its sixteenth with no routed database written (runs/27-route-reserve.rst, section 4)
+     - commit 4f0a1ba (15% of M2 to M7 in reserve in the route stage), ``make signoff`` from run 27's tree database: slew repair on the global route's parasitics to -254.7 ps, setup repair to -53.4 ps, last slew repair to -85.7 ps (TNS -1.31 ns, hold +9.8 ps, no overflow); detailed route 46,455 markers after its first pass, 83 after its fifteenth and 27 after its twenty-second, stopped in its twenty-third with no routed database written (runs/27-route-reserve.rst, section 4)
      - -85.7
      - -1.31
      - +9.8
      - 0
-     - 83 (pass 15)
+     - 27 (pass 22)
      - n/a

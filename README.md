@@ -22,8 +22,8 @@ stage by a shutdown of the machine, after its global route had detoured
 hundreds of nets round the full north channel (setup -213.6 ps after
 repair); run 27, with the route stage keeping 15% of the tracks in
 reserve instead of 25% (commit 4f0a1ba), ended its global route at
--85.7 ps, and its detailed route was converging slowly (83 markers after its
-fifteenth pass, 2 h 40 min) when it was stopped, before ECO and
+-85.7 ps, and its detailed route was converging slowly (27 markers after its
+twenty-second pass, 3 h 5 min) when it was stopped, before ECO and
 sign-off. The figures below are
 therefore still run 25's, made by `make signoff THREADS=14
 SIGNOFF_ARGS=--record` at commit faa39cb beside release 1.0's (run 16,
@@ -163,7 +163,9 @@ Closed at this commit:
   power checks pass on run 25.
 - CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
   environment passed at faa39cb in 796 s, with both caches missing for
-  this RTL, and at 9dd57d0 in 211 s with both caches filled.
+  that RTL, at 9dd57d0 in 211 s with both caches filled, and at 756226a
+  in 1,265 s with both caches missing (the commit before this one, which
+  changes records only).
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -199,8 +201,9 @@ Open (each stands in `signoff/pending` with its figure):
   works on the worst endpoint only, left -53.4 ps before the last slew
   repair and -85.7 ps after it. The detailed route with 15% in reserve
   converged more slowly than run 25's: 46,455 markers after its first
-  pass (run 25: 32,786) and 83 after its fifteenth, 2 h 40 min in, when
-  the run was stopped with no routed database written.
+  pass (run 25: 32,786), 83 after its fifteenth and 27 after its
+  twenty-second, 3 h 5 min in, when the run was stopped with no routed
+  database written.
 - Transition: 25 pins over 70 ps at SS, 12 at TT and 10 at FF on run 25
   (run 18: 44, 26, 26); the worst is a wire buffer's input (125.7 ps at
   SS), then leaf clock buffers' inputs on the last H-tree level (83.9 ps;
