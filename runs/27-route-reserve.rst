@@ -114,11 +114,13 @@ its first pass (run 25: 32,786), then 15,089, 14,370, 4,356, 2,967,
 2,097, 1,676, 1,404, 1,116, 927, 571, 293, 246, 150 and 83 after the
 fifteenth, each pass from the fifth to the fifteenth taking 4 to 9
 minutes (run 25's whole detailed route took 51 min), then 59, 56, 55,
-32, 31, 27 and 27 after the twenty-second. After the ninth pass most markers were on M2
+32, 31, 27 and 27 after the twenty-second, and 4 after the twenty-third,
+which the log, buffered while the run went on, showed only once the run
+was stopped. After the ninth pass most markers were on M2
 (251 shorts, 192 end-of-line keep-outs) and M4 (144 keep-outs, 51
 shorts). After the fifteenth pass the 83 markers were
 shorts (32), end-of-line keep-outs (21) and spacing faults (22) on M2 to
-M5. The run was stopped during the twenty-third pass, 3 h 5 min after
+M5. The run was stopped during the twenty-fourth pass, 3 h 5 min after
 the detailed route began; the stage writes its database only at its end, so
 run 27 left no routed database, and ECO, finish and sign-off did not
 run.
@@ -132,7 +134,8 @@ run.
   finish and sign-off took about 1 h 30 min on run 25.
 - The detailed route at 15% reserve started from 42% more markers than
   run 25's, needed 15 passes to reach 83 and stood at 27 after passes 21
-  and 22. Whether it reaches 0 before pass 30 is not known.
+  and 22 and at 4 after pass 23. Run 28 routes the same database to its
+  end (runs/28-route-resume-and-signoff.rst).
 - Slew repair on the global route's parasitics, at 85% of the transition
   limit, took setup from -115.7 to -254.7 ps in one step; setup repair,
   which works on the worst endpoint only (``-repair_tns 0``) for 100

@@ -546,10 +546,19 @@ netlist was synthesized from.
      - n/a
    * - 27
      - c7eae43
-     - commit 4f0a1ba (15% of M2 to M7 in reserve in the route stage), ``make signoff`` from run 27's tree database: slew repair on the global route's parasitics to -254.7 ps, setup repair to -53.4 ps, last slew repair to -85.7 ps (TNS -1.31 ns, hold +9.8 ps, no overflow); detailed route 46,455 markers after its first pass, 83 after its fifteenth and 27 after its twenty-second, stopped in its twenty-third with no routed database written (runs/27-route-reserve.rst, section 4)
+     - commit 4f0a1ba (15% of M2 to M7 in reserve in the route stage), ``make signoff`` from run 27's tree database: slew repair on the global route's parasitics to -254.7 ps, setup repair to -53.4 ps, last slew repair to -85.7 ps (TNS -1.31 ns, hold +9.8 ps, no overflow); detailed route 46,455 markers after its first pass, 83 after its fifteenth and 27 after its twenty-second and 4 after its twenty-third, stopped in its twenty-fourth with no routed database written (runs/27-route-reserve.rst, section 4)
      - -85.7
      - -1.31
      - +9.8
      - 0
-     - 27 (pass 22)
+     - 4 (pass 23)
      - n/a
+   * - 28
+     - c7eae43
+     - run 27's global-route database routed in detail (``L1D_ROUTE_RESUME``, flow of commit 66e0977): 46,455 markers after the first pass, 1 after the thirty-first (2 h 23 min); routed -188.8 ps (TNS -21.47 ns); ECO size round stopped for time in its router, ECO threshold swaps alone (``ECO_KIND=vt``) to -136.3 ps; SIGNOFF FAIL, 23 checks passed, routing and lvs failed on one M2 short, slack open (-136.3 ps at SS, hold -2.2 ps at FF, output setup -31.1 ps on scan_out), electrical open at 347 pins, crossings open on chain-end flops (passes in a crossings-only run after the listing was widened) (runs/28-route-resume-and-signoff.rst)
+     - -136.3
+     - -4.11
+     - -2.2
+     - 0
+     - 1
+     - 12,606.4

@@ -125,9 +125,9 @@ reason = "handshake data: level_sent and read_select load in pclk only while req
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_apb_regs.apb_prdata", "u_apb_regs.u_sync_pclk.q"]
+from   = ["u_apb_regs.*"]
 to     = ["scan_out"]
-reason = "pclk flops that end a scan chain drive scan_out, which only shift mode uses; in func scan_en is 0 and scan_out is not sampled. Chains are stitched by location, so which pclk flops end them follows placement: on run 25 an apb_prdata bit and the second stage of the pclk synchronizer"
+reason = "pclk flops that end a scan chain drive scan_out, which only shift mode uses; in func scan_en is 0 and scan_out is not sampled. Chains are stitched by location, so which pclk flops of the APB registers end them follows placement: on run 25 an apb_prdata bit and the second stage of the pclk synchronizer, on run 28 two apb_prdata bits and respond_ready"
 
 # ----------------------------------------------------------------------------
 # Allowed structures

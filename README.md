@@ -8,28 +8,14 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**Status: not signed off.** Run 25 lays out the RTL of commit f1fe42d,
-which repairs four faults that every earlier layout carries (release 1.0
-included) and keeps full scan; its `signoff` run ended in SIGNOFF FAIL
-with 25 checks passed, `slack` failed (setup -41.7 ps at SS on 17 L2 read
-request registers), `crossings` failed (the core reset synchronizer's
-first stage feeds the three port copies as well as its second stage) and
-`electrical` open (25 pins over 70 ps at SS). Commit c7eae43 mends the
-crossing (the copies load from `rst_n_sync`) and makes the L2 read
-request fields kept nets; bench 16 of 16 passed. Runs 26 and 27 lay out
-that RTL, and neither reached sign-off: run 26 was cut off in its route
-stage by a shutdown of the machine, after its global route had detoured
-hundreds of nets round the full north channel (setup -213.6 ps after
-repair); run 27, with the route stage keeping 15% of the tracks in
-reserve instead of 25% (commit 4f0a1ba), ended its global route at
--85.7 ps, and its detailed route was converging slowly (27 markers after its
-twenty-second pass, 3 h 5 min) when it was stopped, before ECO and
-sign-off. The figures below are
-therefore still run 25's, made by `make signoff THREADS=14
-SIGNOFF_ARGS=--record` at commit faa39cb beside release 1.0's (run 16,
-RTL of commit f70c672); runs/25-full-scan-and-clock-first.rst and
-runs/27-route-reserve.rst record the runs and runs/runs.rst lists every
-run.
+**Status: not signed off.** Run 28 lays out the RTL of commit c7eae43,
+which repairs four faults of release 1.0 and keeps full scan, through
+sign-off: SIGNOFF FAIL with 23 checks passed, `routing` and `lvs` failed
+on one M2 short, `slack` open at -136.3 ps setup at SS, `electrical`
+open at 347 pins over 70 ps at SS, and `crossings` open on a scan chain
+end, whose listing in `signoff/l1d.toml` was widened after the run (a
+crossings-only run then passes). The figures below are run 28's
+(runs/28-route-resume-and-signoff.rst); runs/runs.rst lists every run.
 
 The repairs, each with a test in the project's testbench or checks that
 fails without it (runs/19-rtl-repairs.rst, section 1;
@@ -52,7 +38,7 @@ runs/25-full-scan-and-clock-first.rst, section 1):
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows run 25's final database with its M6 wires (blue) and M7
+The picture shows run 28's final database with its M6 wires (blue) and M7
 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -87,43 +73,43 @@ is the first on this RTL.
 
 ## Targets and results
 
-The table gives each target of the specification against run 25 (RTL of
-commit f1fe42d, flow of commit faa39cb; this commit's RTL and route stage
-differ from them, section Status), measured by its `signoff` run and the
-own checks on its routed and extracted database (runs/25-full-scan-and-clock-first.rst,
-runs/25/), with release 1.0 (run 16, RTL of commit f70c672,
+The table gives each target of the specification against run 28 (RTL of
+commit c7eae43; flow of commit 66e0977, with the ECO's threshold swaps
+alone, `ECO_KIND=vt`), measured by its `signoff` run and the own checks
+on its routed and extracted database (runs/28-route-resume-and-signoff.rst,
+runs/28/), with release 1.0 (run 16, RTL of commit f70c672,
 runs/16-release-rebuild.rst, runs/16/) beside it. The verdict column is
-run 25's. The fakeram views are typical only, so timing through the macros
-is an estimate.
+run 28's. The fakeram views are typical only, so timing through the
+macros is an estimate.
 
-| Target | Limit | Run 25 | Run 16 (release 1.0) | Verdict (run 25) | Source |
+| Target | Limit | Run 28 | Run 16 (release 1.0) | Verdict (run 28) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -41.7 ps WNS at SS on 17 of 22,486 endpoints (TNS -0.28 ns), all `l2_req_ready` into the L2 read request registers; TT +112.1 ps, FF +171.4 ps | +5.7 ps; TT +176.4 ps, FF +247.2 ps | missed at SS | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +18.8 ps at SS, +9.9 ps at TT, +5.5 ps at FF | +12.4 / +6.6 / +0.8 ps | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -136.3 ps WNS at SS on 100 of 22,554 endpoints (TNS -4.11 ns), led by the fill row's select into the buffer's entry masks; TT +105.9 ps, FF +176.6 ps; output setup -31.1 ps at SS on two `scan_out` pins | +5.7 ps; TT +176.4 ps, FF +247.2 ps | missed at SS | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +11.6 ps at SS, +11.2 ps at TT, -2.2 ps at FF (8 endpoints, `tex_in` into the north texture stage) | +12.4 / +6.6 / +0.8 ps | missed at FF | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Partial stores per 1,000 cycles | 500 | 500 | 500 | met | bench, `test=workload` |
 | Drain beats per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Buffer entries | 8 to 12, nearest 47,000 cells | 12 | 12 | met | run 01 |
-| Instances | about 47,000 | 47,507 cells after synthesis, buffers and ties aside (52,223 in all) | 47,349 (52,122) | met | `signoff` size |
+| Instances | about 47,000 | 47,701 cells after synthesis, buffers and ties aside (52,387 in all) | 47,349 (52,122) | met | `signoff` size |
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | same | met | `scripts/check_floorplan.py`, `signoff` goals |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 4.3% | 4.6% | met | `make check-slvt` |
+| SLVT share | at most 35% of instances | 5.7% | 4.6% | met | `make check-slvt` |
 | Full scan | every flop on 16 chains | 9,842 scan flops on 16 chains of 615 or 616; the 7 reset-synchronizer flops off them | 9,842; 4 off | met | scan stage, `make scan-shift` (16 chains, 0 mismatches, hand-off netlist) |
-| Maximum transition | 70 ps data, 45 ps clock | sign-off 25 pins over 70 ps at SS, 12 at TT, 10 at FF (worst 125.7 ps at SS on a wire buffer's input, `wire105949/A`); transition record: SS data 14 pins over 70 ps, SS clock 83.9 ps (130 pins over 45 ps), FF data 1 over, FF clock 74.3 ps (27 over) | sign-off 89 / 32 / 27; clock 118.4 ps at SS | missed | `signoff` electrical, `make transition-record` |
-| Clock skew | 80 ps | 62.4 ps at SS, 46.1 ps at FF; port-register skew 22.7 ps against sign-off's limit | 80.0 / 58.6 ps; port 34.4 ps | met | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 340.5 ps at SS, 222.0 ps at FF | 356.9 / 233.3 ps | met | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 84.5% | 82.6% | missed | `make clock-report` |
-| Static IR drop | 3% per rail | VSS 2.43% (17.0 mV), VDD 1.55% (10.8 mV) | VSS 2.47%, VDD 1.44% | met | `signoff` ir |
+| Maximum transition | 70 ps data, 45 ps clock | sign-off 347 pins over 70 ps at SS, 122 at TT, 102 at FF (worst 249.3 ps at SS on a wire buffer's input, `wire97608/A`); transition record: SS data 334 pins over 70 ps, SS clock 87.8 ps (339 pins over 45 ps), FF data 78 over, FF clock 78.2 ps (41 over) | sign-off 89 / 32 / 27; clock 118.4 ps at SS | missed | `signoff` electrical, `make transition-record` |
+| Clock skew | 80 ps | 61.1 ps at SS, 48.8 ps at FF; port-register skew 21.3 ps against sign-off's limit | 80.0 / 58.6 ps; port 34.4 ps | met | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 344.2 ps at SS, 228.7 ps at FF | 356.9 / 233.3 ps | met | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 84.0% | 82.6% | missed | `make clock-report` |
+| Static IR drop | 3% per rail | VSS 2.42% (16.9 mV), VDD 1.43% (10.0 mV) | VSS 2.47%, VDD 1.44% | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
-| Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `lvs` and `drc` pass | same | met | `signoff` routing, lvs, drc |
+| Routing and layout | no DRC marker, no short or open | one short on M2 (`net85809` to `net86368`), which `routing` and `lvs` fail; no open; `drc` passes | no marker, no short, no open | missed | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC; `signoff` sdc and constrained pass | same | met | `signoff` sdc |
-| Crossings | every crossing synchronized or listed | the core reset synchronizer's first stage also feeds the three port copies, which sign-off's reset rule bars | pass | missed | `signoff` crossings |
+| Crossings | every crossing synchronized or listed | the reset crossing passes; one scan chain ends on a pclk flop (`respond_ready`) that the listing of run 25's chain ends missed; with the listing widened after the run, a crossings-only run passes | pass | met by the crossings-only run | `signoff` crossings |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | met | `signoff` mutants |
 | Coverage | 90% of lines and branches | 661 of 662 lines, 338 of 339 branches | 657 of 658, 336 of 337 | met | `signoff` coverage |
-| Power (reported) | none stated | 127.0 mW at TT on the workload test | 126.5 mW | n/a | `signoff` power |
+| Power (reported) | none stated | 127.9 mW at TT on the workload test | 126.5 mW | n/a | `signoff` power |
 
 ## Status
 
@@ -135,7 +121,7 @@ Closed at this commit:
   fixed in the RTL and are bench cases; both were run again on the RTL of
   the release-mark repair and pass (runs/19-rtl-repairs.rst).
 - The full RTL and the self-checking testbench, with the repairs above.
-  On run 25, sign-off's lock, design, bench, coverage, mutant, gatesim
+  On run 28, sign-off's lock, design, bench, coverage, mutant, gatesim
   (twelve runs each on the synthesized and on the final netlist), equiv,
   rtl, structure, size and goal checks pass. `make prove-miss-queue`,
   `make apb-read-hold`, `make scan-plain-selftest` and the four-state reset
@@ -144,77 +130,67 @@ Closed at this commit:
   latches; the seven reset-synchronizer flops are off the chains, the exact
   set that the global placement and the scan stage allow. The scan-shift
   simulation of the hand-off netlist passes all 16 chains (`make
-  scan-shift`, run 25).
+  scan-shift`, run 28).
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions and clocks checks pass on
-  run 25 (port-register skew 22.7 ps).
+  run 28 (port-register skew 21.3 ps).
 - The whole flow from synthesis to GDS and the hand-off views, each stage
-  saving its database. Run 25 took 3 min for synthesis, 21 min from
-  global placement to the end of the tree stage, 1 h 38 min for the route
-  stage (the detailed route 51 min on 12 threads, 37.8 GB at its peak),
-  about 43 min for the ECO, 15 min for fill, GDS and views, and 26 min
-  for the sign-off run on 14 threads. The route stage routes the clock nets
-  first and the signal nets around them (commit faa39cb), so the upper
-  tree nets keep their M6 and M7 routes without detours; its global route
-  had no overflow and ended at -54.1 ps (TNS -0.71 ns), and the detailed
-  route left 0 markers. The clock tree now meets skew (62.4 ps at SS) and
-  insertion (340.5 ps at SS).
-- Routing, `lvs`, `drc`, grid, macro, placement, IR (2.43% at worst) and
-  power checks pass on run 25.
+  saving its database. On run 27 synthesis took about 2 min and global
+  placement to the end of the tree stage about 23 min; its route stage
+  took 1 h 25 min to the start of the detailed route. Run 28's detailed
+  route of that global route took 2 h 23 min on 12 threads (37.4 GB at
+  its peak) and left one marker after 31 passes; the threshold-swap ECO
+  took 8 min, fill and GDS 7 min, the views and their reads 19 min, and
+  the sign-off run 28 min on 14 threads.
+- Grid, macro, placement, drc, IR (2.42% at worst), power and parasitics
+  checks pass on run 28, and the clock tree meets skew (61.1 ps at SS)
+  and insertion (344.2 ps at SS).
+- The reset crossing that failed run 25 (the core reset synchronizer's
+  first stage feeding the port copies) passes on run 28.
 - CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
   environment passed at faa39cb in 796 s, with both caches missing for
   that RTL, at 9dd57d0 in 211 s with both caches filled, and at 756226a
-  in 1,265 s with both caches missing (the commit before this one, which
-  changes records only).
+  in 1,265 s with both caches missing.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -41.7 ps on 17 L2 read request registers (`l2_req_ready`
-  to `u_miss_queue.l2_req_addr[12]`). From the port the path passes the
-  load select (an OR3 with the copy of `l2_req_valid` and the reset copy),
-  four buffers to a BUFx12f of fanout 20, the OA211 that selects the
-  entry's address bit, five wire buffers (about 150 ps) and the AOI21 at
-  the register, whose clock arrives 65 ps before the mean arrival that the
-  port budget counts from. Placement puts the OA211 gates among the miss
-  queue's entries, away from the registers, on every layout of the
-  repaired RTL (runs 21, 22 and 25); the request rows of run 24 held them
-  by the registers but added congestion. The ECO took the routed
-  database from -153.7 ps (TNS -7.05 ns) to -40.5 ps.
-- Crossings: on run 25 the three port copies of the synchronized core
-  reset loaded from the synchronizer's first stage, so that stage fed four
-  flops where sign-off's reset rule allows one. Commit c7eae43 loads them
-  from `rst_n_sync` (bench 16 of 16, `test=reset_edges` among them); runs
-  26 and 27 did not reach sign-off, so the crossings check has not run on
-  a final database of that RTL. A second finding of run 25's crossings check, a
-  scan chain ending on the pclk synchronizer's second stage into
-  `scan_out[3]`, is listed in `signoff/l1d.toml` since that run with the
-  other pclk flops that end chains (scan_out is sampled in shift only); a
-  crossings-only run on the final database with that entry leaves the
-  reset finding alone (runs/25/crossings.txt).
-- Route stage on the RTL of c7eae43 (runs/27-route-reserve.rst): the
-  placement estimate overflows M6 on 1,202 edges (run 25: 552), most in
-  the channel north of the top macro row. With 25% of M2 to M7 in reserve
-  the global route detoured 318 nets by more than 100 um and stood at
-  -272.1 ps before repair; with 15% (the stage now), 80 nets and -115.7
-  ps. Slew repair on the global route's parasitics (3,848 buffers, to 85%
-  of the limit) then took setup to -254.7 ps, and setup repair, which
-  works on the worst endpoint only, left -53.4 ps before the last slew
-  repair and -85.7 ps after it. The detailed route with 15% in reserve
-  converged more slowly than run 25's: 46,455 markers after its first
-  pass (run 25: 32,786), 83 after its fifteenth and 27 after its
-  twenty-second, 3 h 5 min in, when the run was stopped with no routed
-  database written.
-- Transition: 25 pins over 70 ps at SS, 12 at TT and 10 at FF on run 25
-  (run 18: 44, 26, 26); the worst is a wire buffer's input (125.7 ps at
-  SS), then leaf clock buffers' inputs on the last H-tree level (83.9 ps;
-  118.3 ps on run 18). Classes in runs/25/slew_classes_ss.txt.
-- Clock tree: clock transition 83.9 ps at SS and 81.4 ps at FF against 45
-  ps, and trunk share 84.5% against 90%. Six recorded attempts on the
+- Setup at SS: -136.3 ps on 100 endpoints (TNS -4.11 ns), led by the
+  miss queue's fill row select into the buffer's entry masks
+  (`u_miss_queue.fill_row_buffered[0]` to
+  `u_wcb.g_entry[9].entry_mask[58]`: 31 repeaters and eight gates). The
+  loss lies between placement (+3.7 ps) and routing: at placement 16,687
+  instances stand in the 26 um channel north of the top macro row, 1,209
+  of the buffer's flops among them, and the placement estimate
+  overflows M6 there on 1,202 edges (run 25: 552). With 25% of M2 to M7
+  in reserve the global route detoured 318 nets by more than 100 um;
+  the route stage now keeps 15% (80 nets), and its global route ended at
+  -85.7 ps, the routed database at -188.8 ps, and the threshold swaps
+  at -136.3 ps. Placement and floorplan were not changed for it.
+- Output setup -31.1 ps at SS on `scan_out[2]` and `scan_out[1]`: pclk
+  flops that end chains reach the ports through hold-buffer chains under
+  a 1,176 ps `set_max_delay`.
+- Hold -2.2 ps at FF on 8 endpoints (`tex_in[233]` into the north texture
+  stage), in `func` and `shift`.
+- Routing and LVS: one short on M2 between `net85809` and `net86368` at
+  (128.48, 155.40) um, in the north channel, which the route stage's
+  router left after 31 passes. The ECO's size round, whose router would
+  take it up, routed the whole block again (12,895 markers after its first
+  pass) and was stopped for time; run 28's ECO is the threshold swaps
+  alone, which route nothing.
+- Transition: 347 pins over 70 ps at SS, 122 at TT and 102 at FF (run 25:
+  25, 12, 10), worst a wire buffer's input at 249.3 ps at SS. Classes in
+  runs/28/slew_classes_ss.txt.
+- Clock tree: clock transition 87.8 ps at SS and 85.0 ps at FF against 45
+  ps, and trunk share 84.0% against 90%. Six recorded attempts on the
   last tree level did not meet the transition without losing skew,
   insertion or setup (runs 14 to 18 records).
-- Hold buffers: the tree stage added 6,183 in func and 21 in shift for
-  9,849 flops; most are at registers fed straight from input ports, and
-  the class has not been closed (run 16 record, section 2).
+- Crossings: the full sign-off run of run 28 found its chain ends unlisted
+  (section Targets and results); the listing was widened after it, and
+  only a crossings-only run has judged it.
+- Hold buffers: run 28's final netlist holds 5,165 hold-repair buffers
+  (instances named `hold*`) for 9,849 flops; on run 16 most were at
+  registers fed straight from input ports, and the class has not been
+  closed (run 16 record, section 2).
 - Mutant survivors 98 and 99 of the control draw (18 of 20 caught, against
   14 required; 30 of 30 over all modules): 98 inverts the eviction
   sequencer's idle case match for its step count, which is read only in
@@ -224,17 +200,21 @@ Open (each stands in `signoff/pending` with its figure):
   the interface does not set, would tell it apart.
 - The bench's twelve runs take 32 to 46 s together on this machine
   against the 40 s that sign-off asks for, the longer times with other
-  jobs beside it.
-- Up to run 25, `make signoff` ran the transition record before the clock
-  report whose trunk share it reads, so on a fresh build it reported the
-  share as not measured; run 25's record was run again after the clock
-  report. The own checks now run the clock report first.
+  jobs beside it (run 28's bench check: 93 s from the start of the
+  sign-off run, with its other checks beside it).
 - `make equiv-wcb` proves the buffer equal to revision 663a9a4 only up to
   commit 662cce2; from a3060e7 on the buffer differs by design and the
   check fails.
 - The global-route database read back in a separate session gives a worse
   figure than the route stage's own summary (run 25: -93.8 against -54.1
   ps; run 24b: -348.5 against -119.4 ps); not traced.
+- `make scan-shift-selftest` fails on run 28: the broken chain hop is
+  reported, but the netlist whose first clock-gate copy
+  (`g_lane[0].u_data_lane.u_cg_field.u_icg_region1`) takes SE from its
+  functional enable passes the scan-shift simulation (0 mismatches), so
+  the check is not seen to fail on that bad input; not traced.
+- The ECO's slew swaps gave an intermediate figure of -524.7 ps on run 28
+  before the threshold repair in the same session; not traced.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -336,9 +316,11 @@ cells and routes the changed nets again, with the router ended at pass 20
 unless `L1D_ECO_ROUTE_ITER` says otherwise, and then swaps threshold
 flavours on the routed result; in its present form it left 999 markers and
 worse timing on run 12, so it is not the default. Each routed round's
-router takes about 21 min on 10 threads whatever the number of nets (run
-13's trial: 19 nets; run 12: 502), at 36 to 38 GB, so it runs with nothing
-large beside it. `build/l1d/eco/summary.txt`
+router took about 21 min on 10 threads on runs 12 and 13 whatever the
+number of nets (19 or 502), at 36 to 38 GB, so it runs with nothing large
+beside it; on run 28's database the size round's router took up the whole
+block again (1,380 nets, 12,895 markers after its first pass and 2,514
+after its fourth, 25 min in) and was stopped for time. `build/l1d/eco/summary.txt`
 holds the figures of each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
