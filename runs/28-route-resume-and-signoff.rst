@@ -120,7 +120,12 @@ broken chain hop was reported (chain 5), but the netlist whose first
 clock-gate copy (``g_lane[0].u_data_lane.u_cg_field.u_icg_region1``)
 takes SE from its functional enable passed the scan-shift simulation
 with 0 mismatches, so on this netlist that bad input does not show the
-fault. Why that gate's enable lets its flops shift was not traced.
+fault. The gate clocks five ``field_data`` flops of lane 0, and its
+enable net (``net99738``, behind ``load_slew99738``) also drives five
+other clock gates of lanes 0 and 1; with SE on that net, the five flops
+shift only while it is high, so in the simulation it was high in every
+shift cycle. Which of the bench's held inputs keep it high was not
+traced.
 
 ==============================  ===========  ===========
 Figure                          Run 25       Run 28

@@ -149,8 +149,9 @@ Closed at this commit:
   first stage feeding the port copies) passes on run 28.
 - CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
   environment passed at faa39cb in 796 s, with both caches missing for
-  that RTL, at 9dd57d0 in 211 s with both caches filled, and at 756226a
-  in 1,265 s with both caches missing.
+  that RTL, at 9dd57d0 in 211 s with both caches filled, at 756226a in
+  1,265 s with both caches missing, and at 3e97633 (run 28's records)
+  in 218 s with both caches filled.
 
 Open (each stands in `signoff/pending` with its figure):
 
