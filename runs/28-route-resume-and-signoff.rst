@@ -170,6 +170,13 @@ Cell area (um2)                 12,301.6     12,606.4
   the whole block again (12,895 markers after its first pass) and was
   stopped for time; the README's account of the ECO router's time (about
   21 min whatever the number of nets) does not hold for this database.
+- A trial on a copy of the ECO database (not committed) destroyed the
+  wires of ``net85809`` and ``net86368``, rebuilt their guides in an
+  incremental global route and ran the router (10 threads, end iteration
+  10): its first pass went over the whole block (10 min 38 s, 33.9 GB,
+  100 markers), then 36, 26 and 1, and after 27 min the same short stood
+  at the same place on M2. Rerouting the two nets alone does not clear
+  it; the cells whose pins these nets reach were not moved in the trial.
 - The slew swaps' intermediate figure (-524.7 ps) is not traced.
 - The crossing entry of the chain-end flops was changed after the
   run and checked by a crossings-only run, not by a full one.

@@ -177,7 +177,8 @@ Open (each stands in `signoff/pending` with its figure):
   router left after 31 passes. The ECO's size round, whose router would
   take it up, routed the whole block again (12,895 markers after its first
   pass) and was stopped for time; run 28's ECO is the threshold swaps
-  alone, which route nothing.
+  alone, which route nothing. Rerouting the two nets alone, in a trial on
+  a copy of the ECO database, left the same short after 27 min.
 - Transition: 347 pins over 70 ps at SS, 122 at TT and 102 at FF (run 25:
   25, 12, 10), worst a wire buffer's input at 249.3 ps at SS. Classes in
   runs/28/slew_classes_ss.txt.
