@@ -307,4 +307,24 @@ for {set row 0} {$row < 2} {incr row} {
     -region [list $field_x $gap_low [expr {$field_x + $field_width}] [expr {$gap_low + $row_gap}]]
 }
 
+# ----------------------------------------------------------------------------
+# North strip blockage
+# ----------------------------------------------------------------------------
+# The strip between the top unit row and the north edge holds the north
+# texture stage, which is placed there by itself, and carries the wires
+# that run east and west over the top of the field. Left open, global
+# placement filled it with the buffer's entry masks and their logic (runs 26
+# to 28: 862 of the 1,536 mask registers above the field, 1,202 M6 edges
+# over in the placement estimate, detours at global route and an M2 short
+# there after the detailed route). A soft blockage over the field's width
+# keeps global placement out of it and still takes repair buffers. On run
+# 29 the masks then sat in the east band by the buffer macro (1,293 of
+# them), and the placement estimate overflowed 213 M6 edges; the same
+# blockage on the south strip as well (trial 29b) left 461 over, with the
+# replacement state pushed into the west band.
+set core_box  [$block getCoreArea]
+set field_top [expr {$field_y + $field_height + $halo}]
+create_blockage -soft \
+  -region [list $field_x $field_top [expr {$field_x + $field_width}] [expr {[$core_box yMax] / double($dbu)}]]
+
 save_stage floorplan
