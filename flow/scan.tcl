@@ -92,7 +92,9 @@ set port_order [lmap entry [lsort -integer -index 1 $port_order] {lindex $entry 
 # Flops are cut into horizontal bands of equal count. Each chain runs west
 # from its scan_in along the band's half nearer that pin and comes back east
 # along the other half, so both ends sit at the east edge. Within a chain the
-# clk flops come first and the pclk flops last, with one lockup latch between.
+# pclk flops come first and the clk flops last, with one lockup latch between,
+# so every chain that holds clk flops ends on one: scan_out is timed against
+# clk, and a pclk flop at a chain end would drive it across the clocks.
 set placed {}
 foreach inst $flops {
   set box [$inst getBBox]
@@ -136,7 +138,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
   # Segment ends that are synchronizer first stages swap with the nearest
   # earlier flop that is not.
   set segments {}
-  foreach segment [list $clk_segment $pclk_segment] {
+  foreach segment [list $pclk_segment $clk_segment] {
     set last [expr {[llength $segment] - 1}]
     if {$last >= 0 && [sync_first_stage [lindex $segment $last]]} {
       for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
@@ -172,7 +174,7 @@ set hop_total  0
 set lengths    {}
 
 dict for {index segments} $chains {
-  lassign $segments clk_segment pclk_segment
+  lassign $segments pclk_segment clk_segment
 
   # scan_in buffer at the pin
   set in_bterm  [dict get $port in $index]
@@ -184,12 +186,12 @@ dict for {index segments} $chains {
   set previous $in_buffer
 
   set position 0
-  foreach segment [list $clk_segment $pclk_segment] clock {clk pclk} {
+  foreach segment [list $pclk_segment $clk_segment] clock {pclk clk} {
     if {[llength $segment] == 0} continue
 
-    # Lockup latch, open while the launching clk is low
-    if {$clock eq "pclk" && [llength $clk_segment] > 0} {
-      set launch [lindex $clk_segment end]
+    # Lockup latch, open while the launching pclk is low
+    if {$clock eq "clk" && [llength $pclk_segment] > 0} {
+      set launch [lindex $pclk_segment end]
       set lockup [odb::dbInst_create $block $lockup_cell scan_lockup_$index]
       [$lockup findITerm D]   connect $feed
       [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]

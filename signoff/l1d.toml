@@ -122,13 +122,6 @@ from   = [
 ]
 reason = "handshake data: level_sent and read_select load in pclk only while request and acknowledge are both low, and hold until the acknowledge returns; read_data_clk loads in clk only while the synchronized request is high and the acknowledge low, and holds from the acknowledge until the request falls, since a core reset clears read_ack only after read_req_clk has fallen"
 
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_apb_regs.*"]
-to     = ["scan_out"]
-reason = "pclk flops that end a scan chain drive scan_out, which only shift mode uses; in func scan_en is 0 and scan_out is not sampled. Chains are stitched by location, so which pclk flops of the APB registers end them follows placement: on run 25 an apb_prdata bit and the second stage of the pclk synchronizer, on run 28 two apb_prdata bits and respond_ready"
-
 # ----------------------------------------------------------------------------
 # Allowed structures
 # ----------------------------------------------------------------------------
