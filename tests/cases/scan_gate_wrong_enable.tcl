@@ -3,8 +3,10 @@
 # ============================================================================
 # make scan-shift-selftest runs scripts/scan_shift on the netlist written
 # here, which must report a chain broken. The first clock-gate copy of the
-# tree stage takes its functional enable on SE as well, so its flops shift
-# only while that enable happens to be high.
+# tree stage takes SE and its functional enable from a tie-low cell, so it
+# stays closed through the shift as a copy off scan_en does whenever its
+# enable is low. Moving SE alone onto the enable net passed on run 28's
+# netlist, whose first copy had that net high in every shift cycle.
 
 source flow/common.tcl
 load_stage final
@@ -21,9 +23,16 @@ if {[llength $copies] == 0} {
 }
 set gate [$block findInst [lindex $copies 0]]
 set se   [$gate findITerm SE]
-puts "scan_gate_wrong_enable: SE of [$gate getName] moved from [[$se getNet] getName] to [[[$gate findITerm ENA] getNet] getName]"
+set ena  [$gate findITerm ENA]
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set tie        [odb::dbInst_create $block $tie_master scan_gate_wrong_enable_tie]
+set tie_net    [odb::dbNet_create $block scan_gate_wrong_enable_low]
+[$tie findITerm L] connect $tie_net
+puts "scan_gate_wrong_enable: SE of [$gate getName] moved from [[$se getNet] getName] and ENA from [[$ena getNet] getName] to [$tie_net getName]"
 $se disconnect
-$se connect [[$gate findITerm ENA] getNet]
+$se connect $tie_net
+$ena disconnect
+$ena connect $tie_net
 
 set physical_cells {}
 foreach library [[ord::get_db] getLibs] {
