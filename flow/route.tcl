@@ -169,7 +169,12 @@ if {$resume} {
     foreach net $signals {
       set iterms [$net getITerms]
       set bterms [$net getBTerms]
-      if {[llength $iterms] + [llength $bterms] < 2} {
+      # A net with one pin is built again too: the router must know every
+      # net that a later move can reach. Left special and unknown to it,
+      # one such net stopped run 29 (segmentation fault in
+      # GlobalRouter::addDirtyNet) when the legalizer moved its cell inside
+      # the incremental route after the first repair.
+      if {[llength $iterms] + [llength $bterms] == 0} {
         $net clearSpecial
         continue
       }
