@@ -105,7 +105,9 @@ the two synchronizers and three port copies in the core one) is a scan flop on o
 chains run from ``scan_in[n]`` to ``scan_out[n]`` on the east edge and are
 stitched in the layout by location, so the RTL leaves ``scan_in`` unused and
 ties ``scan_out`` low. The chains invert between flops. A chain that passes
-from one clock domain to the other has a lockup latch.
+from one clock domain to the other has a lockup latch: its ``pclk`` flops
+come first and its ``clk`` flops last, so every chain ends on a ``clk`` flop
+and ``scan_out`` is launched by ``clk``.
 
 In shift mode the tester drives both clocks in phase at 100 MHz (10 ns), and
 ``scan_en`` is held at 1 for the whole shift. ``scan_en`` enables the clock

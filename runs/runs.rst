@@ -562,3 +562,21 @@ netlist was synthesized from.
      - 0
      - 1
      - 12,606.4
+   * - 29b
+     - c7eae43
+     - trial, not kept: soft blockages over the strips north and south of the field, global placement and placement only, in a worktree of its own (flow of commit 7f19f75 with the blockages added): setup +13.9 ps on placement parasitics, 461 M6 edges over in the placement estimate (529 in all), the replacement state pushed into the west band (runs/29-north-strip.rst, section 1)
+     - +13.9
+     - 0.0
+     - n/a
+     - 529
+     - n/a
+     - n/a
+   * - 29
+     - c7eae43
+     - from an empty build folder, commits 82c3666 (soft blockage over the strip north of the field: placement +17.3 ps, 213 M6 edges over), a5b82b2 (chains end on clk flops) and 865751d (one-pin nets built again in the incremental route, after a first start of the route stage stopped on them); global route -46.5 ps; detailed route 0 markers after 10 passes (1 h 46 min); routed -80.1 ps; ECO threshold swaps alone (``ECO_KIND=vt``) to -48.8 ps; SIGNOFF FAIL, 24 checks passed, routing and lvs failed on their stale pending rows only, slack open (-54.3 ps at SS on 2 endpoints, ``l2_req_ready`` into ``l2_req_id``; hold +8.3 ps at FF), electrical open at 48/2/8 pins (runs/29-north-strip.rst)
+     - -54.3
+     - -0.065
+     - +8.3
+     - 0
+     - 0
+     - 12,140.9
