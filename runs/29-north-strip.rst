@@ -55,7 +55,7 @@ from the same netlist; run 29 continues from the first.
 2 Scan and tree
 ===============
 
-The scan stage stitched 9,842 flops into 16 chains of 614 to 616 with
+The scan stage stitched 9,842 flops into 16 chains of 615 or 616 with
 three lockup latches, now with the pclk flops of each chain first and a
 latch clocked by the last of them, so that every chain ends on a clk flop
 (listed in ``build/l1d/scan/chains.txt``: the APB counter and read-data
@@ -181,3 +181,44 @@ Hold buffers in the final netlist      5,165        7,475
 Standard-cell area                     12,606.4     12,140.9
 SLVT share                             5.7%         3.3%
 =====================================  ===========  ===========
+
+6 Own checks and records
+========================
+
+The own checks of ``make signoff`` ran after the ``signoff`` run: the
+four-state reset check, the SLVT share (3.3%), the texture stages, the
+scan-shift simulation of the hand-off netlist (16 chains of 615 or 616,
+64 bits each, 0 mismatches) and the floorplan check pass; the clock
+report misses its clock transition (77.9 ps at SS, 70.2 ps at FF) and
+trunk share (83.7%) targets, and the transition record misses SS data,
+SS clock and FF clock transitions and the trunk share
+(runs/29/transition_record.txt), so the target fails, as listed in
+``signoff/pending``. ``make scan-shift-selftest`` then passed on run 29's
+final database: the netlist with chain 5's hop skipped and the one whose
+first clock-gate copy takes SE and its enable from a tie-low cell are
+both reported broken.
+
+The excerpts in runs/29/ come from ``make reports slew-classes`` and the
+clock reports of the final database; doc/timing_record.rst is written by
+``make timing-record RUN=29``. The finish stage recorded the source as
+``865751d-dirty`` (``build/l1d/final/source.txt``): when it ran, the
+working tree differed from commit 865751d only in the README,
+doc/integration.rst and this record, none of which the flow reads.
+
+7 What run 29 leaves
+====================
+
+- Setup at SS misses by 54.3 ps on two endpoints, the L2 request id
+  registers behind ``l2_req_ready``; the request registers' clock gate
+  delivers the clock 62.7 ps before the register that the input delay
+  refers to, and the path runs through 14 buffers. The ECO's size round
+  was not run.
+- 48 pins at SS, 2 at TT and 8 at FF exceed 70 ps, fewer than release
+  1.0's 89, 32 and 27.
+- The clock transition (77.9 ps at SS) and trunk share (83.7%) are missed,
+  better than release 1.0's 118.4 ps and 82.6%.
+- The final netlist holds 7,475 hold-repair buffers (run 28: 5,165).
+- The sign-off run failed ``routing`` and ``lvs`` on run 28's stale
+  pending rows, which are removed; no full run has judged the pending
+  list since.
+- The ECO's slew-swap intermediate figure (-645.0 ps) is not traced.

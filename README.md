@@ -101,7 +101,7 @@ macros is an estimate.
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
 | SLVT share | at most 35% of instances | 3.3% | 4.6% | met | `make check-slvt` |
-| Full scan | every flop on 16 chains | 9,842 scan flops on 16 chains of 614 to 616, each ending on a clk flop; the 7 reset-synchronizer flops off them | 9,842; 4 off | met | scan stage, `make scan-shift` (hand-off netlist; runs/29-north-strip.rst, section 6) |
+| Full scan | every flop on 16 chains | 9,842 scan flops on 16 chains of 615 or 616, each ending on a clk flop; the 7 reset-synchronizer flops off them | 9,842; 4 off | met | scan stage, `make scan-shift` (16 chains, 0 mismatches, hand-off netlist) |
 | Maximum transition | 70 ps data, 45 ps clock | sign-off 48 pins over 70 ps at SS, 2 at TT, 8 at FF (worst 78.9 ps at SS, `place66585/A`); transition record: SS data 43 pins over 70 ps, SS clock 77.9 ps (131 pins over 45 ps), FF data 64.2 ps (met), FF clock 66.8 ps (20 over) | sign-off 89 / 32 / 27; clock 118.4 ps at SS | missed | `signoff` electrical, `make transition-record` |
 | Clock skew | 80 ps | 58.2 ps at SS, 44.4 ps at FF; port-register skew 22.6 ps against sign-off's limit | 80.0 / 58.6 ps; port 34.4 ps | met | `make clock-report`, `signoff` clocks |
 | Clock insertion delay | 350 ps | 334.4 ps at SS, 218.9 ps at FF | 356.9 / 233.3 ps | met | `make clock-report` |
@@ -130,13 +130,15 @@ Closed at this commit:
   rtl, structure, size and goal checks pass. `make prove-miss-queue`,
   `make apb-read-hold`, `make scan-plain-selftest` and the four-state reset
   check pass with their bad-input tests (in the CI rehearsal below).
-- Full scan: 9,842 scan flops on 16 chains of 614 to 616 with three lockup
+- Full scan: 9,842 scan flops on 16 chains of 615 or 616 with three lockup
   latches; the seven reset-synchronizer flops are off the chains, the exact
   set that the global placement and the scan stage allow. Each chain takes
   its pclk flops first and its clk flops last, so every chain ends on a
   clk flop (`flow/scan.tcl`); `scan_out` meets setup by 263.0 ps at SS.
-  The scan-shift simulation of run 29's hand-off netlist: see the
-  record (runs/29-north-strip.rst, section 6).
+  The scan-shift simulation of run 29's hand-off netlist passes all 16
+  chains (`make scan-shift`, 0 mismatches), and `make
+  scan-shift-selftest` reports both bad netlists (a skipped chain hop, and
+  a clock-gate copy whose SE and enable come from a tie-low cell).
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions and clocks checks pass on
   run 29 (port-register skew 22.6 ps).
