@@ -8,7 +8,7 @@ floorplan (a soft blockage over the strip north of the field, commit
 82c3666), the scan chain order (pclk flops first, commit a5b82b2) and the
 route stage (one-pin nets built again inside the incremental route,
 commit 865751d). The synthesized netlist and the placement up to the
-floorplan change equal run 28's: the first placement of this session,
+floorplan change equal run 28's: a first placement on this machine,
 with the flow of commit 7f19f75, gave run 28's figures to the last digit
 (+3.7 ps, 1,202 M6 edges over).
 
@@ -111,7 +111,7 @@ session) and 427 slew violations (run 28: -188.8 ps, TNS -21.47 ns, 957).
 
 With the routed database at -80.1 ps on 159 endpoints, the ECO ran as
 the threshold swaps alone (``ECO_KIND=vt``), so that fill, views and the
-sign-off run could follow within the session; the size round, which
+sign-off run could follow without a further detailed route; the size round, which
 resizes cells and routes their nets again, was not run.
 
 ======================================  ==============  ==========

@@ -163,7 +163,7 @@ Closed at this commit:
   the 89, 32 and 27 that release 1.0 listed (still open, below).
 - CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
   environment passed at 3e97633 in 218 s with both caches filled, and at
-  607b933 (this session's floorplan, scan and self-test commits) in
+  607b933 (the floorplan, scan and self-test commits of run 29) in
   1,670 s with both caches missing on a new machine.
 
 Open (each stands in `signoff/pending` with its figure):
