@@ -164,7 +164,8 @@ Closed at this commit:
 - CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
   environment passed at 3e97633 in 218 s with both caches filled, and at
   607b933 (the floorplan, scan and self-test commits of run 29) in
-  1,670 s with both caches missing on a new machine.
+  1,670 s with both caches missing on a new machine, and at ebe79c1
+  (run 29's records) in 308 s with both caches filled.
 
 Open (each stands in `signoff/pending` with its figure):
 
