@@ -96,7 +96,8 @@ ci-flow:
 	signoff run $(CONFIG) -j $(THREADS) --early $(GLOBAL_ODB) --out $(BUILD)/signoff/early_global
 	$(CHECK_GLOBAL)
 	$(MAKE) check-floorplan-selftest xprop xprop-selftest grid-selftest prove-miss-queue prove-miss-queue-selftest \
-	  apb-read-hold apb-read-hold-selftest def-stream-test def-stream-selftest scan-plain-selftest
+	  apb-read-hold apb-read-hold-selftest def-stream-test def-stream-selftest scan-plain-selftest \
+	  counter-reset-selftest
 
 # ----------------------------------------------------------------------------
 # Full sign-off

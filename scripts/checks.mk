@@ -26,12 +26,12 @@ endef
 
 .PHONY: checks checks-selftest xprop xprop-selftest check-slvt check-slvt-selftest \
         check-texture check-texture-selftest transition-record transition-record-selftest \
-        grid-selftest scan-plain-selftest
+        grid-selftest scan-plain-selftest counter-reset-selftest
 
 checks: xprop check-slvt check-texture transition-record
 
 checks-selftest: xprop-selftest check-slvt-selftest check-texture-selftest transition-record-selftest \
-                 grid-selftest scan-plain-selftest
+                 grid-selftest scan-plain-selftest counter-reset-selftest
 
 # ----------------------------------------------------------------------------
 # Unknown state after reset
@@ -194,3 +194,23 @@ scan-plain-selftest:
 	$(call expect_failure,scan-plain-selftest,\
 	  tclsh scripts/scan_plain_check tests/cases/scan_plain/flops_off_chains_143cb84.txt,\
 	  u_lsu_if.lsu_req_ready$$_DFF_PN0_ is off the scan chains)
+
+# ----------------------------------------------------------------------------
+# Event counters after a core reset
+# ----------------------------------------------------------------------------
+# The bench's run test=reset_core ends with core resets that fall 0 to 7
+# edges after a single load is taken, a miss and a hit, and reads every
+# counter after each. The bad input is the RTL with the load-miss event
+# flop's reset removed (tests/cases/counter_reset/load_miss_reset_lost.sed),
+# which every other test of the bench passes; the run must report the miss
+# counted over the reset. scripts/bench_case builds the bench with Verilator
+# outside sign-off, with the behavioural clock-gate model of
+# tests/cases/apb_read_hold/icg_cell.sv.
+counter-reset-selftest:
+	@mkdir -p $(CHECKS_DIR)/counter_reset_selftest
+	sed -f tests/cases/counter_reset/load_miss_reset_lost.sed rtl/l1d_pipe.sv > $(CHECKS_DIR)/counter_reset_selftest/l1d_pipe.sv
+	@! cmp -s rtl/l1d_pipe.sv $(CHECKS_DIR)/counter_reset_selftest/l1d_pipe.sv || { \
+	  echo "counter-reset-selftest: the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,counter-reset-selftest,\
+	  scripts/bench_case rtl/l1d_pipe.sv $(CHECKS_DIR)/counter_reset_selftest/l1d_pipe.sv +test=reset_core $(CHECKS_DIR)/counter_reset_selftest,\
+	  after a load miss was taken: LOAD_HITS 0 + LOAD_MISSES 1)

@@ -984,7 +984,8 @@ module l1d_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // reset_core: rst_n alone in mid-traffic (review findings L2 and L6)
+  // reset_core: rst_n alone in mid-traffic (review findings L2 and L6), and
+  // right after single loads, with the event counters read after each reset
   // --------------------------------------------------------------------------
   task automatic core_reset_in_traffic();
     logic [31:0] data;
@@ -1089,6 +1090,49 @@ module l1d_tb;
       note($sformatf("first request after the core reset taken %0d cycles after rst_n rose", cycle - rise_cycle));
   endtask
 
+  // The event counters restart from zero at a core reset, whatever the block
+  // was about to count when the reset fell. One load, a miss or a hit, is
+  // taken alone, rst_n falls 0.37 of a period after the edge that comes
+  // `delay` edges after the one that took it, and once the reset has ended,
+  // with nothing taken since, every counter reads zero. An event of that
+  // load that the reset left standing is counted at the first edge after
+  // the reset and reads as one.
+  task automatic reset_after_load(bit hit, int unsigned delay);
+    logic [20:0] tag     = fresh_tag();
+    logic [5:0]  set     = 6'(random32());
+    int unsigned waited  = 0;
+    bit          taken;
+    string       label;
+    if (hit)
+      label = $sformatf("counters after a core reset %0d edges after a load hit was taken", delay);
+    else
+      label = $sformatf("counters after a core reset %0d edges after a load miss was taken", delay);
+    if (hit) begin
+      preload(tag, set);
+      wait_idle(20);
+    end
+    load(address_of(tag, set, 0));
+    do begin
+      @(posedge clk);
+      waited++;
+      taken = lsu_req_valid && lsu_req_ready;
+    end while (!taken && waited < INIT_CYCLES + READY_LIMIT);
+    if (!taken) begin
+      fail($sformatf("%s: the load was never taken", label));
+      end_run();
+    end
+    cycles(delay);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    cycles(3);
+    #(period_ns * 0.21);
+    rst_n = 1;
+    wait_ready();
+    if (loads_accepted != 0 || stores_accepted != 0 || releases_accepted != 0 || beats_accepted != 0)
+      fail($sformatf("%s: the ports took requests or beats after the reset", label));
+    check_counters(label);
+  endtask
+
   task automatic test_reset_core();
     logic [5:0]  set_reused = 6'd21;
     logic [20:0] old_tags [4];
@@ -1101,7 +1145,7 @@ module l1d_tb;
     int unsigned misses_after;
     int unsigned unused;
     logic [20:0] newest [64];
-    cycle_limit = 16000;
+    cycle_limit = 24000;
     choose_pool();
     set_drain_level(2);
 
@@ -1205,6 +1249,13 @@ module l1d_tb;
     wait_idle();
     for (int set = 0; set < 64; set++)
       check_line_in_l2({sweep_tags[set][set % 4], 6'(set)}, "release of a stored line after a core reset");
+
+    // A core reset that falls in any of the eight cycles after a load is
+    // taken, a miss or a hit, leaves every counter at zero
+    for (int unsigned delay = 0; delay < 8; delay++) begin
+      reset_after_load(0, delay);
+      reset_after_load(1, delay);
+    end
   endtask
 
   // --------------------------------------------------------------------------
