@@ -176,10 +176,10 @@ Closed at this commit:
 - Transitions: 48 pins over 70 ps at SS, 2 at TT and 8 at FF, fewer than
   the 89, 32 and 27 that release 1.0 listed (still open, below).
 - CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
-  environment passed at 3e97633 in 218 s with both caches filled, and at
-  607b933 (the floorplan, scan and self-test commits of run 29) in
-  1,670 s with both caches missing on a new machine, and at ebe79c1
-  (run 29's records) in 308 s with both caches filled.
+  environment passed at ebe79c1 (run 29's records) in 308 s with both
+  caches filled, and at bcb9963 (the bench's counter case after a core
+  reset and its bad-input test) in 1,765 s with both caches missing on a
+  new machine.
 
 Open (each stands in `signoff/pending` with its figure):
 
