@@ -198,19 +198,43 @@ scan-plain-selftest:
 # ----------------------------------------------------------------------------
 # Event counters after a core reset
 # ----------------------------------------------------------------------------
-# The bench's run test=reset_core ends with core resets that fall 0 to 7
-# edges after a single load is taken, a miss and a hit, and reads every
-# counter after each. The bad input is the RTL with the load-miss event
-# flop's reset removed (tests/cases/counter_reset/load_miss_reset_lost.sed),
-# which every other test of the bench passes; the run must report the miss
-# counted over the reset. scripts/bench_case builds the bench with Verilator
-# outside sign-off, with the behavioural clock-gate model of
+# The bench's run test=reset_core ends with core resets that fall in each
+# cycle from the taking of a single load, store or release to one cycle past
+# its last event, and reads every counter after each. Each bad input, which
+# every other run of the bench passes, is the RTL with the reset of one event
+# flop removed by a file of tests/cases/counter_reset/. The run must report
+# the event counted over the reset. scripts/bench_case builds the bench with
+# Verilator outside sign-off, with the behavioural clock-gate model of
 # tests/cases/apb_read_hold/icg_cell.sv.
-counter-reset-selftest:
-	@mkdir -p $(CHECKS_DIR)/counter_reset_selftest
-	sed -f tests/cases/counter_reset/load_miss_reset_lost.sed rtl/l1d_pipe.sv > $(CHECKS_DIR)/counter_reset_selftest/l1d_pipe.sv
-	@! cmp -s rtl/l1d_pipe.sv $(CHECKS_DIR)/counter_reset_selftest/l1d_pipe.sv || { \
-	  echo "counter-reset-selftest: the bad input equals the RTL"; exit 1; }
-	$(call expect_failure,counter-reset-selftest,\
-	  scripts/bench_case rtl/l1d_pipe.sv $(CHECKS_DIR)/counter_reset_selftest/l1d_pipe.sv +test=reset_core $(CHECKS_DIR)/counter_reset_selftest,\
+.PHONY: counter-reset-load-miss-selftest counter-reset-store-selftest counter-reset-release-selftest \
+        counter-reset-drain-beat-selftest
+
+# $(1) target, $(2) sed file, $(3) RTL file, $(4) text the failure must print
+define counter_reset_case
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	sed -f tests/cases/counter_reset/$(2) $(3) > $(CHECKS_DIR)/$(1)/$(notdir $(3))
+	@! cmp -s $(3) $(CHECKS_DIR)/$(1)/$(notdir $(3)) || { \
+	  echo "$(1): the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,$(1),\
+	  scripts/bench_case $(3) $(CHECKS_DIR)/$(1)/$(notdir $(3)) +test=reset_core $(CHECKS_DIR)/$(1),\
+	  $(4))
+endef
+
+counter-reset-selftest: counter-reset-load-miss-selftest counter-reset-store-selftest counter-reset-release-selftest \
+                        counter-reset-drain-beat-selftest
+
+counter-reset-load-miss-selftest:
+	$(call counter_reset_case,$@,load_miss_reset_lost.sed,rtl/l1d_pipe.sv,\
 	  after a load miss was taken: LOAD_HITS 0 + LOAD_MISSES 1)
+
+counter-reset-store-selftest:
+	$(call counter_reset_case,$@,store_reset_lost.sed,rtl/l1d_pipe.sv,\
+	  after a store to L1 was taken: STORES 1)
+
+counter-reset-release-selftest:
+	$(call counter_reset_case,$@,release_reset_lost.sed,rtl/l1d_pipe.sv,\
+	  after a release of a dirty line was taken: RELEASES 1)
+
+counter-reset-drain-beat-selftest:
+	$(call counter_reset_case,$@,drain_beat_reset_lost.sed,rtl/l1d_wcb.sv,\
+	  after a release of a buffered line was taken: DRAIN_BEATS 1)

@@ -985,7 +985,8 @@ module l1d_tb;
 
   // --------------------------------------------------------------------------
   // reset_core: rst_n alone in mid-traffic (review findings L2 and L6), and
-  // right after single loads, with the event counters read after each reset
+  // right after single loads, stores and releases, with the event counters
+  // read after each reset
   // --------------------------------------------------------------------------
   task automatic core_reset_in_traffic();
     logic [31:0] data;
@@ -1091,34 +1092,21 @@ module l1d_tb;
   endtask
 
   // The event counters restart from zero at a core reset, whatever the block
-  // was about to count when the reset fell. One load, a miss or a hit, is
-  // taken alone, rst_n falls 0.37 of a period after the edge that comes
-  // `delay` edges after the one that took it, and once the reset has ended,
-  // with nothing taken since, every counter reads zero. An event of that
-  // load that the reset left standing is counted at the first edge after
-  // the reset and reads as one.
-  task automatic reset_after_load(bit hit, int unsigned delay);
-    logic [20:0] tag     = fresh_tag();
-    logic [5:0]  set     = 6'(random32());
-    int unsigned waited  = 0;
+  // was about to count when the reset fell. One request is taken alone, rst_n
+  // falls 0.37 of a period after the edge that comes `delay` edges after the
+  // one that took it, and once the reset has ended, with nothing taken since,
+  // every counter reads zero. An event of that request that the reset left
+  // standing is counted at the first edge after the reset and reads as one.
+  task automatic reset_after_taken(string label, int unsigned delay);
+    int unsigned waited = 0;
     bit          taken;
-    string       label;
-    if (hit)
-      label = $sformatf("counters after a core reset %0d edges after a load hit was taken", delay);
-    else
-      label = $sformatf("counters after a core reset %0d edges after a load miss was taken", delay);
-    if (hit) begin
-      preload(tag, set);
-      wait_idle(20);
-    end
-    load(address_of(tag, set, 0));
     do begin
       @(posedge clk);
       waited++;
       taken = lsu_req_valid && lsu_req_ready;
     end while (!taken && waited < INIT_CYCLES + READY_LIMIT);
     if (!taken) begin
-      fail($sformatf("%s: the load was never taken", label));
+      fail($sformatf("%s: the request was never taken", label));
       end_run();
     end
     cycles(delay);
@@ -1133,6 +1121,77 @@ module l1d_tb;
     check_counters(label);
   endtask
 
+  task automatic reset_after_load(bit hit, int unsigned delay);
+    logic [20:0] tag = fresh_tag();
+    logic [5:0]  set = 6'(random32());
+    string       label;
+    if (hit)
+      label = $sformatf("counters after a core reset %0d edges after a load hit was taken", delay);
+    else
+      label = $sformatf("counters after a core reset %0d edges after a load miss was taken", delay);
+    if (hit) begin
+      preload(tag, set);
+      wait_idle(20);
+    end
+    load(address_of(tag, set, 0));
+    reset_after_taken(label, delay);
+  endtask
+
+  // Stores and releases, each on a line brought to its state first
+  typedef enum {
+    STORE_TO_L1,
+    STORE_TO_BUFFER,
+    STORE_ZERO_ENABLE,
+    RELEASE_ABSENT,
+    RELEASE_DIRTY,
+    RELEASE_BUFFERED
+  } single_request_t;
+
+  task automatic reset_after_request(single_request_t request, int unsigned delay);
+    logic [33:0] address = address_of(fresh_tag(), 6'(random32()), 1'(random32()));
+    string       name;
+
+    // Line state. The entry of a buffered line stays open until the release,
+    // because a single entry does not exceed the drain level of 2 that the
+    // test sets.
+    if (request == STORE_TO_L1 || request == RELEASE_DIRTY) begin
+      load(address);
+      wait_idle(20);
+    end
+    if (request == RELEASE_DIRTY || request == RELEASE_BUFFERED) begin
+      store(address, partial_enables());
+      wait_idle(20);
+    end
+
+    case (request)
+      STORE_TO_L1: begin
+        name = "a store to L1";
+        store(address, partial_enables());
+      end
+      STORE_TO_BUFFER: begin
+        name = "a store to the buffer";
+        store(address, partial_enables());
+      end
+      STORE_ZERO_ENABLE: begin
+        name = "a zero-enable store";
+        store(address, '0);
+      end
+      RELEASE_ABSENT: begin
+        name = "a release of an absent line";
+        release_line(address);
+      end
+      RELEASE_DIRTY: begin
+        name = "a release of a dirty line";
+        release_line(address);
+      end
+      RELEASE_BUFFERED: begin
+        name = "a release of a buffered line";
+        release_line(address);
+      end
+    endcase
+    reset_after_taken($sformatf("counters after a core reset %0d edges after %s was taken", delay, name), delay);
+  endtask
+
   task automatic test_reset_core();
     logic [5:0]  set_reused = 6'd21;
     logic [20:0] old_tags [4];
@@ -1145,7 +1204,7 @@ module l1d_tb;
     int unsigned misses_after;
     int unsigned unused;
     logic [20:0] newest [64];
-    cycle_limit = 24000;
+    cycle_limit = 40000;
     choose_pool();
     set_drain_level(2);
 
@@ -1256,6 +1315,22 @@ module l1d_tb;
       reset_after_load(0, delay);
       reset_after_load(1, delay);
     end
+
+    // The same from the taking of a store or a release to one edge past its
+    // last event. That event is set two edges after the taking for a store or
+    // a release that completes at P2, nine for the release of a dirty line,
+    // whose migration ends with FINAL, and ten for the fourth beat of the
+    // drain that the release of a buffered line starts.
+    for (int unsigned delay = 0; delay < 4; delay++) begin
+      reset_after_request(STORE_TO_L1, delay);
+      reset_after_request(STORE_TO_BUFFER, delay);
+      reset_after_request(STORE_ZERO_ENABLE, delay);
+      reset_after_request(RELEASE_ABSENT, delay);
+    end
+    for (int unsigned delay = 0; delay < 11; delay++)
+      reset_after_request(RELEASE_DIRTY, delay);
+    for (int unsigned delay = 0; delay < 12; delay++)
+      reset_after_request(RELEASE_BUFFERED, delay);
   endtask
 
   // --------------------------------------------------------------------------

@@ -130,18 +130,25 @@ Closed at this commit:
   rtl, structure, size and goal checks pass, with the bench as it stood
   then.
 - Event counters over a core reset: the bench's run `test=reset_core`
-  ends with 16 core resets, each falling 0 to 7 edges after a single load
-  is taken (a miss, then a hit), and after each reset every counter must
-  read zero. With the reset of the load-miss event flop removed from
-  `rtl/l1d_pipe.sv`, a fault that every earlier test passed, the run
-  fails (the miss counted over a reset 3 edges after the load: LOAD_MISSES
-  reads 1); `make counter-reset-selftest` repeats this in `make ci`
+  ends with 55 core resets, each after a single request taken alone, and
+  after each reset every counter must read zero. The resets fall 0 to 7
+  edges after a load miss and after a load hit; 0 to 3 edges after a
+  store to L1, a store to the buffer, a zero-enable store and a release
+  of an absent line; 0 to 10 edges after a release of a dirty line,
+  through its migration; and 0 to 11 edges after a release of a line held
+  in the buffer, through the four beats of its drain. Each store and
+  release sweep ends one edge past the request's last event, and the run
+  ends at 30,577 cycles. With the reset of one event flop removed, a
+  fault that the other eleven runs pass, the run fails and names the
+  counter that reads 1: LOAD_MISSES 3 edges after a load miss, STORES 2
+  edges after each of the three stores, RELEASES 2 edges after a release
+  of an absent or buffered line and 9 after a release of a dirty line,
+  and DRAIN_BEATS 7 to 10 edges after a release of a buffered line.
+  `make counter-reset-selftest` repeats the four faults in `make ci`
   (`tests/cases/counter_reset/`, `scripts/bench_case`). With this bench,
-  sign-off's lock, design, bench, coverage (661 of 662 lines, 338 of 339
-  branches) and mutant checks (30 of 30, 18 of 20) pass on the RTL, and
-  gatesim's twelve runs pass on the synthesized netlist from all four
-  starts (`signoff run --only gatesim`, whose final-netlist item failed
-  for want of a routed database in that build). `make prove-miss-queue`,
+  sign-off's lock, design, bench and coverage checks (661 of 662 lines,
+  338 of 339 branches) pass on the RTL; its mutant and gatesim checks
+  have not run on it (below). `make prove-miss-queue`,
   `make apb-read-hold`, `make scan-plain-selftest` and the four-state reset
   check pass with their bad-input tests (in the CI rehearsal below).
 - Full scan: 9,842 scan flops on 16 chains of 615 or 616 with three lockup
@@ -214,10 +221,11 @@ Open (each stands in `signoff/pending` with its figure):
   acknowledge of a read cut off by a core reset, which completes with the
   same data and fewer wait states, and only a bound on wait states, which
   the interface does not set, would tell it apart.
-- The bench's twelve runs take 32 to 46 s together on this machine
+- The bench's twelve runs take 32 to 66 s together on this machine
   against the 40 s that sign-off asks for, the longer times with other
-  jobs beside it (run 29's bench check: 137 s from the start of the
-  sign-off run, with its other checks beside it).
+  jobs beside it (66 s in `make bench` on three threads beside a layout
+  flow, of which under 1.5 s is simulation; run 29's bench check: 137 s
+  from the start of the sign-off run, with its other checks beside it).
 - `make equiv-wcb` proves the buffer equal to revision 663a9a4 only up to
   commit 662cce2; from a3060e7 on the buffer differs by design and the
   check fails.
@@ -227,10 +235,13 @@ Open (each stands in `signoff/pending` with its figure):
 - The ECO's slew swaps give an intermediate figure far below the routed
   one before the threshold repair in the same session (run 28: -524.7 ps;
   run 29: -645.0 ps from -81.0 ps); not traced.
-- The gate simulation of the current bench on a final netlist has not
-  run: run 29's gatesim ran the bench before its counter case after a
-  core reset, and no layout was built with the current bench. Its twelve
-  runs pass on the synthesized netlist of the same RTL.
+- Sign-off's mutant and gatesim checks have not run on the current
+  bench. The mutant figures (30 of 30, 18 of 20) and the pass of the
+  twelve runs on the synthesized netlist from all four starts
+  (`signoff run --only gatesim`, whose final-netlist item failed for want
+  of a routed database in that build) are from the bench with the load
+  cases of `test=reset_core` alone. Run 29's gatesim on the final netlist
+  ran the bench before any counter case after a core reset.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -289,7 +300,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof, the APB read-hold test, the test of the DEF copy for the GDS stream, and the bad-input tests of the floorplan, reset, grid, proof, read-hold, DEF-copy and scan-plain checks and of the bench's counter check after a core reset |
+| `make ci` | Lock, design, bench, coverage and mutant checks, the flow through global placement, the early constraint check, the floorplan check, the four-state reset check, the miss-queue proof, the APB read-hold test, the test of the DEF copy for the GDS stream, and the bad-input tests of the floorplan, reset, grid, proof, read-hold, DEF-copy and scan-plain checks, and the four bad-input tests of the bench's counter check after a core reset |
 | `make bench`, `make mutants`, `make coverage` | Function checks of `signoff` on the RTL |
 | `make model` | The two Murphi models (outside CI) |
 | `make synth floorplan pdn global place` | The flow through detailed placement, one database per stage under `build/l1d/` |
@@ -302,7 +313,7 @@ folder.
 | `make def-stream-test`, `make def-stream-selftest` | The DEF copy that the GDS stream reads (`flow/def_stream.py`: short end segments with an explicit extension split off) against its expected output on `tests/cases/def_stream/`, and its bad-input test |
 | `scripts/analysis/clock_slew_nets.tcl`, `scripts/analysis/spef_scale.py`, `scripts/analysis/tree_trial.sh` | Analysis, not checks: clock nets with pins over 45 ps on a routed database and SPEF (or on placement or global-route estimates), a SPEF copy with chosen nets' resistance and capacitance scaled, and a tree-stage trial on a copy of a scan database with the last tree level matched again (`tree_rematch.tcl`) or with extra builder options (`L1D_CTS_EXTRA`), judged on placement parasitics and a plain global route (`tree_global.tcl`) (usage in their headers; run 14, section 4; run 16, section 2; run 18, section 2) |
 | `make checks`, `make checks-selftest` | The own checks and their bad-input tests |
-| `make counter-reset-selftest` | The bench's run `test=reset_core` (`scripts/bench_case`, Verilator, outside sign-off) on the RTL with the load-miss event flop's reset removed (`tests/cases/counter_reset/load_miss_reset_lost.sed`); it must fail, naming the miss counted over the reset; runs in `make ci` |
+| `make counter-reset-selftest` | The bench's run `test=reset_core` (`scripts/bench_case`, Verilator, outside sign-off) on four bad inputs, each the RTL with the reset of one event flop removed by a file of `tests/cases/counter_reset/`: `event_load_miss`, `store_decided` and `event_release` in `rtl/l1d_pipe.sv` and `event_drain_beat` in `rtl/l1d_wcb.sv`. Each run must fail, naming its counter (LOAD_MISSES, STORES, RELEASES, DRAIN_BEATS) at 1. The four are also targets of their own (`counter-reset-load-miss-selftest`, `counter-reset-store-selftest`, `counter-reset-release-selftest`, `counter-reset-drain-beat-selftest`); all run in `make ci` |
 | `make scan-plain-selftest` | The check of the flops off the scan chains (`flow/scan_plain.tcl`, which the global placement and the scan stage apply) on the plain flops of commit 143cb84's netlist, nine port handshake flops among them (`tests/cases/scan_plain/`); it must fail |
 | `make equiv-wcb`, `make equiv-wcb-selftest` | Equivalence of the buffer RTL with the revision `EQUIV_BASE` (default 663a9a4), and its bad-input test. It proves the late `l2_wr_ready` select of commit f2616df and holds for the buffer from f2616df to 662cce2; from a3060e7 on, the buffer's function differs by design (release mark taken at P2 in the cycle it arrives, `l2_wr_valid` gated by the reset), and the check fails there |
 | `make prove-miss-queue`, `make prove-miss-queue-selftest` | Temporal-induction proof that the miss queue's `request_valid_copy` equals `request_valid` (the flop behind `l2_req_valid`) and its load select equals `request_load` from the cycle after a reset, and its bad-input test (the copy's reset value inverted); both run in `make ci` |
