@@ -580,3 +580,12 @@ netlist was synthesized from.
      - 0
      - 0
      - 12,140.9
+   * - 30
+     - c7eae43
+     - run 29's netlist and global placement; commit dfd6545: input path detours at placement (three gates moved beside their loads, the request select's AND3 346 um shorter; placement +6.9 ps, 211 M6 edges over) and input capture skew after the tree (62 drain slot gate copies delayed 24 to 45 ps); global route -30.0 ps; detailed route 0 markers after 9 passes (1 h 8 min); routed -45.3 ps; full ECO (``ECO_KIND=size``) to +16.7 ps; SIGNOFF OPEN, 27 checks passed, electrical open at 14/4/4 pins; setup +16.7 ps at SS, hold +8.0 ps at FF (runs/30-input-detours-and-skew.rst)
+     - +16.7
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 12,070.9

@@ -8,18 +8,17 @@ placed flat: 16 data macros, 4 tag macros, 2 dirty-mask macros and one buffer
 macro for 12 entries. A load hit returns 64 bytes in 5 cycles, and a load hit or
 a full-width store hit is accepted every cycle.
 
-**Status: not signed off.** Run 29 lays out the RTL of commit c7eae43,
+**Status: not signed off.** Run 30 lays out the RTL of commit c7eae43,
 which repairs four faults of release 1.0 and keeps full scan, from
-synthesis through sign-off, with the strip north of the macro field kept
-free of global placement and every scan chain ending on a clk flop.
-Setup at SS misses by 54.3 ps on 2 of 22,498 endpoints (`l2_req_ready`
-into the L2 request id registers); hold, routing, LVS, DRC and crossings
-pass, and 48 pins exceed the 70 ps data transition at SS (2 at TT, 8 at
-FF). The sign-off run ended in SIGNOFF FAIL, since two pending rows left
-from run 28 (`l1d:routing`, `l1d:lvs`) had nothing left to fail; section
-Status gives the checks one by one. The figures below are run 29's
-(runs/29-north-strip.rst; flow of commit 865751d);
-runs/runs.rst lists every run.
+synthesis through sign-off, with the flow of commit dfd6545 and the bench
+of commit 4e02b7e. Setup and hold meet at SS, TT and FF in both modes
+(setup +16.7 ps at SS), and routing, LVS, DRC and crossings pass. The
+sign-off run ended in SIGNOFF OPEN (27 checks passed): `electrical` stays open with 14 pins
+over the 70 ps data transition at SS, 4 at TT and 4 at FF (release 1.0:
+89, 32, 27), and the own clock report and transition record miss the
+45 ps clock transition (73.8 ps at SS) and the 90% trunk share (83.1%).
+Section Status gives the checks one by one. The figures below are run
+30's (runs/30-input-detours-and-skew.rst); runs/runs.rst lists every run.
 
 The repairs, each with a test in the project's testbench or checks that
 fails without it (runs/19-rtl-repairs.rst, section 1;
@@ -42,7 +41,7 @@ runs/25-full-scan-and-clock-first.rst, section 1):
 
 ![Routed l1d](runs/l1d_final.png)
 
-The picture shows run 29's final database with its M6 wires (blue) and M7
+The picture shows run 30's final database with its M6 wires (blue) and M7
 wires (violet): the nine lane units of data and dirty macros in the field,
 the four tag macros in the west band and the buffer macro in the east band.
 
@@ -77,19 +76,19 @@ is the first on this RTL.
 
 ## Targets and results
 
-The table gives each target of the specification against run 29 (RTL of
-commit c7eae43; flow of commit 865751d, with the ECO's threshold swaps
-alone, `ECO_KIND=vt`), measured by its `signoff` run and the own checks
-on its routed and extracted database (runs/29-north-strip.rst,
-runs/29/), with release 1.0 (run 16, RTL of commit f70c672,
+The table gives each target of the specification against run 30 (RTL of
+commit c7eae43; flow of commit dfd6545 with the full ECO, `ECO_KIND=size`;
+bench of commit 4e02b7e), measured by its `signoff` run and the own checks
+on its routed and extracted database (runs/30-input-detours-and-skew.rst,
+runs/30/), with release 1.0 (run 16, RTL of commit f70c672,
 runs/16-release-rebuild.rst, runs/16/) beside it. The verdict column is
-run 29's. The fakeram views are typical only, so timing through the
+run 30's. The fakeram views are typical only, so timing through the
 macros is an estimate.
 
-| Target | Limit | Run 29 | Run 16 (release 1.0) | Verdict (run 29) | Source |
+| Target | Limit | Run 30 | Run 16 (release 1.0) | Verdict (run 30) | Source |
 |---|---|---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | -54.3 ps WNS at SS on 2 of 22,498 endpoints (TNS -0.065 ns), `l2_req_ready` into `u_miss_queue.l2_req_id[0]`; every other path group meets (reg to reg +0.3 ps); TT +115.1 ps, FF +182.4 ps | +5.7 ps; TT +176.4 ps, FF +247.2 ps | missed at SS | `signoff` slack |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +21.9 ps at SS, +16.0 ps at TT, +8.3 ps at FF | +12.4 / +6.6 / +0.8 ps | met | `signoff` slack |
+| Core clock | 1.176 ns (850 MHz) at SS, OCV, aging, 35 ps uncertainty | +16.7 ps WNS at SS, no endpoint failing (worst `u_wcb.valid[10]` into `u_miss_queue.fill_half_mask[6]`; L2 inputs +17.8 ps, `l2_wr_ready` into `u_wcb.slot1_data[117]`); TT +183.3 ps, FF +252.9 ps | +5.7 ps; TT +176.4 ps, FF +247.2 ps | met | `signoff` slack |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | func and shift +22.8 ps at SS, +16.4 ps at TT, +8.0 ps at FF | +12.4 / +6.6 / +0.8 ps | met | `signoff` slack |
 | Load-hit latency | at most 6 cycles | 5 cycles | 5 | met | bench, `test=workload` |
 | Load hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
 | Full-width stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | met | bench, `test=workload` |
@@ -100,15 +99,15 @@ macros is an estimate.
 | Outline | 3:2, wide east-west, 52% at the start | 249.696 x 166.320 um, 52.8% of the core at the floorplan, frozen | same | met | `scripts/check_floorplan.py`, `signoff` goals |
 | Edges and bit order | LSU west; L2, APB, scan east; texture north to south | as specified | same | met | `scripts/check_floorplan.py` |
 | Texture stages | exactly two, at the north and south pins | 2 | 2 | met | `make check-texture` |
-| SLVT share | at most 35% of instances | 3.3% | 4.6% | met | `make check-slvt` |
+| SLVT share | at most 35% of instances | 3.5% | 4.6% | met | `make check-slvt` |
 | Full scan | every flop on 16 chains | 9,842 scan flops on 16 chains of 615 or 616, each ending on a clk flop; the 7 reset-synchronizer flops off them | 9,842; 4 off | met | scan stage, `make scan-shift` (16 chains, 0 mismatches, hand-off netlist) |
-| Maximum transition | 70 ps data, 45 ps clock | sign-off 48 pins over 70 ps at SS, 2 at TT, 8 at FF (worst 78.9 ps at SS, `place66585/A`); transition record: SS data 43 pins over 70 ps, SS clock 77.9 ps (131 pins over 45 ps), FF data 64.2 ps (met), FF clock 66.8 ps (20 over) | sign-off 89 / 32 / 27; clock 118.4 ps at SS | missed | `signoff` electrical, `make transition-record` |
-| Clock skew | 80 ps | 58.2 ps at SS, 44.4 ps at FF; port-register skew 22.6 ps against sign-off's limit | 80.0 / 58.6 ps; port 34.4 ps | met | `make clock-report`, `signoff` clocks |
-| Clock insertion delay | 350 ps | 334.4 ps at SS, 218.9 ps at FF | 356.9 / 233.3 ps | met | `make clock-report` |
-| Clock trunk on M6 and M7 | at least 90% of length | 83.7% | 82.6% | missed | `make clock-report` |
-| Static IR drop | 3% per rail | VSS 2.40% (16.8 mV), VDD 1.49% (10.4 mV) | VSS 2.47%, VDD 1.44% | met | `signoff` ir |
+| Maximum transition | 70 ps data, 45 ps clock | sign-off 14 pins over 70 ps at SS, 4 at TT, 4 at FF (worst 79.5 ps at SS, `input473/A`; 81.1 ps at FF, `_54359_/B2`); transition record: SS data 11 pins over 70 ps, SS clock 73.8 ps (144 pins over 45 ps), FF data 74.7 ps (4 over), FF clock 63.3 ps (21 over) | sign-off 89 / 32 / 27; clock 118.4 ps at SS | missed | `signoff` electrical, `make transition-record` |
+| Clock skew | 80 ps | 68.6 ps at SS, 44.3 ps at FF; port-register skew 32.7 ps at SS (`u_wcb.slot1_data[3]`, 58.8 ps allowed) against sign-off's limit | 80.0 / 58.6 ps; port 34.4 ps | met | `make clock-report`, `signoff` clocks |
+| Clock insertion delay | 350 ps | 346.5 ps at SS (`u_wcb.slot1_data[3]`, behind a capture-skew buffer), 220.4 ps at FF | 356.9 / 233.3 ps | met | `make clock-report` |
+| Clock trunk on M6 and M7 | at least 90% of length | 83.1% | 82.6% | missed | `make clock-report` |
+| Static IR drop | 3% per rail | VSS 2.40% (16.8 mV), VDD 1.52% (10.7 mV) | VSS 2.47%, VDD 1.44% | met | `signoff` ir |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, nothing above M7, grid on M8 and M9 | same | met | `signoff` routing |
-| Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `drc` passes; `routing` and `lvs` failed only on their pending rows from run 28, which had nothing left to fail (removed after the run) | no marker, no short, no open | met | `signoff` routing, lvs, drc |
+| Routing and layout | no DRC marker, no short or open | no marker, no short, no open; `routing`, `lvs` and `drc` pass | no marker, no short, no open | met | `signoff` routing, lvs, drc |
 | Port budgets | LSU 470 ps, L2 590 ps, texture 530 ps, APB 50% | in the SDC; `signoff` sdc and constrained pass | same | met | `signoff` sdc |
 | Crossings | every crossing synchronized or listed | pass, with no entry for chain ends (every chain ends on a clk flop) | pass | met | `signoff` crossings |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | met | `signoff` mutants |
@@ -125,10 +124,10 @@ Closed at this commit:
   fixed in the RTL and are bench cases; both were run again on the RTL of
   the release-mark repair and pass (runs/19-rtl-repairs.rst).
 - The full RTL and the self-checking testbench, with the repairs above.
-  On run 29, sign-off's lock, design, bench, coverage, mutant, gatesim
+  On run 30, sign-off's lock, design, bench, coverage, mutant, gatesim
   (twelve runs each on the synthesized and on the final netlist), equiv,
-  rtl, structure, size and goal checks pass, with the bench as it stood
-  then.
+  rtl, structure, size and goal checks pass with the bench of commit
+  4e02b7e.
 - Event counters over a core reset: the bench's run `test=reset_core`
   ends with 55 core resets, each after a single request taken alone, and
   after each reset every counter must read zero. The resets fall 0 to 7
@@ -146,74 +145,77 @@ Closed at this commit:
   and DRAIN_BEATS 7 to 10 edges after a release of a buffered line.
   `make counter-reset-selftest` repeats the four faults in `make ci`
   (`tests/cases/counter_reset/`, `scripts/bench_case`). With this bench,
-  sign-off's lock, design, bench and coverage checks (661 of 662 lines,
-  338 of 339 branches) pass on the RTL; its mutant and gatesim checks
-  have not run on it (below). `make prove-miss-queue`,
+  sign-off's bench, coverage (661 of 662 lines, 338 of 339 branches),
+  mutant (30 of 30, 18 of 20) and gatesim checks pass in run 30's sign-off
+  run. `make prove-miss-queue`,
   `make apb-read-hold`, `make scan-plain-selftest` and the four-state reset
   check pass with their bad-input tests (in the CI rehearsal below).
 - Full scan: 9,842 scan flops on 16 chains of 615 or 616 with three lockup
   latches; the seven reset-synchronizer flops are off the chains, the exact
   set that the global placement and the scan stage allow. Each chain takes
   its pclk flops first and its clk flops last, so every chain ends on a
-  clk flop (`flow/scan.tcl`); `scan_out` meets setup by 263.0 ps at SS.
-  The scan-shift simulation of run 29's hand-off netlist passes all 16
+  clk flop (`flow/scan.tcl`). The scan-shift simulation of run 30's
+  hand-off netlist passes all 16
   chains (`make scan-shift`, 0 mismatches), and `make
   scan-shift-selftest` reports both bad netlists (a skipped chain hop, and
   a clock-gate copy whose SE and enable come from a tie-low cell).
 - Constraints for `func` and `shift`, with the tightened kit applied by
   script; sign-off's sdc, constrained, exceptions and clocks checks pass on
-  run 29 (port-register skew 22.6 ps).
+  run 30 (port-register skew 32.7 ps at SS (`u_wcb.slot1_data[3]`, 58.8 ps allowed)).
 - Floorplan: a soft placement blockage over the strip north of the macro
   field keeps global placement to the texture stage there
   (`flow/floorplan.tcl`); the buffer's entry masks then sit in the east
   band, and the placement estimate's M6 overflow falls from 1,202 to 213
   edges (runs/29-north-strip.rst, section 1).
+- Setup at SS, TT and FF in `func` and `shift`, ports included
+  (+16.7 ps at SS). The input `l2_req_ready`, which ended runs 10, 11,
+  21 to 25 and 29, meets: the place stage moves a gate of fanout one on
+  an input path beside its load where global placement had left it on a
+  detour (the request select's AND3 stood 180 um west of its register),
+  and after the tree a gate copy whose flops capture an input path within
+  100 ps of its budget and launch with time to spare gets its clock
+  delayed by up to half the distance to the latest sink (runs/30, sections
+  1 and 2; `flow/place.tcl`, `flow/cts_repair.tcl`). The ECO runs in full
+  (`ECO_KIND=size`): threshold swaps, then a size round whose nets are
+  routed again.
 - The whole flow from synthesis to GDS and the hand-off views, each stage
-  saving its database. On run 29, from an empty build folder: synthesis
-  about 3 min, global placement 26 min, placement 12 min, scan and tree
-  stages 19 min, the route stage 35 min to its detailed route and 1 h 55
-  min of detailed route (10 passes, 0 markers, 12 threads, 37.2 GB at its
-  peak), the threshold-swap ECO 9 min, fill, GDS and views about 25 min,
-  and the sign-off run 45 min on 14 threads.
-- Hold at SS, TT and FF in `func` and `shift` (+8.3 ps at worst, FF).
-- Routing: no marker, short or open; grid, macro, placement, drc, lvs
-  items, IR (2.40% at worst), power, crossings and parasitics checks pass
-  on run 29, and the clock tree meets skew (58.2 ps at SS) and insertion
-  (334.4 ps at SS).
-- Transitions: 48 pins over 70 ps at SS, 2 at TT and 8 at FF, fewer than
+  saving its database. On run 30 (netlist and global placement taken
+  from the cache of an earlier build; synthesis about 3 min and global
+  placement 26 min on run 29): placement 5 min, scan and tree stages 32
+  min (22 of them in the capture-skew step), the route stage 41 min to
+  its detailed route and 1 h 8 min of detailed route (9 passes, 0
+  markers, 12 threads, 37.8 GB at its peak), the ECO 57 min (38 of them
+  in the size round's router), fill and GDS 4 min, the views 20 min on
+  4 threads beside the sign-off run, and the sign-off run 36
+  min on 12 threads.
+- Hold at SS, TT and FF in `func` and `shift` (+8.0 ps at FF at worst).
+- Routing: no marker, short or open; routing, grid, macro, placement, drc,
+  lvs, IR (2.40% at worst), power, crossings and parasitics checks pass
+  on run 30, and the clock tree meets skew (68.6 ps at SS) and insertion
+  (346.5 ps at SS).
+- Transitions: 14 pins over 70 ps at SS, 4 at TT and 4 at FF, fewer than
   the 89, 32 and 27 that release 1.0 listed (still open, below).
-- CI (`bash .ci/run`): rehearsals in a fresh clone with a bare
-  environment passed at ebe79c1 (run 29's records) in 308 s with both
-  caches filled, and at bcb9963 (the bench's counter case after a core
-  reset and its bad-input test) in 1,765 s with both caches missing on a
-  new machine.
+- CI (`bash .ci/run`): a rehearsal in a fresh clone with a bare
+  environment passed at 4e02b7e (the bench's counter cases for every
+  event and their four bad-input tests) in 875 s, on three cores beside
+  the route stage, with both caches filled.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at SS: -54.3 ps on 2 of 22,498 endpoints (TNS -0.065 ns), from
-  the input `l2_req_ready` into the L2 request id registers
-  (`u_miss_queue.l2_req_id[0]`): 519 ps from the port through 17 cells,
-  14 of them wire and placement buffers, with the request registers'
-  clock gate 62.7 ps earlier than the register that the 590 ps input delay
-  refers to. The same input ended run 25 (-41.7 ps) and runs 11 and 21
-  to 25. The ECO's size round, which resizes on setup paths and routes
-  their nets again, was not run on run 29 for time.
-- Transition: 48 pins over 70 ps at SS (43 data, 5 clock), 2 at TT and 8
-  at FF; worst `place66585/A` at 78.9 ps. Classes in
-  runs/29/slew_classes_ss.txt.
-- Clock tree: clock transition 77.9 ps at SS and 70.2 ps at FF against 45
-  ps, and trunk share 83.7% against 90% (release 1.0: 118.4 ps, 82.6%).
+- Transition: 14 pins over 70 ps at SS, 4 at TT and 4 at FF; worst
+  `input473/A` at 79.5 ps at SS and `_54359_/B2` at 81.1 ps at FF.
+  Classes in runs/30/slew_classes_ss.txt. The transition record's FF data
+  figure (74.7 ps, 4 pins) is over the limit where run 29's (64.2 ps) was
+  under it.
+- Clock tree: clock transition 73.8 ps at SS and 69.3 ps at FF against 45
+  ps, and trunk share 83.1% against 90% (release 1.0: 118.4 ps, 82.6%).
   Six recorded attempts on the last tree level did not meet the
   transition without losing skew, insertion or setup (runs 14 to 18
-  records).
-- The sign-off run of run 29 ended in SIGNOFF FAIL (24 passed; routing
-  and lvs failed; slack and electrical open): routing and lvs failed only
-  on their pending rows from run 28, which had nothing left to fail, and
-  every other item of both passed. The rows are removed, but no full
-  sign-off run has judged the new pending list.
+  records). Insertion at SS (346.5 ps) is 3.5 ps under its target, and
+  its latest sink is a flop behind a capture-skew buffer.
 - Hold buffers: the class of hold-repair buffers at registers fed straight
   from input ports (run 16 record, section 2) has not been closed; run
-  29 holds 7,475 of them (`hold*`) for 9,849 flops (run 28: 5,165).
+  30 holds 6,612 of them (`hold*`) for 9,849 flops (run 29: 7,475).
 - Mutant survivors 98 and 99 of the control draw (18 of 20 caught, against
   14 required; 30 of 30 over all modules): 98 inverts the eviction
   sequencer's idle case match for its step count, which is read only in
@@ -224,8 +226,13 @@ Open (each stands in `signoff/pending` with its figure):
 - The bench's twelve runs take 32 to 66 s together on this machine
   against the 40 s that sign-off asks for, the longer times with other
   jobs beside it (66 s in `make bench` on three threads beside a layout
-  flow, of which under 1.5 s is simulation; run 29's bench check: 137 s
+  flow, of which under 1.5 s is simulation; run 30's bench check: 103 s
   from the start of the sign-off run, with its other checks beside it).
+- The counter cases after a core reset sweep fixed windows (0 to 3, 0 to
+  10 and 0 to 11 edges) that end one edge past each request's last event
+  as the RTL times it now; an event moved later by more than one edge
+  would leave its window. A release of a clean line that is present is
+  not among them (the absent-line release takes the same event path).
 - `make equiv-wcb` proves the buffer equal to revision 663a9a4 only up to
   commit 662cce2; from a3060e7 on the buffer differs by design and the
   check fails.
@@ -233,15 +240,10 @@ Open (each stands in `signoff/pending` with its figure):
   figure than the route stage's own summary (run 25: -93.8 against -54.1
   ps; run 24b: -348.5 against -119.4 ps); not traced.
 - The ECO's slew swaps give an intermediate figure far below the routed
-  one before the threshold repair in the same session (run 28: -524.7 ps;
-  run 29: -645.0 ps from -81.0 ps); not traced.
-- Sign-off's mutant and gatesim checks have not run on the current
-  bench. The mutant figures (30 of 30, 18 of 20) and the pass of the
-  twelve runs on the synthesized netlist from all four starts
-  (`signoff run --only gatesim`, whose final-netlist item failed for want
-  of a routed database in that build) are from the bench with the load
-  cases of `test=reset_core` alone. Run 29's gatesim on the final netlist
-  ran the bench before any counter case after a core reset.
+  one before the threshold repair in the same session (run 29: -645.0 ps
+  from -81.0 ps; run 30: -1,092.3 ps from -45.3 ps); not traced.
+- The capture-skew step of the tree stage took 22 min on run 30, since
+  it estimates the parasitics of the whole block after each buffer.
 - l1d is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
@@ -348,7 +350,9 @@ router took about 21 min on 10 threads on runs 12 and 13 whatever the
 number of nets (19 or 502), at 36 to 38 GB, so it runs with nothing large
 beside it; on run 28's database the size round's router took up the whole
 block again (1,380 nets, 12,895 markers after its first pass and 2,514
-after its fourth, 25 min in) and was stopped for time. `build/l1d/eco/summary.txt`
+after its fourth, 25 min in) and was stopped for time, and on run 30's it
+did the same after one pin without an access point and finished in 38 min
+(525 markers after its first pass, 0 after its fourth). `build/l1d/eco/summary.txt`
 holds the figures of each session.
 `build/` is a scratch folder. The stages up to detailed placement rerun when
 the content of their inputs changes, not their dates, so their results survive
